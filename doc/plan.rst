@@ -1,0 +1,461 @@
+Colville-CRP design plan
+========================
+
+The code-region proposal engine (CRP) takes pixels from four line-scan cameras,
+one for each face of a parcel tunnel (top, left, right and under-belt), and
+proposes boxes around 1D bar codes and 2D matrix codes. Each face computes
+gradient orientations, builds orientation histograms over 64x64-pixel tiles on
+four offset grids and classifies every tile. The top closes gaps in each face's
+tile map, grows regions into boxes, keeps the 32 best boxes of each frame and
+sends them out on a 128-bit stream.
+
+The block is built in ASAP7 at a 1.41 GHz core clock, as two levels:
+
+- ``crp_face`` is one hardened partition, placed four times (``u_face0`` to
+  ``u_face3``, west to east). It holds 12 ``fakeram_256x128`` macros.
+- ``crp_top`` holds the command decoder, four score-map close units, four
+  region builders, the sorter and the box output, with twelve
+  ``fakeram7_128x64`` and four ``fakeram_256x64`` macros.
+
+Ports, registers and packet formats are in the interface description
+(``doc/interface.rst``). This document gives the function exactly enough that
+the reference model and the RTL agree bit for bit.
+
+Sizing
+------
+
+The sizing parameter ``GRIDS`` (``crp_pkg``) is the number of tile grids in a
+face, from 1 to 4. Both levels read it from the package, so the top's lattice
+follows it. The build uses ``GRIDS = 4``, which gives 12 macros in a face and
+64 in the block. Grid ``g`` is offset from the frame origin by
+``(32 * (g mod 2), 32 * (g div 2))`` pixels.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - reaches
+   * - ``core_clk``
+     - 0.7092 ns
+     - port ``core_clk``
+     - the top and every face's core logic
+   * - ``pclk_hiN``
+     - 3.2 ns
+     - port
+     - face N's clock mux
+   * - ``pclk_loN``
+     - 6.4 ns
+     - port
+     - face N's clock mux
+   * - ``pix_clk`` (in face N)
+     - 3.2 or 6.4 ns
+     - glitch-free mux output
+     - face N's pixel capture and FIFO write side
+   * - ``scan_clk``
+     - 5.0 ns
+     - port ``scan_clk``
+     - every clock root in SHIFT
+
+Camera clocks are asynchronous to the core and to each other, and the hub keeps
+both camera clocks of a face running at all times. In FUNC_HI every face runs
+on ``pclk_hi``, and in FUNC_LO on ``pclk_lo``. Because the faces are
+independent, the two functional modes cover any mix. In SHIFT ``scan_mode`` and
+``scan_en`` are 1, the top's root mux drives ``scan_clk`` onto the core trunk,
+and each face's pixel root mux selects the face's ``core_clk`` pin.
+
+Face data flow
+--------------
+
+Pixel capture and FIFO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pixel port is sampled on the falling edge of ``pix_clk``. A word with
+``pix_valid`` high is written to an 8-entry asynchronous FIFO (64 data bits,
+SOL and EOF) while the port is open. The core side reads the FIFO one pixel
+pair at a time. The pair index forms the two low bits of the read pointer, so
+the four pairs of a word are four FIFO outputs. Pair ``k`` of a word holds
+pixels ``2k`` and ``2k + 1`` of that word. The core reads a pair in every cycle
+in which one is available and never stalls.
+
+Line and frame framing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The line width ``W`` is ``64 * (WIDTH + 1)`` pixels, from 64 to 16,384. A line
+is exactly ``W / 8`` words, the first with SOL. A frame is a sequence of lines.
+Its last word carries EOF. The core side keeps two states.
+
+- Waiting for SOL: a word without SOL is dropped silently. A word with SOL
+  starts a line, and starts a frame if none is in progress. WIDTH and CLASSIFY
+  are sampled at the start of a frame and hold for the whole frame.
+- In a line: the ``W / 8`` words of the line are taken. A word with SOL before
+  the last word, or with EOF on any word but the last, is a framing error.
+  After the last word the state returns to waiting for SOL. If the last word
+  carries EOF the frame ends normally.
+
+A framing error discards the frame in progress (see below), increments the
+ERRORS counter and drops the offending word. A frame that would get more than
+32,768 lines is discarded at its 32,769th SOL in the same way, and that word
+starts nothing.
+
+A discarded frame sends an END event with the discard flag to the top, which
+then forgets the frame. No tile of it reaches the top after that event. A
+discarded frame counts in DISCARDS, a normal one in FRAMES.
+
+Line buffer
+~~~~~~~~~~~
+
+The previous line is kept in four ``fakeram_256x128`` macros, 16 pixels to a
+word (pixel ``x`` in word ``x div 16``, bits ``8 * (x mod 16) + 7`` down to
+``8 * (x mod 16)``). Word ``n`` lies in macro ``n mod 4`` at address
+``n div 4``. The word ahead of the current one is read, and the current line's
+assembled word is written one word later, so a read and a write never meet in
+one macro in one cycle.
+
+The first line of a frame has no previous line. It casts no votes and the
+line buffer is not read for it. This holds after a normal end of frame, after a
+discarded frame, after any reset and after a rate switch, because each of these
+ends the frame.
+
+Gradient
+~~~~~~~~
+
+For line ``y`` (``y >= 1``) and pixel ``x`` (``0 <= x <= W - 2``) the 2x2
+window is ``a = p(x, y - 1)``, ``b = p(x + 1, y - 1)``, ``c = p(x, y)`` and
+``d = p(x + 1, y)``, with pixels as unsigned 8-bit integers:
+
+- ``gx = (b + d) - (a + c)``
+- ``gy = (c + d) - (a + b)``
+
+Both lie in -510 to 510. The last pixel of a line (``x = W - 1``) has no right
+neighbour and casts no vote.
+
+The vector is folded into 0 to 180 degrees: if ``gy < 0``, or ``gy = 0`` and
+``gx < 0``, both are negated. Then ``gy >= 0``.
+
+The bin ``b`` (0 to 15) is the number of boundaries ``k`` in 1 to 15 for which
+``gy * C(k) - gx * S(k) >= 0``. The constants are ``round(1024 * cos(11.25 k))``
+and ``round(1024 * sin(11.25 k))`` in degrees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - C
+     - S
+     - k
+     - C
+     - S
+   * - 1
+     - 1004
+     - 200
+     - 9
+     - -200
+     - 1004
+   * - 2
+     - 946
+     - 392
+     - 10
+     - -392
+     - 946
+   * - 3
+     - 851
+     - 569
+     - 11
+     - -569
+     - 851
+   * - 4
+     - 724
+     - 724
+     - 12
+     - -724
+     - 724
+   * - 5
+     - 569
+     - 851
+     - 13
+     - -851
+     - 569
+   * - 6
+     - 392
+     - 946
+     - 14
+     - -946
+     - 392
+   * - 7
+     - 200
+     - 1004
+     - 15
+     - -1004
+     - 200
+   * - 8
+     - 0
+     - 1024
+     -
+     -
+     -
+
+The weight is ``w = min(15, (|gx| + |gy|) >> 3)``, from the folded values. A
+vote of weight 0 changes nothing. A zero vector has weight 0.
+
+Each cycle's pair read gives two votes: pixels ``2m - 1`` and ``2m`` of the
+line when pair ``m`` (pixels ``2m`` and ``2m + 1``) is read, since the window
+of pixel ``x`` needs pixel ``x + 1``. The first pair of a line gives only the
+vote of pixel 0.
+
+Histogram grids
+~~~~~~~~~~~~~~~
+
+A vote of pixel ``(x, y)`` belongs to tile ``(tx, ty)`` of grid ``g`` when
+``64 tx + ox <= x <= 64 tx + ox + 63`` and
+``64 ty + oy <= y <= 64 ty + oy + 63``, with ``(ox, oy)`` the grid's offset. A
+tile is counted only if it lies wholly inside the frame: ``64 tx + ox + 63 <=
+W - 1`` and its last line ``64 ty + oy + 63`` is a line of the frame. Votes
+outside every counted tile of a grid are ignored by that grid.
+
+A tile holds 16 bins of 16 bits. Each vote adds its weight to bin ``b`` of its
+tile, saturating at 65,535. Two votes of one cycle can hit the same bin, so a
+bin can gain up to 30 in a cycle, and no stall occurs.
+
+A tile row of up to 256 tiles is kept in two ``fakeram_256x128`` macros (bins
+0 to 7 and bins 8 to 15, bin ``k mod 8`` in bits ``16 (k mod 8) + 15`` down to
+``16 (k mod 8)``), addressed by ``tx``. On the first line of a tile row every
+tile starts from zero instead of being read. On the last line of a tile row
+each finished tile is passed to the classifier and zero is written back. So no
+SRAM content reaches a later frame. The current tile of each grid is kept in
+flops. The next tile is preloaded from its SRAM before the pixel stream reaches
+it, and the finished tile is written back from a register of its own.
+
+From the FIFO read of a pair to the accumulator update of its votes the
+pipeline takes at most 9 core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - FIFO pair read, registered
+   * - 2
+     - previous-line pixels aligned from the prefetched word
+   * - 3
+     - gradient differences
+   * - 4
+     - fold and absolute values
+   * - 5
+     - bin boundary compares
+   * - 6
+     - bin and weight
+   * - 7
+     - transport to the grids
+   * - 8
+     - per-bin increment decode
+   * - 9
+     - accumulate
+
+Classifier
+~~~~~~~~~~
+
+For each finished tile with bins ``h(0)`` to ``h(15)``:
+
+- ``T`` is the sum of the 16 bins (20 bits).
+- ``m1`` is the bin with the largest count, the lowest index on a tie, and
+  ``m2 = (m1 + 8) mod 16`` is the bin 90 degrees away.
+- If ``T < 16 * T_MIN`` the class is NONE.
+- Otherwise, if ``8 * h(m1) >= T * MAT_NUM`` and ``8 * h(m2) >= T * MAT_NUM``,
+  the class is MATRIX (2) and the peak is ``h(m1) + h(m2)``.
+- Otherwise, if ``8 * h(m1) >= T * BAR_NUM``, the class is BAR (1) and the peak
+  is ``h(m1)``.
+- Otherwise the class is NONE.
+- The angle is ``m1``. The score is ``min(63, peak >> 10)``, and 0 for NONE.
+
+``T_MIN``, ``BAR_NUM`` and ``MAT_NUM`` come from the CLASSIFY register as
+sampled at the frame start. A tile result is a 12-bit cell
+``{class[1:0], angle[3:0], score[5:0]}``.
+
+Results to the top
+~~~~~~~~~~~~~~~~~~
+
+The face sends events on its result bus, one per cycle at most, in this order
+within a frame: one START, then TILE events and ROW events, then one END. A ROW
+event for lattice row ``j`` follows every TILE event of that row. Lattice row
+``j`` is complete at the end of line ``32 j + 63``.
+
+Top data flow
+-------------
+
+Lattice
+~~~~~~~
+
+With ``GRIDS = 4``, lattice cell ``(i, j)`` covers pixels ``32 i`` to
+``32 i + 63`` across and lines ``32 j`` to ``32 j + 63`` down, and takes tile
+``(i div 2, j div 2)`` of grid ``(j mod 2) * 2 + (i mod 2)``. A frame of
+``W`` pixels and ``H`` lines has ``W / 32 - 1`` lattice columns and
+``max(0, (H - 64) div 32 + 1)`` lattice rows. With fewer grids the pitch is 64
+pixels in each direction that has no offset grid, and a cell without a grid is
+clear.
+
+A cell is set when its class is not NONE.
+
+Close
+~~~~~
+
+The closed map is a 3x3 dilation followed by a 3x3 erosion of the set cells,
+with 8-neighbourhoods:
+
+- ``D(i, j)`` is set when any cell within one step of ``(i, j)`` is set. Cells
+  outside the frame read as clear.
+- ``C(i, j)`` is set when every ``D`` within one step of ``(i, j)`` is set.
+  ``D`` outside the frame reads as set, so the close never removes a set cell
+  at the frame's edge.
+
+Every set cell stays set, and every component of the closed map holds at least
+one set cell. The three ``fakeram7_128x64`` macros of a face hold, at one
+address for four cells, three raw rows of 12-bit cells as a ring, the two
+dilated mask rows and the region builder's label of the previous closed row.
+
+Region builder
+~~~~~~~~~~~~~~
+
+Regions are the 8-connected components of the closed map. They are built in
+raster order (row by row, each row left to right), and each region has an entry
+in the face's 256-entry box table (one ``fakeram_256x64``). An entry holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 8:0
+     - ``xmin``
+     - smallest lattice column of the region
+   * - 17:9
+     - ``xmax``
+     - largest lattice column
+   * - 27:18
+     - ``ymin``
+     - smallest lattice row
+   * - 37:28
+     - ``ymax``
+     - largest lattice row
+   * - 51:38
+     - ``score``
+     - sum of the scores of its set cells, saturating at 16,383
+   * - 53:52
+     - ``kinds``
+     - bit 0 if it has a BAR cell, bit 1 if it has a MATRIX cell
+   * - 59:54
+     - ``best``
+     - largest score of its set cells
+   * - 63:60
+     - ``angle``
+     - angle of a set cell with score ``best``, the lowest such angle
+
+Cells that only the close set have score 0 and no class. They extend a region's
+extent and connect it, but add nothing else.
+
+Entries are allocated in the order regions appear in raster order, from 0
+upwards, and are never reused within a frame. When two regions meet at a cell,
+they merge into the lower-numbered entry, which takes the union of both. The
+higher entry stays allocated but is no longer a box. When all 256 entries have
+been allocated, a cell that would start a new region is left out of every
+region for the rest of the frame (it connects nothing), and the OVERFLOW
+counter of that face is incremented for each cell so left out. A cell that
+touches an existing region still joins it.
+
+At the end of a normal frame the live entries are the frame's boxes.
+
+Sorter and box output
+~~~~~~~~~~~~~~~~~~~~~
+
+The sorter serves faces in the order their frames end. It reads a face's table
+in one pass and keeps the 32 live entries with the highest ``score``. Equal
+scores rank by the lower table index. The box packet of the frame holds a header
+and the kept boxes in rank order (interface description, box stream).
+
+A face's table stays pending from its frame end until the sorter has read it.
+If the face's next frame needs the table (its first region, or its end) while
+the table is still pending and its pass has not started, the older frame is
+dropped whole: it sends no packet and DROPS of that face is incremented. If the
+pass has started, the region builder waits for it to finish.
+
+We derive the time the sorter has from the shortest case, 64-line frames of
+64-pixel lines back to back on all four faces at 2.5 Gpix/s. A line then takes
+25.6 ns and a frame 1.638 us (2,310 core cycles). The frame's only lattice row
+is closed at its end, so the next frame needs the table one frame later. The
+sorter's pass takes one cycle for each allocated entry and at most 256, and the
+packet at most 33 beats, so four faces ending together need at most about
+1,200 cycles. A frame is therefore dropped only while ``box_tready`` is held
+low for longer than about 1,100 cycles.
+
+Command decoder
+~~~~~~~~~~~~~~~
+
+Command packets drive a register bus to each face and to the top's own
+registers. Requests are carried out one at a time in packet order, and read
+replies are queued (four entries) for the box output. The box output sends
+whole packets, and between packets a queued reply goes ahead of a box packet.
+
+Rate switch
+-----------
+
+A RATE write whose select differs from the current one switches the face's mux
+at once. From the write the port accepts no word, the frame in progress is
+discarded, and words held in the FIFO are dropped. The switch completes within
+64 ns of the write reaching the face, and then the port opens. The hub holds
+``pix_valid`` low for that time. The first SOL after that starts a new frame.
+
+The mux output has no pulse shorter than 1.6 ns, high or low, in a switch,
+because each branch is enabled and disabled through an ICG on its own clock,
+and a branch is enabled only after the other's enable has been seen low on the
+new branch's clock.
+
+A RATE write equal to the current select, with the port open, changes nothing.
+A RATE write while the port is closed opens it, after a switch if the select
+differs.
+
+Resets
+------
+
+Each clock domain has its own reset. Assertion and release of every reset are
+synchronized into each domain that it enters, through a 2-flop synchronizer and
+one more register, and that registered signal drives both the logic's
+synchronous reset and the gating of every ready and valid output. So no port
+takes or offers a transfer while the logic behind it is in reset, and the
+block's ends of a handshake change only on their own clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``core_rst_n``
+     - the top, every face's core side and registers, every face's FIFO (both sides)
+     - nothing of the core side. Faces' muxes keep running on the reset select (``pclk_hi``)
+   * - ``pixN_rst_n``
+     - face N's pixel side and FIFO (both sides), face N's frame in progress (discarded)
+     - face N's registers and counters, the top and the other faces
+
+After any reset a face's pixel port stays closed until its RATE register is
+written, because the reset value of the select can't know which camera is
+attached. The FIFO's core side leaves reset only after the pixel side has
+acknowledged its own release, so no half-reset FIFO exists.
+
+Each reset must be held for at least 16 cycles of ``pclk_lo`` (102.4 ns). This
+covers the mux's dead time during a switch (at most 3 cycles of each camera
+clock, 28.8 ns, in which ``pix_clk`` has no edge), the synchronizer and the
+register in the slowest domain (3 cycles of ``pclk_lo``) and the pixel side's
+acknowledgement back to the core. The command port's ``cmd_tready`` rises at
+most 8 core cycles after ``core_rst_n`` is released.
+
+Floorplan
+---------
+
+The outline, strips and macro positions are derived in the floorplan notes
+(``doc/floorplan.rst``).
