@@ -314,13 +314,13 @@ Every beat has its type in bits 127:124.
    * - 123:122
      - face
    * - 121:106
-     - frame number of the face, counting normal frame ends from 0 after reset, dropped frames included
+     - frame number of the face (16 bits, wrapping), counting normal frame ends from 0 after reset, dropped frames included
    * - 105:100
      - number of box beats that follow, 0 to 32
    * - 99:91
      - entries allocated in the frame, 0 to 256
    * - 90
-     - 1 if a region was left out for a full table
+     - 1 if any cell of the frame was left out for a full table
    * - 89:0
      - 0
 

@@ -271,7 +271,8 @@ For each finished tile with bins ``h(0)`` to ``h(15)``:
 - Otherwise, if ``8 * h(m1) >= T * BAR_NUM``, the class is BAR (1) and the peak
   is ``h(m1)``.
 - Otherwise the class is NONE.
-- The angle is ``m1``. The score is ``min(63, peak >> 10)``, and 0 for NONE.
+- The angle is ``m1`` for every class. The score is ``min(63, peak >> 10)``,
+  and 0 for NONE.
 
 ``T_MIN``, ``BAR_NUM`` and ``MAT_NUM`` come from the CLASSIFY register as
 sampled at the frame start. A tile result is a 12-bit cell
@@ -366,7 +367,14 @@ higher entry stays allocated but is no longer a box. When all 256 entries have
 been allocated, a cell that would start a new region is left out of every
 region for the rest of the frame (it connects nothing), and the OVERFLOW
 counter of that face is incremented for each cell so left out. A cell that
-touches an existing region still joins it.
+touches an existing region still joins it. A cell whose only set neighbours
+were left out would start a region, so it is left out too.
+
+A new entry starts with the cell's extent, score and kinds, and with ``best``
+and ``angle`` from the cell if it is a set cell (0 otherwise). A later set cell
+or a merge replaces ``best`` and ``angle`` when its ``best`` is higher, or
+equal with a lower angle. A merge is made before the cell that caused it is
+added. The content of a merged entry is not observable.
 
 At the end of a normal frame the live entries are the frame's boxes.
 
@@ -374,7 +382,8 @@ Sorter and box output
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sorter serves faces in the order their frames end. It reads a face's table
-in one pass and keeps the 32 live entries with the highest ``score``. Equal
+in one pass and keeps the 32 live entries with the highest ``score`` field
+(the sum, not ``best``). Equal
 scores rank by the lower table index. The box packet of the frame holds a header
 and the kept boxes in rank order (interface description, box stream).
 

@@ -1,0 +1,346 @@
+Floorplan notes
+===============
+
+Both levels are laid out so that data moves the shortest way from the hub pins
+on the south edge to the top's close and region logic in the north strip. A
+face takes its pixels at its south edge and hands tile results out of its north
+edge. The top stands the four faces in a row on the south margin, keeps each
+face's memories directly above it and collects the boxes in an east column
+beside the stream pins.
+
+All positions below are in um from the die origin. Outlines are whole numbers
+of sites (0.054 um) and rows (0.27 um), and the core stands four rows (1.08 um)
+inside the die at both levels, so that supply straps end short of the pins on
+the die edge.
+
+Face
+----
+
+Outline
+~~~~~~~
+
+The first cut followed the estimate of 55,000 cells at about 0.13 um2 and
+twelve 1,404.5 um2 macros, about 24,000 um2 in all, sized for about 58% with 5
+to 8 points left for taps, scan, hold buffers, the clock tree and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 130.032 x 315.9 (2,408 sites by 1,170 rows), 41,077 um2
+   * - core
+     - 127.872 x 313.74, 40,119 um2
+   * - macros
+     - 12 x 16.72 x 84, 16,854 um2
+   * - first synthesis
+     - 37,746 cells, 22,102 um2 with the macros
+   * - after scan swap, taps and placement repair
+     - 23,580 um2, 58.8% of the core
+
+The first synthesis came out below the estimate in cells and close to it in
+area, so we kept the outline. The swap to scan flops adds about 0.07 um2 a flop
+(725 um2 for 9,900 flops), and the remaining steps are expected to add 2 to 3
+points. That leaves the face under the specification's 63% after routing, with
+about one point to spare. If the clock tree and hold repair take more, the face
+grows in height first, since the top's north strip can give up a few rows.
+
+Bands
+~~~~~
+
+The macros stand in four columns and three bands. The outer columns sit flush
+with the core edge and the inner two back to back in the middle, so every pin
+edge faces one of two channels. A channel holds the logic of the macros on its
+two sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - y from
+     - y to
+     - contents
+   * - south strip
+     - 1.08
+     - 19.44
+     - ingest, clock mux, reset synchronizers, beside the pixel pins
+   * - line buffer
+     - 19.44
+     - 103.44
+     - four line buffer macros, line buffer logic in the channels
+   * - gradient strip
+     - 103.44
+     - 114.48
+     - gradient lanes and the transport to the grids
+   * - histogram, low
+     - 114.48
+     - 198.48
+     - grid 0 in the west channel, grid 1 in the east channel
+   * - histogram, high
+     - 198.48
+     - 282.48
+     - grid 2 in the west channel, grid 3 in the east channel
+   * - north strip
+     - 282.48
+     - 314.82
+     - classifier and register slave, beside the north pins
+
+The four macro widths take 66.88 of the 127.872 um core, which leaves two
+channels of 30.5 um. Columns start at x = 1.08 (FN), 48.276 (N), 64.996 (FN)
+and 112.212 (N), on the site grid, so the west channel is 30.476 um and the
+east one 30.496 um wide. Band bottoms are multiples of 0.048 um, which puts
+every macro pin on an M4 track. The two histogram bands abut, so a grid's
+channel runs unbroken from the gradient strip to the classifier.
+
+The gradient strip is narrow on purpose. The gradient lanes are small, and the
+strip mainly carries the bin and weight bus to four grids, up to 170 um away,
+in the transport cycle of the pipeline.
+
+The script finds the line buffer macros by the instance name ``u_linebuf`` and
+the histogram macros by ``grid[g]`` (or ``grid<g>``) in the synthesized names,
+and places each band only when it finds exactly four.
+
+Halos, blockages and taps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows are cut 1.08 um around every macro. In front of each pin edge a soft
+blockage 3 um wide, starting one endcap (0.54 um) past the row ends, keeps
+global placement out, so that the pin escapes on M4 route and the hold buffers
+of the memory inputs find room there after the clock tree. Tap cells stand at a
+distance of 25 um in every row. The narrowest row pieces of the face, in the
+channels, are 28 um wide, so none is left without a tap.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span
+   * - south
+     - M5
+     - the pixel port in hub order, ``core_clk`` in the middle
+     - x 2.08 to 127.952
+   * - north
+     - M5
+     - results, then ``core_rst_n``, ``scan_mode``, ``scan_en``, then the register bus
+     - x 2.08 to 127.952
+   * - west
+     - M4
+     - ``scan_in[3:0]`` and ``scan_in[7:4]``
+     - y 3.08 to 16.44 and 286.48 to 312.82
+   * - east
+     - M4
+     - ``scan_out[3:0]`` and ``scan_out[7:4]``
+     - y 3.08 to 16.44 and 286.48 to 312.82
+
+The south order is the face 0 group of the hub pin list with the face index
+dropped, so each top pixel pin can stand exactly below its face pin. The
+camera clocks come first in the hub order, which puts them at the west end of
+the south strip beside the clock mux. The scan pins must stay clear of the
+macros in the outer columns, which block M4 along most of both side edges, so
+four chains start and end in the south strip and four in the north strip.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - spacing
+     - pitch
+   * - M1, M2
+     - rails
+     - 0.018
+     -
+     - 0.54
+   * - M5
+     - vertical straps
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M6
+     - horizontal straps, the supply pins
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M5 over each memory
+     - vertical straps on the macro's M4 rails
+     - 0.12
+     - 0.072
+     - 2.7
+
+The face uses nothing above M6. The top joins its M6 straps from M7.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 594.0 x 370.98 (11,000 sites by 1,374 rows), aspect 1.601
+   * - faces
+     - x = 4.32 + 139.968 n, y = 8.64, for ``u_face0`` to ``u_face3``
+   * - channels between faces
+     - 9.936
+   * - south margin
+     - 8.64 to the die edge, 7.56 of it inside the core
+   * - north strip
+     - 324.54 to 369.9 (45.36)
+   * - east column
+     - 554.256 to 592.92 (38.664)
+
+The face pitch is the face width plus 10 um, rounded to a multiple of 0.432 um,
+which is both a site and an M5 track step. Face origins in y are multiples of
+2.16 um, a row and M4 step. The face pins therefore meet the top tracks
+exactly. The width then follows as the west margin (4.32 um, enough for the
+router to reach the west scan pins of face 0), four faces, three channels and
+the east column. The height is the south margin, the face and the north strip.
+
+The south margin carries the core clock trunk westward from the root mux at the
+``core_clk`` pin, and the short vertical runs of the pixel nets. Row pieces
+under 14 um wide, in the face channels and west of face 0, are dropped, because
+they would get no taps. The channels carry wires only.
+
+North strip
+~~~~~~~~~~~
+
+Each face's three ``fakeram7_128x64`` (close) and one ``fakeram_256x64``
+(region) stand flush with the north edge of the core, inside the span of their
+face, in two pairs that face each other across a 20 um channel: close 0 (FN)
+and close 1 (N), then close 2 (FN) and region (N). The gaps around the pairs
+split the rest of the face width equally (7.7 um). Below the close memories
+24 um of rows remain for the close and region logic and for the east-west
+wiring, which has to pass here because only M7 crosses the faces. Under the
+region memory only four rows remain, so the register bus and the box wiring
+cross those spans on M5 to M7.
+
+The script finds these memories by ``face[n].u_close`` and
+``face[n].u_region`` in the synthesized names.
+
+Pins
+~~~~
+
+Every top pin is on the south edge on M5, in the order of the hub pin list. A
+face's pixel pins stand at the x of the face's own pins. The 187 command, box
+and system pins share the south end of the east column, x 556.256 to 591.92,
+at about 0.19 um.
+
+Power grid
+~~~~~~~~~~
+
+The top's own rows get the same M1, M2, M5 and M6 grid as a face. Above it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - spacing
+     - pitch
+     - use
+   * - M7
+     - 0.544
+     - 0.128
+     - 21.6
+     - vertical straps over the whole die, joined to the face M6 pins
+   * - M8
+     - 1.6
+     - 1.0
+     - 43.2
+     - horizontal mesh
+   * - M9
+     - 1.6
+     - 1.0
+     - 43.2
+     - vertical mesh, the supply pins
+
+M7 is the only signal layer over the faces, so its straps stay sparse: a pair
+takes about 6% of the M7 tracks. The vias from M6 to M7 use a cut pitch of
+0.078 um and those from M8 to M9 one of 0.114 um, because the default arrays
+break the V6 spacing and the M9 wire rules. The kit gives M8 and M9 no
+resistance, so the power analysis step must set them first (8.4e-3 and 8.9e-3,
+as in the extraction rules).
+
+Scan
+----
+
+After the floorplan every ``DFFHQN`` and ``DFFLQN`` flop becomes the ``SDFH``
+or ``SDFL`` of the same drive and threshold, with SE on ``scan_en``, and every
+clock gate gets its test enable on ``scan_en``. Flops stay plain where the scan
+clock does not reach them (the camera-side enable flops of the clock mux), where
+they lie inside a ``crp_sync`` or ``crp_reset_sync`` instance of the RTL, or
+where their D comes straight from a register of another clock root.
+
+After a first placement the flops are cut into eight slabs of equal count
+along the longer side of the level, one slab a chain, and each slab is walked
+in 5 um columns. Within a chain the tree of the scan clock port comes first.
+Within a tree the rising-edge flops come first and the falling-edge ones after
+them. A lockup latch, clocked by the launching flop, goes at every step from
+one tree to another and at every step from a rising to a falling edge (DLLx1
+after a rising-edge flop, DHLx1 after a falling-edge one). Every face chain
+therefore starts on a rising edge. At the top each chain runs from
+``scan_in[k]`` through the four faces, west to east, with a DLLx1 after each
+face clocked by that face's ``core_clk`` pin, and then through the top's own
+flops to ``scan_out[k]``. ``scan_en`` is wired to every SE pin directly, and
+the placement's repair builds its buffer tree.
+
+Stages
+------
+
+Each stage reads the database of the one before and writes its own database and
+DEF to ``build/LEVEL/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - script
+     - step
+   * - ``1_floorplan``
+     - ``face_floorplan.tcl``, ``top_floorplan.tcl``
+     - outline, macros, rows, taps, blockages, pins
+   * - ``1_scan``
+     - ``scan_swap.tcl``
+     - scan flops and test enables
+   * - ``2_pdn``
+     - ``face_pdn.tcl``, ``top_pdn.tcl``
+     - power grid
+   * - ``3_1_first_place``
+     - ``first_place.tcl``
+     - placement by wire length, for the chain order
+   * - ``3_2_scan_stitch``
+     - ``scan_stitch.tcl``
+     - chains and lockup latches
+   * - ``3_place``
+     - ``place.tcl``
+     - timing-driven placement, tie cells, electrical repair, detailed placement
+
+``make flow-place LEVEL=crp_face`` also writes the timing report of each mode at
+the slow corner (``reports/place_MODE.txt``), a picture (``3_place.png``) and
+the face views for the top: ``crp_face.lef`` and ``crp_face_SS.lib`` and
+``crp_face_FF.lib``, each corner in a session of its own. The views take only
+the clocks that the FUNC_HI constraints create on ports, with no driving cell,
+derate, case analysis or generated clock, so that both camera clocks reach the
+pixel inputs through the mux and one set serves every mode.
+
+``make flow-check LEVEL=...`` holds a placed level to these notes and the
+specification's limits: utilization (63% in a face), macro orientation, a 1 um
+keep-out around macros, pin edges and hub order, the pixel pins under the faces,
+channels of at most 12 um, the outline's aspect, routing layers (M6 in a face,
+M7 for top signals, M9 for top supply) and the eight chains.
+``make check-floorplan-bad`` shows that it refuses a faulty case
+(``tests/cases/floorplan_bad``).
