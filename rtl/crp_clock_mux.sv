@@ -1,0 +1,24 @@
+// Static 2:1 clock mux built from kit cells so that synthesis leaves it as drawn.
+module crp_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk
+);
+
+  logic select_n;
+
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A(select),
+    .Y(select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1(clk1),
+    .A2(select),
+    .B1(clk0),
+    .B2(select_n),
+    .Y(clk)
+  );
+
+endmodule
