@@ -1,0 +1,57 @@
+# CORE CLOCK
+create_clock -name core_clk -period 709.2 [get_ports core_clk]
+set_clock_uncertainty -setup 21.3 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+source [file join [file dirname [info script]] cameras.sdc]
+
+# TEST CONTROLS
+# Scan is off in both functional modes, so the pixel root mux passes the glitch-free mux and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# PIXEL CLOCK
+# The glitch-free mux ORs its two gated branches. Holding the other camera's input of the OR at 0 lets exactly one camera clock reach pix_clk, as the RATE select does in this mode.
+set_case_analysis 0 [get_pins -hierarchical *u_pix_or/[dict get {pclk_hi B pclk_lo A} $camera]]
+
+# pix_clk is defined at the pixel root mux, which drives the capture and FIFO write tree.
+create_generated_clock -name pix_clk -source [get_ports $camera] -divide_by 1 -combinational \
+    [get_pins -hierarchical *u_root_mux/Y]
+set_clock_uncertainty -setup [dict get {pclk_hi 96 pclk_lo 192} $camera] [get_clocks pix_clk]
+set_clock_uncertainty -hold 8 [get_clocks pix_clk]
+
+source [file join [file dirname [info script]] environment.sdc]
+
+# PIXEL PORT
+# The camera drives its data against the pclk edge at the pin, and the face samples it on the falling edge of pix_clk.
+set pixel_inputs [get_ports {pix_data[*] pix_valid pix_sol pix_eof}]
+set_input_delay -clock $camera -max $pixel_max $pixel_inputs
+set_input_delay -clock $camera -min 100 $pixel_inputs
+
+# REGISTER BUS, RESULTS AND SCAN
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*] scan_in[*]}]
+set core_outputs [get_ports {reg_ack reg_rdata[*] res_* scan_out[*]}]
+set_input_delay {*}$core_outside -max 425.5 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 425.5 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# RESETS
+# Each reset passes a synchronizer in every domain it reaches, so only the wire to the first stages is bounded.
+set_max_delay 709.2 -ignore_clock_latency -from [get_ports {core_rst_n pix_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n pix_rst_n}]
+
+# CROSSINGS
+set other [dict get {pclk_hi pclk_lo pclk_lo pclk_hi} $camera]
+set domains [list core_clk [list pix_clk $camera] $other]
+foreach launch $domains {
+    foreach capture $domains {
+        if {$launch eq $capture} continue
+        # Paths between domains end in synchronizers, or carry FIFO words that are read only after their Gray pointer has passed one. One core period bounds both.
+        set_max_delay 709.2 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        # The synchronizers resolve any hold violation, and the FIFO word is stable for the pointer's synchronizer delay.
+        set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+}

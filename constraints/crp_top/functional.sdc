@@ -1,0 +1,52 @@
+# CORE CLOCK
+create_clock -name core_clk -period 709.2 [get_ports core_clk]
+set_clock_uncertainty -setup 21.3 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+source [file join [file dirname [info script]] cameras.sdc]
+
+# TEST CONTROLS
+# Scan is off in both functional modes, so the core root mux passes core_clk and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] environment.sdc]
+
+# FACE PIXEL PINS
+# One set of face views serves every mode, so its pixel pins carry checks against all three of its clock pins. In a
+# functional mode the pixel registers take only the selected camera clock, so the checks against the others are removed.
+set pixel_pins {pix_valid pix_sol pix_eof}
+for {set bit 0} {$bit < 64} {incr bit} {
+    lappend pixel_pins "pix_data\[$bit\]"
+}
+if {[llength [get_lib_cells -quiet */crp_face]]} {
+    foreach clock_pin [list core_clk [dict get {pclk_hi pclk_lo pclk_lo pclk_hi} $camera]] {
+        foreach pixel_pin $pixel_pins {
+            # The face's mux and root mux keep this clock pin away from the pixel registers in this mode.
+            set_disable_timing -from $clock_pin -to $pixel_pin [get_lib_cells */crp_face]
+        }
+    }
+}
+
+# PIXEL PORTS
+# Each camera drives its data against the pclk edge at the pin.
+foreach face {0 1 2 3} {
+    set pixel_inputs [get_ports "pix${face}_data[*] pix${face}_valid pix${face}_sol pix${face}_eof"]
+    set_input_delay -clock $camera$face -max $pixel_max $pixel_inputs
+    set_input_delay -clock $camera$face -min 100 $pixel_inputs
+}
+
+# STREAMS AND SCAN
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set core_inputs [get_ports {cmd_tdata[*] cmd_tvalid cmd_tlast box_tready scan_in[*]}]
+set core_outputs [get_ports {cmd_tready box_tdata[*] box_tvalid box_tlast scan_out[*]}]
+set_input_delay {*}$core_outside -max 320 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 320 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# RESETS
+# Every reset passes a synchronizer in each domain it reaches, at the top or inside a face, so only the wire to the first stages is bounded.
+set_max_delay 709.2 -ignore_clock_latency -from [get_ports {core_rst_n pix*_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n pix*_rst_n}]
