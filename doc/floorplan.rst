@@ -19,9 +19,15 @@ Face
 Outline
 ~~~~~~~
 
-The first cut followed the estimate of 55,000 cells at about 0.13 um2 and
-twelve 1,404.5 um2 macros, about 24,000 um2 in all, sized for about 58% with 5
-to 8 points left for taps, scan, hold buffers, the clock tree and repair.
+The first cut, 130.032 x 315.9, followed the estimate of 55,000 cells at about
+0.13 um2 and twelve 1,404.5 um2 macros, about 24,000 um2 in all, sized for about
+58% with 5 to 8 points left for taps, scan, hold buffers, the clock tree and
+repair. The first synthesis gave fewer cells but about the same area, and
+after the scan swap, taps and placement repair that outline stood at 59.9% of
+the core. The clock tree, the hold buffers at the memory inputs and timing
+repair are expected to add 2 to 3 points, which left too little under the
+specification's 63% after routing. We therefore grew the face by 1.7% in width
+and 2.0% in height, keeping the top near 1.6:1.
 
 .. list-table::
    :header-rows: 1
@@ -29,22 +35,19 @@ to 8 points left for taps, scan, hold buffers, the clock tree and repair.
    * - item
      - value
    * - die
-     - 130.032 x 315.9 (2,408 sites by 1,170 rows), 41,077 um2
+     - 132.192 x 322.38 (2,448 sites by 1,194 rows), 42,616 um2
    * - core
-     - 127.872 x 313.74, 40,119 um2
+     - 130.032 x 320.22, 41,639 um2
    * - macros
      - 12 x 16.72 x 84, 16,854 um2
    * - first synthesis
-     - 37,746 cells, 22,102 um2 with the macros
+     - 40,265 cells, 22,480 um2 with the macros
    * - after scan swap, taps and placement repair
-     - 23,580 um2, 58.8% of the core
+     - 24,030 um2, 57.7% of the core
 
-The first synthesis came out below the estimate in cells and close to it in
-area, so we kept the outline. The swap to scan flops adds about 0.07 um2 a flop
-(725 um2 for 9,900 flops), and the remaining steps are expected to add 2 to 3
-points. That leaves the face under the specification's 63% after routing, with
-about one point to spare. If the clock tree and hold repair take more, the face
-grows in height first, since the top's north strip can give up a few rows.
+The swap to scan flops adds about 0.07 um2 a flop (about 780 um2 for 10,750
+flops). With the 2 to 3 points still to come, the face should end near 60 to
+61% after routing.
 
 Bands
 ~~~~~
@@ -83,13 +86,13 @@ two sides.
      - grid 2 in the west channel, grid 3 in the east channel
    * - north strip
      - 282.48
-     - 314.82
+     - 321.3
      - classifier and register slave, beside the north pins
 
-The four macro widths take 66.88 of the 127.872 um core, which leaves two
-channels of 30.5 um. Columns start at x = 1.08 (FN), 48.276 (N), 64.996 (FN)
-and 112.212 (N), on the site grid, so the west channel is 30.476 um and the
-east one 30.496 um wide. Band bottoms are multiples of 0.048 um, which puts
+The four macro widths take 66.88 of the 130.032 um core, which leaves two
+channels of 31.6 um. Columns start at x = 1.08 (FN), 49.356 (N), 66.076 (FN)
+and 114.372 (N), on the site grid, so the west channel is 31.556 um and the
+east one 31.576 um wide. Band bottoms are multiples of 0.048 um, which puts
 every macro pin on an M4 track. The two histogram bands abut, so a grid's
 channel runs unbroken from the gradient strip to the classifier.
 
@@ -109,7 +112,7 @@ blockage 3 um wide, starting one endcap (0.54 um) past the row ends, keeps
 global placement out, so that the pin escapes on M4 route and the hold buffers
 of the memory inputs find room there after the clock tree. Tap cells stand at a
 distance of 25 um in every row. The narrowest row pieces of the face, in the
-channels, are 28 um wide, so none is left without a tap.
+channels, are over 29 um wide, so none is left without a tap.
 
 Pins
 ~~~~
@@ -124,19 +127,19 @@ Pins
    * - south
      - M5
      - the pixel port in hub order, ``core_clk`` in the middle
-     - x 2.08 to 127.952
+     - x 2.08 to 130.112
    * - north
      - M5
      - results, then ``core_rst_n``, ``scan_mode``, ``scan_en``, then the register bus
-     - x 2.08 to 127.952
+     - x 2.08 to 130.112
    * - west
      - M4
      - ``scan_in[3:0]`` and ``scan_in[7:4]``
-     - y 3.08 to 16.44 and 286.48 to 312.82
+     - y 3.08 to 16.44 and 286.48 to 319.3
    * - east
      - M4
      - ``scan_out[3:0]`` and ``scan_out[7:4]``
-     - y 3.08 to 16.44 and 286.48 to 312.82
+     - y 3.08 to 16.44 and 286.48 to 319.3
 
 The south order is the face 0 group of the hub pin list with the face index
 dropped, so each top pixel pin can stand exactly below its face pin. The
@@ -191,17 +194,17 @@ Outline
    * - item
      - value
    * - die
-     - 594.0 x 370.98 (11,000 sites by 1,374 rows), aspect 1.601
+     - 602.64 x 377.46 (11,160 sites by 1,398 rows), aspect 1.597
    * - faces
-     - x = 4.32 + 139.968 n, y = 8.64, for ``u_face0`` to ``u_face3``
+     - x = 4.32 + 142.128 n, y = 8.64, for ``u_face0`` to ``u_face3``
    * - channels between faces
      - 9.936
    * - south margin
      - 8.64 to the die edge, 7.56 of it inside the core
    * - north strip
-     - 324.54 to 369.9 (45.36)
+     - 331.02 to 376.38 (45.36)
    * - east column
-     - 554.256 to 592.92 (38.664)
+     - 562.896 to 601.56 (38.664)
 
 The face pitch is the face width plus 10 um, rounded to a multiple of 0.432 um,
 which is both a site and an M5 track step. Face origins in y are multiples of
@@ -222,7 +225,7 @@ Each face's three ``fakeram7_128x64`` (close) and one ``fakeram_256x64``
 (region) stand flush with the north edge of the core, inside the span of their
 face, in two pairs that face each other across a 20 um channel: close 0 (FN)
 and close 1 (N), then close 2 (FN) and region (N). The gaps around the pairs
-split the rest of the face width equally (7.7 um). Below the close memories
+split the rest of the face width equally (8.4 um). Below the close memories
 24 um of rows remain for the close and region logic and for the east-west
 wiring, which has to pass here because only M7 crosses the faces. Under the
 region memory only four rows remain, so the register bus and the box wiring
@@ -236,7 +239,7 @@ Pins
 
 Every top pin is on the south edge on M5, in the order of the hub pin list. A
 face's pixel pins stand at the x of the face's own pins. The 187 command, box
-and system pins share the south end of the east column, x 556.256 to 591.92,
+and system pins share the south end of the east column, x 564.896 to 600.56,
 at about 0.19 um.
 
 Power grid

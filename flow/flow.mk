@@ -1,0 +1,105 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+HUB_PINS ?= constraints/hub_pins.txt
+PLACED_DEF_NAME := 3_place.def
+MODES := FUNC_HI FUNC_LO SHIFT
+
+FACE_DIR := $(BUILD)/crp_face
+TOP_DIR := $(BUILD)/crp_top
+FACE_VIEWS := $(FACE_DIR)/crp_face.lef $(FACE_DIR)/crp_face_SS.lib $(FACE_DIR)/crp_face_FF.lib
+
+# Constraints of a level in a mode: $(call mode_sdc,LEVEL,MODE).
+SDC_DIR ?= constraints
+mode_sdc = $(SDC_DIR)/$(1)/$(shell echo $(2) | tr A-Z a-z).sdc
+
+export PLATFORM_DIR HUB_PINS
+export FLOW_DIR := flow
+export RTL_DIR := rtl
+
+# LEVEL SETTINGS
+crp_face_settings = LEVEL=crp_face LEVEL_DIR=$(FACE_DIR) NETLIST=$(FACE_DIR)/synth.v \
+    MAX_ROUTING_LAYER=M6 SCAN_CLOCK_PORT=core_clk PLACE_DENSITY=0.60 \
+    FLOW_SDC=$(call mode_sdc,crp_face,FUNC_HI) LOOP_CELLS='*u_grid.accumulator*'
+crp_top_settings = LEVEL=crp_top LEVEL_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/synth.v \
+    MAX_ROUTING_LAYER=M7 SCAN_CLOCK_PORT=scan_clk PLACE_DENSITY=0.60 \
+    FLOW_SDC=$(call mode_sdc,crp_top,FUNC_HI) LOOP_CELLS= \
+    FACE_LEF=$(FACE_DIR)/crp_face.lef FACE_LIB_SS=$(FACE_DIR)/crp_face_SS.lib FACE_LIB_FF=$(FACE_DIR)/crp_face_FF.lib
+
+# Run a stage script: $(call run_stage,LEVEL,SCRIPT,LOG,MORE SETTINGS).
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	env $($(1)_settings) $(4) $(PNR_COMMAND) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	    || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan_util.tcl
+SCAN_SCRIPTS := flow/setup.tcl flow/scan_trace.tcl
+
+# FACE
+$(FACE_DIR)/1_floorplan.odb: flow/face_floorplan.tcl $(FLOORPLAN_SCRIPTS) $(FACE_DIR)/synth.v $(HUB_PINS)
+	$(call run_stage,crp_face,$<,1_floorplan)
+
+$(FACE_DIR)/2_pdn.odb: flow/face_pdn.tcl $(FACE_DIR)/1_scan.odb
+	$(call run_stage,crp_face,$<,2_pdn)
+
+$(FACE_DIR)/crp_face_%.lib: flow/face_abstract.tcl $(FACE_DIR)/3_place.odb
+	$(call run_stage,crp_face,$<,abstract_$*,CORNER=$*)
+
+# The abstract LEF comes with the slow view.
+$(FACE_DIR)/crp_face.lef: $(FACE_DIR)/crp_face_SS.lib
+
+# TOP
+$(TOP_DIR)/1_floorplan.odb: flow/top_floorplan.tcl $(FLOORPLAN_SCRIPTS) $(TOP_DIR)/synth.v $(HUB_PINS) $(FACE_VIEWS)
+	$(call run_stage,crp_top,$<,1_floorplan)
+
+$(TOP_DIR)/2_pdn.odb: flow/top_pdn.tcl $(TOP_DIR)/1_scan.odb
+	$(call run_stage,crp_top,$<,2_pdn)
+
+# BOTH LEVELS
+define level_stages
+$(BUILD)/$(1)/1_scan.odb: flow/scan_swap.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/1_floorplan.odb
+	$$(call run_stage,$(1),$$<,1_scan)
+
+$(BUILD)/$(1)/3_1_first_place.odb: flow/first_place.tcl $(BUILD)/$(1)/2_pdn.odb
+	$$(call run_stage,$(1),$$<,3_1_first_place)
+
+$(BUILD)/$(1)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/3_1_first_place.odb
+	$$(call run_stage,$(1),$$<,3_2_scan_stitch)
+
+$(BUILD)/$(1)/3_place.odb: flow/place.tcl $(BUILD)/$(1)/3_2_scan_stitch.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
+	$$(call run_stage,$(1),$$<,3_place)
+
+$(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.odb
+	$$(call run_stage,$(1),$$<,report_$$*,MODE=$$* MODE_SDC=$$(call mode_sdc,$(1),$$*))
+
+$(BUILD)/$(1)/3_place.png: scripts/layout_picture.tcl $(BUILD)/$(1)/3_place.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/3_place.def PNG=$$@ \
+	    $(if $(filter crp_top,$(1)),FACE_LEF=$(FACE_DIR)/crp_face.lef) \
+	    $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+endef
+$(eval $(call level_stages,crp_face))
+$(eval $(call level_stages,crp_top))
+
+# TARGETS
+.PHONY: flow-floorplan flow-place flow-check check-floorplan-bad
+
+flow-floorplan: $(BUILD)/$(LEVEL)/2_pdn.odb
+
+flow-place: $(BUILD)/$(LEVEL)/3_place.odb $(foreach mode,$(MODES),$(BUILD)/$(LEVEL)/reports/place_$(mode).txt) \
+    $(BUILD)/$(LEVEL)/3_place.png $(if $(filter crp_face,$(LEVEL)),$(FACE_VIEWS))
+
+# The floorplan and scan targets, held on the placed DEF of a level.
+CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+flow-check: $(BUILD)/$(LEVEL)/3_place.odb
+	env $($(LEVEL)_settings) DEF=$(BUILD)/$(LEVEL)/3_place.def $(CHECK_FLOORPLAN)
+
+# The check must refuse the bad case, so this target passes only when it fails.
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/pnr
+	@if env $(crp_face_settings) DEF=tests/cases/floorplan_bad/crp_face.def $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/pnr/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed the bad case"; exit 1; \
+	fi
+	@grep -E '^(MISS|check_floorplan)' $(BUILD)/pnr/check_floorplan_bad.log
