@@ -283,4 +283,22 @@ module crp_face
 
   assign res_valid = res_valid_q & core_gate_n;
 
+  // PIPELINE DEPTH
+  // A pair read from the FIFO in cycle t is a valid pair in cycle t + 2 and
+  // sits in the grids' last position stage in cycle t + 7, so its votes reach
+  // the accumulators on the 9th edge. Grid 0 has no offset, so every voting
+  // pair shows there.
+  property pair_was_read;
+    @(posedge core_clk) disable iff (!core_reset_n)
+      pair_valid |-> $past(u_ingest.fifo_read, 2);
+  endproperty
+
+  property vote_depth;
+    @(posedge core_clk) disable iff (!core_reset_n)
+      g_grid[0].u_grid.position[7].vote_b == $past(pair_valid && line_votes, 5);
+  endproperty
+
+  assert property (pair_was_read);
+  assert property (vote_depth);
+
 endmodule

@@ -81,10 +81,17 @@ module crp_top
   assign rst = ~rst_n;
 
   // FACE REGISTER BUSES AND RESULT BUSES
-  logic [FACES-1:0]                     reg_valid;
-  logic                                 reg_write;
-  logic [REG_ADDR_BITS-1:0]             reg_addr;
-  logic [REG_DATA_BITS-1:0]             reg_wdata;
+  logic [FACES-1:0]                     bus_valid;    // decoder side
+  logic                                 bus_write;
+  logic [REG_ADDR_BITS-1:0]             bus_addr;
+  logic [REG_DATA_BITS-1:0]             bus_wdata;
+  logic [FACES-1:0]                     bus_ack;
+  logic [FACES-1:0][REG_DATA_BITS-1:0]  bus_rdata;
+
+  logic [FACES-1:0]                     reg_valid;    // face side
+  logic [FACES-1:0]                     reg_write;
+  logic [FACES-1:0][REG_ADDR_BITS-1:0]  reg_addr;
+  logic [FACES-1:0][REG_DATA_BITS-1:0]  reg_wdata;
   logic [FACES-1:0]                     reg_ack;
   logic [FACES-1:0][REG_DATA_BITS-1:0]  reg_rdata;
 
@@ -113,9 +120,9 @@ module crp_top
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .reg_valid(reg_valid[0]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[0]),
+    .reg_addr(reg_addr[0]),
+    .reg_wdata(reg_wdata[0]),
     .reg_ack(reg_ack[0]),
     .reg_rdata(reg_rdata[0]),
     .res_valid(res_valid[0]),
@@ -141,9 +148,9 @@ module crp_top
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .reg_valid(reg_valid[1]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[1]),
+    .reg_addr(reg_addr[1]),
+    .reg_wdata(reg_wdata[1]),
     .reg_ack(reg_ack[1]),
     .reg_rdata(reg_rdata[1]),
     .res_valid(res_valid[1]),
@@ -169,9 +176,9 @@ module crp_top
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .reg_valid(reg_valid[2]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[2]),
+    .reg_addr(reg_addr[2]),
+    .reg_wdata(reg_wdata[2]),
     .reg_ack(reg_ack[2]),
     .reg_rdata(reg_rdata[2]),
     .res_valid(res_valid[2]),
@@ -197,9 +204,9 @@ module crp_top
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .reg_valid(reg_valid[3]),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
+    .reg_write(reg_write[3]),
+    .reg_addr(reg_addr[3]),
+    .reg_wdata(reg_wdata[3]),
     .reg_ack(reg_ack[3]),
     .reg_rdata(reg_rdata[3]),
     .res_valid(res_valid[3]),
@@ -239,6 +246,41 @@ module crp_top
     always_ff @(posedge clk) begin
       rst_q <= rst;
     end
+
+    // REGISTER BUS RELAY
+    // One register each way above the face, because the decoder sits in the
+    // east column, up to 550 um away. The decoder waits for the ack, so the
+    // extra cycles need no other change.
+    logic                     relay_valid;
+    logic                     relay_write;
+    logic [REG_ADDR_BITS-1:0] relay_addr;
+    logic [REG_DATA_BITS-1:0] relay_wdata;
+    logic                     relay_ack;
+    logic [REG_DATA_BITS-1:0] relay_rdata;
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        relay_valid <= 1'b0;
+        relay_ack <= 1'b0;
+      end else begin
+        relay_valid <= bus_valid[f];
+        relay_ack <= reg_ack[f];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      relay_write <= bus_write;
+      relay_addr <= bus_addr;
+      relay_wdata <= bus_wdata;
+      relay_rdata <= reg_rdata[f];
+    end
+
+    assign reg_valid[f] = relay_valid;
+    assign reg_write[f] = relay_write;
+    assign reg_addr[f] = relay_addr;
+    assign reg_wdata[f] = relay_wdata;
+    assign bus_ack[f] = relay_ack;
+    assign bus_rdata[f] = relay_rdata;
 
     always_ff @(posedge clk) begin
       if (rst_q) begin
@@ -340,12 +382,12 @@ module crp_top
     .cmd_tvalid(cmd_tvalid),
     .cmd_tlast(cmd_tlast),
     .cmd_tready(cmd_tready),
-    .reg_valid(reg_valid),
-    .reg_write(reg_write),
-    .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata),
-    .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
+    .reg_valid(bus_valid),
+    .reg_write(bus_write),
+    .reg_addr(bus_addr),
+    .reg_wdata(bus_wdata),
+    .reg_ack(bus_ack),
+    .reg_rdata(bus_rdata),
     .top_read(top_read),
     .top_addr(top_addr),
     .top_ack(top_ack),
