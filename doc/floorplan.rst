@@ -42,12 +42,17 @@ and 2.0% in height, keeping the top near 1.6:1.
      - 12 x 16.72 x 84, 16,854 um2
    * - first synthesis
      - 40,265 cells, 22,480 um2 with the macros
-   * - after scan swap, taps and placement repair
+   * - after scan swap, taps and electrical repair
      - 24,030 um2, 57.7% of the core
+   * - after timing repair at placement
+     - 24,233 um2, 58.2% of the core
 
 The swap to scan flops adds about 0.07 um2 a flop (about 780 um2 for 10,750
-flops). With the 2 to 3 points still to come, the face should end near 60 to
-61% after routing.
+flops). Setup repair at placement took only 0.5 point, because most of its
+changes swap thresholds in place. We keep the outline. The clock tree, the
+hold buffers and repair after routing are still expected to add 2 to 3
+points, so the face should end near 60 to 61% after routing, under the 63%
+limit.
 
 Bands
 ~~~~~
@@ -218,6 +223,28 @@ The south margin carries the core clock trunk westward from the root mux at the
 under 14 um wide, in the face channels and west of face 0, are dropped, because
 they would get no taps. The channels carry wires only.
 
+The outline stays as it was. Its use of the core follows from the blocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - core, 600.48 x 375.3
+     - 225,360
+   * - four faces, 132.192 x 322.38 each
+     - 170,466
+   * - 12 ``fakeram7_128x64`` (16.72 x 21.6) and 4 ``fakeram_256x64`` (16.72 x 42)
+     - 7,143
+   * - standard cells after timing repair at placement
+     - 8,044
+   * - in all
+     - 185,653, 82.4% of the core
+
+The standard cells take about 17% of the core area that the faces and memories
+leave, so the top's outline is set by the faces and its pins, not by its own
+logic.
+
 North strip
 ~~~~~~~~~~~
 
@@ -233,6 +260,24 @@ cross those spans on M5 to M7.
 
 The script finds these memories by ``face[n].u_close`` and
 ``face[n].u_region`` in the synthesized names.
+
+Regions
+~~~~~~~
+
+Before the first placement, ``top_regions.tcl`` puts every face's slice of
+the top (``g_face[n]``: relay and result registers, close and region logic)
+into a region over the north strip above that face, widened by half a channel
+on either side. The decoder, register file, sorter, box output and the core
+clock root and reset synchronizer go into a region over the east column.
+Synthesis keeps the RTL names of registers and macros only, so the logic is
+found by its wiring: a cell joins a region when every register or memory that
+it feeds through logic belongs to it. About 230 cells feed several regions
+and stay free.
+
+The regions guide global placement only. Placement and legalization keep all
+other cells out of a region, and the five regions cover the whole north strip
+and east column, so the placement step removes them before repair, whose
+buffers on the east-west nets must stand in the north strip.
 
 Pins
 ~~~~
@@ -323,22 +368,35 @@ DEF to ``build/LEVEL/``.
      - ``face_pdn.tcl``, ``top_pdn.tcl``
      - power grid
    * - ``3_1_first_place``
-     - ``first_place.tcl``
-     - placement by wire length, for the chain order
+     - ``first_place.tcl``, ``top_regions.tcl``
+     - regions at the top, placement by wire length, for the chain order
    * - ``3_2_scan_stitch``
      - ``scan_stitch.tcl``
      - chains and lockup latches
    * - ``3_place``
      - ``place.tcl``
-     - timing-driven placement, tie cells, electrical repair, detailed placement
+     - timing-driven placement, legalization, tie cells, electrical and setup
+       repair, detailed placement
 
-``make flow-place LEVEL=crp_face`` also writes the timing report of each mode at
-the slow corner (``reports/place_MODE.txt``), a picture (``3_place.png``) and
-the face views for the top: ``crp_face.lef`` and ``crp_face_SS.lib`` and
-``crp_face_FF.lib``, each corner in a session of its own. The views take only
-the clocks that the FUNC_HI constraints create on ports, with no driving cell,
-derate, case analysis or generated clock, so that both camera clocks reach the
-pixel inputs through the mux and one set serves every mode.
+Placement repairs setup against the FUNC_HI constraints, with 20 ps of margin
+for the clock tree to come, and may use SLVT cells. Clock nets are estimated
+on M5, where the tree will be routed. Electrical repair cuts nets to 150 um,
+because the top's long nets need repeaters that no slew limit asks for.
+
+``make flow-place LEVEL=...`` also writes the timing report of each mode at
+the slow corner (``reports/place_MODE.txt``), with the count of cells by
+threshold, and a picture (``3_place.png``, and ``3_place_small.png`` about 600
+pixels wide). For the face it writes the views for the top: ``crp_face.lef``
+and ``crp_face_SS.lib``, ``crp_face_TT.lib`` and ``crp_face_FF.lib``, each
+corner in a session of its own. The views are timed with
+``constraints/crp_face/views.sdc``, which creates only the port clocks, with
+no driving cell, derate, case analysis or generated clock, so that both
+camera clocks reach the pixel inputs through the mux and one set serves every
+mode.
+
+Each stage runs again only when the content of one of its inputs, its
+settings or its command change (``scripts/stage.sh``), not for a newer date
+alone.
 
 ``make flow-check LEVEL=...`` holds a placed level to these notes and the
 specification's limits: utilization (63% in a face), macro orientation, a 1 um

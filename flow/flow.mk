@@ -6,7 +6,9 @@ MODES := FUNC_HI FUNC_LO SHIFT
 
 FACE_DIR := $(BUILD)/crp_face
 TOP_DIR := $(BUILD)/crp_top
-FACE_VIEWS := $(FACE_DIR)/crp_face.lef $(FACE_DIR)/crp_face_SS.lib $(FACE_DIR)/crp_face_FF.lib
+FACE_CORNERS := SS TT FF
+FACE_VIEWS := $(FACE_DIR)/crp_face.lef $(foreach corner,$(FACE_CORNERS),$(FACE_DIR)/crp_face_$(corner).lib)
+VIEWS_SDC := constraints/crp_face/views.sdc
 
 # Constraints of a level in a mode: $(call mode_sdc,LEVEL,MODE).
 SDC_DIR ?= constraints
@@ -19,18 +21,25 @@ export RTL_DIR := rtl
 # LEVEL SETTINGS
 crp_face_settings = LEVEL=crp_face LEVEL_DIR=$(FACE_DIR) NETLIST=$(FACE_DIR)/synth.v \
     MAX_ROUTING_LAYER=M6 SCAN_CLOCK_PORT=core_clk PLACE_DENSITY=0.60 \
-    FLOW_SDC=$(call mode_sdc,crp_face,FUNC_HI) LOOP_CELLS='*u_grid.accumulator*'
+    FLOW_SDC=$(call mode_sdc,crp_face,FUNC_HI) VIEWS_SDC=$(VIEWS_SDC) LOOP_CELLS='*u_grid.accumulator*'
 crp_top_settings = LEVEL=crp_top LEVEL_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/synth.v \
     MAX_ROUTING_LAYER=M7 SCAN_CLOCK_PORT=scan_clk PLACE_DENSITY=0.60 \
     FLOW_SDC=$(call mode_sdc,crp_top,FUNC_HI) LOOP_CELLS= \
-    FACE_LEF=$(FACE_DIR)/crp_face.lef FACE_LIB_SS=$(FACE_DIR)/crp_face_SS.lib FACE_LIB_FF=$(FACE_DIR)/crp_face_FF.lib
+    FACE_LEF=$(FACE_DIR)/crp_face.lef $(foreach corner,$(FACE_CORNERS),FACE_LIB_$(corner)=$(FACE_DIR)/crp_face_$(corner).lib)
 
-# Run a stage script: $(call run_stage,LEVEL,SCRIPT,LOG,MORE SETTINGS).
+# Run a stage script: $(call run_stage,LEVEL,SCRIPT,LOG,MORE SETTINGS,OUTPUTS).
+# A stage runs again only when the content of a prerequisite, the settings or the command change, never for a
+# date alone. Its outputs are the target and, for a database, the DEF beside it, unless OUTPUTS names them.
+stage_outputs = $(or $(1),$@ $(if $(filter %.odb,$@),$(@:.odb=.def)))
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
-	env $($(1)_settings) $(4) $(PNR_COMMAND) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
-	    || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+	@echo "$(1) $(3)"
+	@$(STAGE) $(BUILD)/$(1)/.stamps/$(3) -k "$(PNR_VERSION)" $(addprefix -i ,$^ $(STAGE_SOURCES)) \
+	    $(addprefix -o ,$(call stage_outputs,$(5))) -- \
+	    sh -c '"$$@" > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }' \
+	    stage env $($(1)_settings) $(4) $(PNR_COMMAND) $(2)
 endef
+STAGE_SOURCES := flow/setup.tcl /opt/signoff/sdc.tcl scripts/stage.sh
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan_util.tcl
 SCAN_SCRIPTS := flow/setup.tcl flow/scan_trace.tcl
@@ -42,8 +51,8 @@ $(FACE_DIR)/1_floorplan.odb: flow/face_floorplan.tcl $(FLOORPLAN_SCRIPTS) $(FACE
 $(FACE_DIR)/2_pdn.odb: flow/face_pdn.tcl $(FACE_DIR)/1_scan.odb
 	$(call run_stage,crp_face,$<,2_pdn)
 
-$(FACE_DIR)/crp_face_%.lib: flow/face_abstract.tcl $(FACE_DIR)/3_place.odb
-	$(call run_stage,crp_face,$<,abstract_$*,CORNER=$*)
+$(FACE_DIR)/crp_face_%.lib: flow/face_abstract.tcl $(FACE_DIR)/3_place.odb $(VIEWS_SDC) constraints/crp_face/cameras.sdc
+	$(call run_stage,crp_face,$<,abstract_$*,CORNER=$*,$@ $(if $(filter SS,$*),$(FACE_DIR)/crp_face.lef))
 
 # The abstract LEF comes with the slow view.
 $(FACE_DIR)/crp_face.lef: $(FACE_DIR)/crp_face_SS.lib
@@ -60,7 +69,7 @@ define level_stages
 $(BUILD)/$(1)/1_scan.odb: flow/scan_swap.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/1_floorplan.odb
 	$$(call run_stage,$(1),$$<,1_scan)
 
-$(BUILD)/$(1)/3_1_first_place.odb: flow/first_place.tcl $(BUILD)/$(1)/2_pdn.odb
+$(BUILD)/$(1)/3_1_first_place.odb: flow/first_place.tcl $(BUILD)/$(1)/2_pdn.odb $(if $(filter crp_top,$(1)),flow/top_regions.tcl)
 	$$(call run_stage,$(1),$$<,3_1_first_place)
 
 $(BUILD)/$(1)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/3_1_first_place.odb
@@ -69,14 +78,18 @@ $(BUILD)/$(1)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(SCAN_SCRIPTS) $(BUILD)
 $(BUILD)/$(1)/3_place.odb: flow/place.tcl $(BUILD)/$(1)/3_2_scan_stitch.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
 	$$(call run_stage,$(1),$$<,3_place)
 
-$(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.odb
+$(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
 	$$(call run_stage,$(1),$$<,report_$$*,MODE=$$* MODE_SDC=$$(call mode_sdc,$(1),$$*))
 
-$(BUILD)/$(1)/3_place.png: scripts/layout_picture.tcl $(BUILD)/$(1)/3_place.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/3_place.def PNG=$$@ \
+# The picture comes in full and at about 600 px wide.
+$(BUILD)/$(1)/3_place.png: scripts/layout_picture.tcl $(BUILD)/$(1)/3_place.odb $(if $(filter crp_top,$(1)),$(FACE_DIR)/crp_face.lef)
+	@$(STAGE) $(BUILD)/$(1)/.stamps/picture $$(addprefix -i ,$$^ scripts/stage.sh) \
+	    -o $$@ -o $(BUILD)/$(1)/3_place_small.png -- \
+	    sh -c '"$$$$@" > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }' \
+	    picture env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/3_place.def PNG=$$@ \
+	    SMALL_PNG=$(BUILD)/$(1)/3_place_small.png SMALL_WIDTH=600 \
 	    $(if $(filter crp_top,$(1)),FACE_LEF=$(FACE_DIR)/crp_face.lef) \
-	    $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
-	    || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+	    $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
 endef
 $(eval $(call level_stages,crp_face))
 $(eval $(call level_stages,crp_top))

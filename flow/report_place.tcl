@@ -29,8 +29,32 @@ if {[info exists ::env(LOOP_CELLS)] && $::env(LOOP_CELLS) ne ""} {
   }
 }
 
+# THRESHOLD FLAVOURS
+# Tap, fill and decap cells are not counted.
+array set flavour {L 0 R 0 SL 0}
+set standard 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} { continue }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+    incr flavour($vt)
+    incr standard
+  }
+}
+puts [format "\ncells %d: LVT %d, RVT %d, SLVT %d, SLVT share %.1f%%" $standard \
+        $flavour(L) $flavour(R) $flavour(SL) [expr {100.0 * $flavour(SL) / max($standard, 1)}]]
+
 puts "\nworst paths"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -format full_clock_expanded
 
 sta::redirect_file_end
+
+# ROUTABILITY
+# A trial route of a copy, once a level. Its summary (GRT-9041) goes to the log.
+if {$mode eq "FUNC_HI"} {
+  set routable [check_routability -allow_congestion -report_file $level_dir/reports/place_congestion.rpt]
+  set report [open $level_dir/reports/place_$mode.txt a]
+  puts $report "\ntrial route: [expr {$routable ? "routes" : "does not route"}], crowded places in place_congestion.rpt"
+  close $report
+}

@@ -13,9 +13,17 @@ read_def $::env(DEF)
 
 # Standard cells are drawn only where a row is at least about one pixel tall,
 # so the picture stays at 0.25 um a pixel.
-save_image -resolution 0.25 \
-  -display_option {Misc/Instances/Names false} \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} \
-  $::env(PNG)
+set options {
+  -display_option {Misc/Instances/Names false}
+  -display_option {Nets/Power false}
+  -display_option {Nets/Ground false}
+  -display_option {Instances/Physical/* false}
+}
+save_image -resolution 0.25 {*}$options $::env(PNG)
+
+# SMALL PICTURE
+if {[info exists ::env(SMALL_PNG)]} {
+  set die [[ord::get_db_block] getDieArea]
+  set width [ord::dbu_to_microns [$die dx]]
+  save_image -resolution [expr {max(0.25, $width / $::env(SMALL_WIDTH))}] {*}$options $::env(SMALL_PNG)
+}

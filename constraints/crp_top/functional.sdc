@@ -46,7 +46,22 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 320 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
+# scan_en is 0 here, so scan_in reaches only scan inputs that no flop selects, and scan_out carries the chain ends,
+# which no functional path uses. Setup from and to these ports is therefore removed, and hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# Between the faces the chains run from each face's scan_out pins through lockup latches into the next face's scan_in
+# pins, which inside the face reach only scan inputs as well.
+set_false_path -setup -through [get_pins {u_face*/scan_out[*]}]
+set_false_path -setup -to [get_pins {u_face*/scan_in[*]}]
+
 # RESETS
 # Every reset passes a synchronizer in each domain it reaches, at the top or inside a face, so only the wire to the first stages is bounded.
-set_max_delay 709.2 -ignore_clock_latency -from [get_ports {core_rst_n pix*_rst_n}]
+set_max_delay 709.2 -ignore_clock_latency -from [get_ports {pix*_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pix*_rst_n}]
+
+# core_rst_n runs about 900 um from its pin to the north edge of face 0, and about 300 um more inside to the face's
+# synchronizers. Two core periods let a face leave reset up to three cycles after the top's decoder. A command takes
+# at least five cycles from its first beat to a face's register bus, so no access can reach a face still in reset.
+set_max_delay 1418.4 -ignore_clock_latency -from [get_ports core_rst_n]

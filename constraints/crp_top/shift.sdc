@@ -40,5 +40,8 @@ set_output_delay {*}$scan_outside -min 0 $shift_outputs
 
 # RESETS
 # Every reset passes a synchronizer in each domain it reaches, at the top or inside a face, so only the wire to the first stages is bounded.
-set_max_delay 709.2 -ignore_clock_latency -from [get_ports {core_rst_n pix*_rst_n}]
+set_max_delay 709.2 -ignore_clock_latency -from [get_ports {pix*_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pix*_rst_n}]
+
+# core_rst_n takes the bound of the functional modes, two core periods, for its 1,200 um to the synchronizers of face 0.
+set_max_delay 1418.4 -ignore_clock_latency -from [get_ports core_rst_n]

@@ -1,0 +1,115 @@
+# REGIONS
+# Each face's slice of the top (relay and result registers, close and region
+# logic) is held to the north strip above that face, widened by half a channel
+# on either side, and the command decoder, register file, sorter and box output
+# to the east column. Only registers and macros keep their RTL names after
+# synthesis, so the logic is found by its wiring: a cell joins a region when
+# every register or memory that it feeds through logic lies in that region.
+# Cells that feed several regions stay free.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set halo [ord::microns_to_dbu 1.08]
+
+proc region_of {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^g_face\[?([0-9]+)\]?\.} $name -> n]} {
+    return $n
+  }
+  if {[regexp {^u_(cmd|regs|sorter|box_out|core_reset|core_root)\.} $name]} {
+    return east
+  }
+  return ""
+}
+
+proc is_sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
+}
+
+# LOGIC BEHIND THE REGISTERS
+# owner(cell) is the one region that the cell feeds, or "shared".
+array set owner {}
+set front {}
+foreach inst [$block getInsts] {
+  if {![is_sequential $inst]} { continue }
+  set n [region_of [$inst getName]]
+  if {$n ne ""} { lappend front [list $inst $n] }
+}
+while {[llength $front]} {
+  set next {}
+  foreach item $front {
+    lassign $item inst n
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} { continue }
+        set source [$driver getInst]
+        if {[is_sequential $source]} { continue }
+        set key [$source getName]
+        if {![info exists owner($key)]} {
+          set owner($key) $n
+          lappend next [list $source $n]
+        } elseif {$owner($key) ne $n && $owner($key) ne "shared"} {
+          set owner($key) shared
+          lappend next [list $source shared]
+        }
+      }
+    }
+  }
+  set front $next
+}
+
+# BOXES
+set faces {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "crp_face"} {
+    lappend faces [list $inst [[$inst getBBox] xMin]]
+  }
+}
+set faces [lsort -integer -index 1 $faces]
+set channel [expr {[[[lindex $faces 1 0] getBBox] xMin] - [[[lindex $faces 0 0] getBBox] xMax]}]
+
+for {set n 0} {$n < [llength $faces]} {incr n} {
+  set box [[lindex $faces $n 0] getBBox]
+  set x0 [expr {max([$core xMin], [$box xMin] - $channel / 2)}]
+  set x1 [expr {min([$core xMax], [$box xMax] + $channel / 2)}]
+  set boxes($n) [list $x0 [expr {[$box yMax] + $halo}] $x1 [$core yMax]]
+}
+set boxes(east) [list [lindex $boxes(3) 2] [$core yMin] [$core xMax] [$core yMax]]
+
+foreach name [array names boxes] {
+  set region [odb::dbRegion_create $block "region_$name"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$boxes($name)
+  set region_group($name) [odb::dbGroup_create $region "region_$name"]
+  set registers($name) 0
+  set logic($name) 0
+}
+
+set shared 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} { continue }
+  set name [region_of [$inst getName]]
+  if {$name ne "" && [is_sequential $inst]} {
+    $region_group($name) addInst $inst
+    incr registers($name)
+  } elseif {[info exists owner([$inst getName])]} {
+    set name $owner([$inst getName])
+    if {$name eq "shared"} {
+      incr shared
+    } else {
+      $region_group($name) addInst $inst
+      incr logic($name)
+    }
+  }
+}
+foreach name [lsort [array names boxes]] {
+  lassign $boxes($name) x0 y0 x1 y1
+  puts [format "region_%s: x %.3f to %.3f, y %.3f to %.3f um, %d registers, %d logic cells" $name \
+          [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] \
+          [ord::dbu_to_microns $y1] $registers($name) $logic($name)]
+}
+puts "$shared logic cells feed several regions and stay free"

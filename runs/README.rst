@@ -1,0 +1,227 @@
+Layout runs
+===========
+
+Each row is one placement of a level at the slow corner (SS), timed with
+placement parasitics and ideal clocks, with the scan flops, lockup latches and
+clock gates in. WNS and TNS are the worse of FUNC_HI and FUNC_LO, which came
+out equal in every run. Hold is not judged before the clock tree. Overflow is
+the busiest spot of the router's trial route (``check_routability``), as a
+share of what detailed routing fills with ease, and no run has been routed, so
+there is no DRC count yet. Area is the report's design area with the macros,
+and utilization is that area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization
+   * - face-00
+     - crp_face
+     - placement, electrical repair only
+     - -177.1
+     - -8,238.7
+     - not judged
+     - not checked
+     - not routed
+     - 24,030
+     - 57.7%
+   * - face-01 (:doc:`face-01`)
+     - crp_face
+     - placement with timing repair
+     - -0.7
+     - -0.7
+     - not judged
+     - not checked
+     - not routed
+     - 24,261
+     - 58.3%
+   * - face-02
+     - crp_face
+     - as face-01, 20 ps setup margin
+     - -8.7
+     - -16.3
+     - not judged
+     - not checked
+     - not routed
+     - 24,279
+     - 58.3%
+   * - face-03 (:doc:`face-03`)
+     - crp_face
+     - as face-02, SLVT open to repair
+     - +30.1
+     - 0
+     - not judged
+     - 132%
+     - not routed
+     - 24,233
+     - 58.2%
+   * - face-04 (:doc:`face-03`)
+     - crp_face
+     - as face-03, legalized before repair
+     - +35.9
+     - 0
+     - not judged
+     - 132%
+     - not routed
+     - 24,236
+     - 58.2%
+   * - top-00
+     - crp_top
+     - placement, electrical repair only
+     - -1,724.3
+     - -137,231
+     - not judged
+     - not checked
+     - not routed
+     - 185,388
+     - 82.3%
+   * - top-01 (:doc:`top-01`)
+     - crp_top
+     - placement with timing repair, regions on registers
+     - -11,675.1
+     - -16,047,963
+     - not judged
+     - not checked
+     - not routed
+     - 194,661
+     - 86.4%
+   * - top-02
+     - crp_top
+     - as top-01, regions with their logic
+     - -3,010.6
+     - -858,317
+     - not judged
+     - not checked
+     - not routed
+     - 185,861
+     - 82.5%
+   * - top-03
+     - crp_top
+     - as top-02, wires cut to 150 um
+     - -3,313.8
+     - -827,785
+     - not judged
+     - not checked
+     - not routed
+     - 185,841
+     - 82.5%
+   * - top-04 (:doc:`top-04`)
+     - crp_top
+     - as top-03, regions removed before repair
+     - -2,167.0
+     - -108,954
+     - not judged
+     - not checked
+     - not routed
+     - 185,547
+     - 82.3%
+   * - top-05 (:doc:`top-05`)
+     - crp_top
+     - as top-04, legalized before repair
+     - -473.1
+     - -11,399
+     - not judged
+     - not checked
+     - not routed
+     - 185,460
+     - 82.3%
+   * - top-06
+     - crp_top
+     - as top-05, placement to 3% overflow
+     - -401.4
+     - -13,803
+     - not judged
+     - not checked
+     - not routed
+     - 185,554
+     - 82.3%
+   * - top-07 (:doc:`top-07`)
+     - crp_top
+     - as top-05, east column region, face scan inputs false in functional modes
+     - +48.4 (registers)
+     - 0
+     - not judged
+     - not checked
+     - not routed
+     - 185,445
+     - 82.3%
+   * - top-08 (:doc:`top-07`)
+     - crp_top
+     - as top-07, face chain ends false as well, reset bound in SHIFT
+     - +48.0 (registers)
+     - 0
+     - not judged
+     - 124%
+     - not routed
+     - 185,479
+     - 82.3%
+   * - top-09 (:doc:`top-07`)
+     - crp_top
+     - as top-08, face chain ends taken through their pins
+     - +52.1
+     - 0
+     - not judged
+     - 122%
+     - not routed
+     - 185,509
+     - 82.3%
+   * - top-10 (:doc:`top-07`)
+     - crp_top
+     - top-09 repeated
+     - +30.8
+     - 0
+     - not judged
+     - 128%
+     - not routed
+     - 185,653
+     - 82.4%
+
+face-02 and top-06 were tried and dropped. At top-07 and top-08 the report
+gives 0.0 ps, which is lockup latches borrowing time at their D pins (see
+:doc:`top-07`), and the table gives the worst path that ends at a register
+or a port instead.
+
+The top runs up to top-06 read the face views of face-03, and those from
+top-07 on the views of face-04.
+
+Early sign-off
+--------------
+
+The early check (``signoff run ... --early``) was run on the placed DEF of
+face-04 and top-10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - verdict
+   * - crp_top
+     - ``signoff/crp_top.toml`` as committed
+     - SIGNOFF PARTIAL, lock, placement, constrained, exceptions and sdc pass
+   * - crp_face
+     - ``signoff/crp_face.toml`` as committed
+     - SIGNOFF FAIL in sdc
+   * - crp_face
+     - a copy with the pixel port entries ahead of ``name = "*"``
+     - SIGNOFF PARTIAL, all five pass
+
+The face fails because the first ``[[timing.port]]`` entry that matches a
+port binds it, and the face's ``name = "*"`` entry for FUNC_HI and FUNC_LO
+stands ahead of the pixel entries::
+
+  fail input_delay/FUNC_HI: pix_data[0], pix_data[10], pix_data[11] and 64 more:
+       [0.1, 1.28] ns as written at SS (min at most 0, max at least 0.4255)
+
+The top's check also notes that the setup false paths through the faces'
+scan pins (``functional.sdc`` lines 56 and 57) lie inside one clock and need
+the project's proof or an assertion that ``scan_en`` is 0 in the functional
+modes.
