@@ -29,7 +29,7 @@ of the plan added rows R2-1 and R2-2.
      - 12-bit cells. Each cell holds three raw rows as a ring, two dilated
        mask bits and the previous closed row's label, 48 bits in the three
        ``fakeram7_128x64`` macros.
-     - bench run ``test=widths`` (64 and 16,384 pixels)
+     - bench runs ``test=wide`` (16,384 pixels) and ``test=workload``
    * - DR-3
      - Line 0 was differenced against the previous frame's last line or
        against uninitialised SRAM, so identical frames gave different boxes.
@@ -37,19 +37,19 @@ of the plan added rows R2-1 and R2-2.
      - The first line after any frame end, reset or rate switch casts no
        votes and is not read from the line buffer. The last pixel of a line
        casts no vote.
-     - bench run ``test=repeat``, gate-level runs from random starts
+     - bench run ``test=repeat`` (gate-level runs from random starts not yet run)
    * - DR-4
      - A core reset moved the mux to ``pclk_hi`` under a running ``pclk_lo``
        camera.
      - serious
      - After any reset the pixel port stays closed until RATE is written.
-     - bench run ``test=resets`` (core reset on a ``pclk_lo`` face)
+     - bench run ``test=core_reset`` (core reset on a ``pclk_lo`` face)
    * - DR-5
      - A ready output could accept a beat on the edge that starts a reset.
      - serious
      - Assertion and release of every reset are synchronized, and the
        registered reset gates every ready and valid output (revised by R2-1).
-     - bench run ``test=resets`` (reset in each cycle of a transfer)
+     - bench run ``test=core_reset`` (reset swept across transfers)
    * - DR-6
      - With back-to-back short frames and a stalled box stream, a new frame
        could overwrite an undrained box table.
@@ -57,7 +57,7 @@ of the plan added rows R2-1 and R2-2.
      - The sorter reads a table in one pass. A table not read before the
        face's next frame needs it drops the older frame whole, counted in
        DROPS_N. The drain time is derived in the plan.
-     - bench run ``test=backpressure``
+     - bench run ``test=drops``
    * - DR-7
      - With north-edge face clock pins the core trunk to face 0 was 720 to
        810 um, 350 to 390 ps against 300.
@@ -83,7 +83,7 @@ of the plan added rows R2-1 and R2-2.
        cells would empty it.
      - minor
      - Outside the frame the dilate reads clear and the erode reads set.
-     - bench run ``test=workload`` (64x512 frames with boxes)
+     - bench runs ``test=workload`` and ``test=rate`` (64x512 frames with boxes)
    * - DR-11
      - The lattice assumed GRIDS = 4.
      - minor
@@ -96,7 +96,7 @@ of the plan added rows R2-1 and R2-2.
      - minor
      - The minimum length (16 ``pclk_lo`` cycles) includes the dead time, and
        the core side leaves reset only after the pixel side acknowledges.
-     - bench run ``test=resets`` (pixel reset at minimum length in a switch)
+     - bench run ``test=pixel_reset`` (pixel reset at minimum length in a switch)
    * - DR-13
      - A RATE write with the current value discarded a frame.
      - minor
@@ -117,7 +117,7 @@ of the plan added rows R2-1 and R2-2.
      - Assertion is synchronized as well as release, in every domain that a
        reset enters. The registered signal drives both the logic reset and
        the port gating, and its latency is inside the minimum reset length.
-     - bench run ``test=resets``, crossing check of the reset synchronizers
+     - bench runs ``test=core_reset`` and ``test=pixel_reset``, crossing check of the reset synchronizers (not yet run)
    * - R2-2
      - Nothing defined the 257th region of a frame, nor whether merged
        entries are reused.
@@ -126,4 +126,4 @@ of the plan added rows R2-1 and R2-2.
        frame. A merge keeps the lower entry. With all 256 allocated, a cell
        that would start a region is left out and counted in OVERFLOW_N, and
        the packet header flags it.
-     - bench run ``test=overflow`` (more than 256 regions)
+     - bench run ``test=wide`` (257 regions in one frame)

@@ -287,14 +287,15 @@ module crp_face
   // A pair read from the FIFO in cycle t is a valid pair in cycle t + 2 and
   // sits in the grids' last position stage in cycle t + 7, so its votes reach
   // the accumulators on the 9th edge. Grid 0 has no offset, so every voting
-  // pair shows there.
+  // pair shows there. The checks wait for the reset port as well, because
+  // the synchronized reset is unknown until the port's level has reached it.
   property pair_was_read;
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
       pair_valid |-> $past(u_ingest.fifo_read, 2);
   endproperty
 
   property vote_depth;
-    @(posedge core_clk) disable iff (!core_reset_n)
+    @(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
       g_grid[0].u_grid.position[7].vote_b == $past(pair_valid && line_votes, 5);
   endproperty
 
