@@ -46,13 +46,15 @@ and 2.0% in height, keeping the top near 1.6:1.
      - 24,030 um2, 57.7% of the core
    * - after timing repair at placement
      - 24,233 um2, 58.2% of the core
+   * - after the clock trees, routing and repair
+     - 24,403 um2, 58.6% of the core
 
 The swap to scan flops adds about 0.07 um2 a flop (about 780 um2 for 10,750
 flops). Setup repair at placement took only 0.5 point, because most of its
-changes swap thresholds in place. We keep the outline. The clock tree, the
-hold buffers and repair after routing are still expected to add 2 to 3
-points, so the face should end near 60 to 61% after routing, under the 63%
-limit.
+changes swap thresholds in place. The clock trees, about 1,700 hold buffers
+and repair after routing added only 0.4 point more, because the memories are
+clocked early and need almost no hold buffers. The routed face stands at
+58.6%, under the specification's 63%. We keep the outline.
 
 Bands
 ~~~~~
@@ -86,11 +88,11 @@ two sides.
      - 198.48
      - grid 0 in the west channel, grid 1 in the east channel
    * - histogram, high
-     - 198.48
-     - 282.48
+     - 198.96
+     - 282.96
      - grid 2 in the west channel, grid 3 in the east channel
    * - north strip
-     - 282.48
+     - 282.96
      - 321.3
      - classifier and register slave, beside the north pins
 
@@ -98,8 +100,10 @@ The four macro widths take 66.88 of the 130.032 um core, which leaves two
 channels of 31.6 um. Columns start at x = 1.08 (FN), 49.356 (N), 66.076 (FN)
 and 114.372 (N), on the site grid, so the west channel is 31.556 um and the
 east one 31.576 um wide. Band bottoms are multiples of 0.048 um, which puts
-every macro pin on an M4 track. The two histogram bands abut, so a grid's
-channel runs unbroken from the gradient strip to the classifier.
+every macro pin on an M4 track. The two histogram bands stand 0.48 um apart,
+so a grid's channel runs almost unbroken from the gradient strip to the
+classifier. Where they abutted, the pin shapes of the stacked macros met at
+their corners and broke the M4 spacing rule.
 
 The gradient strip is narrow on purpose. The gradient lanes are small, and the
 strip mainly carries the bin and weight bus to four grids, up to 170 um away,
@@ -118,6 +122,17 @@ global placement out, so that the pin escapes on M4 route and the hold buffers
 of the memory inputs find room there after the clock tree. Tap cells stand at a
 distance of 25 um in every row. The narrowest row pieces of the face, in the
 channels, are over 29 um wide, so none is left without a tap.
+
+Clock mux region
+~~~~~~~~~~~~~~~~
+
+The glitch-free mux (``u_clk_mux``: its clock gates, OR, root mux, enable
+flops and status synchronizer) is held for global placement to a region of
+14 x 16 um at the west end of the south strip, beside the camera clock pins.
+Left free, the placer put it at the north edge next to the register slave that
+drives its select, and both camera clocks then crossed the face twice on their
+way to the pixel capture. Like the regions of the top, this one is removed
+before repair.
 
 Pins
 ~~~~
@@ -140,11 +155,11 @@ Pins
    * - west
      - M4
      - ``scan_in[3:0]`` and ``scan_in[7:4]``
-     - y 3.08 to 16.44 and 286.48 to 319.3
+     - y 3.08 to 16.44 and 286.96 to 319.3
    * - east
      - M4
      - ``scan_out[3:0]`` and ``scan_out[7:4]``
-     - y 3.08 to 16.44 and 286.48 to 319.3
+     - y 3.08 to 16.44 and 286.96 to 319.3
 
 The south order is the face 0 group of the hub pin list with the face index
 dropped, so each top pixel pin can stand exactly below its face pin. The
@@ -346,6 +361,42 @@ face clocked by that face's ``core_clk`` pin, and then through the top's own
 flops to ``scan_out[k]``. ``scan_en`` is wired to every SE pin directly, and
 the placement's repair builds its buffer tree.
 
+Clock trees
+-----------
+
+Face
+~~~~
+
+The face has two trees. The core tree starts at the ``core_clk`` pin in the
+middle of the south edge and reaches about 10,200 registers. The pixel tree
+starts at the pixel root mux (``u_clk_mux.u_root_mux``) and reaches the 617
+pixel capture and FIFO write registers in the south strip. Both are built of
+SLVT buffers (BUFx4f to BUFx12f, BUFx16f at the root) with a skew limit of
+40 ps, which leaves 20 ps of the specification's 60 ps for routing, and a slew
+aim of 60 ps at the registers at SS. Clock wires are estimated on M5.
+
+Three loads are kept off the trees while they are built:
+
+- The scan input of the pixel root mux. The tree builder would otherwise
+  treat it as a gate whose tree must come early and run the core tree to the
+  mux first.
+- The memory clock pins. The builder would balance the memories apart from
+  the registers. After the tree each memory gets a copy of the buffer that
+  drives its nearest leaf, fed from the same net, so that it is clocked one
+  stage, about 40 ps, before the registers around it. The fakeram inputs ask
+  50 ps of hold, and the setup slack that this costs at them is over 300 ps.
+- The camera clocks. Each reaches only two enable flops and its clock gate,
+  and gets one buffer by hand.
+
+The constraints are read again once the trees stand (``clock_tree_built``),
+so that the port budgets count from the mean clock arrival at the registers.
+Setup and hold are then repaired in FUNC_HI and SHIFT at SS and FF together,
+with a hold margin of 10 ps, because flat timing at the top reads hold inside
+a face a few picoseconds worse. SHIFT is loaded as well, because in shift the
+pixel tree takes the scan clock through the root mux, and the paths between
+the two trees and through the lockup latches are timed only there. FUNC_LO differs from FUNC_HI only
+in the pixel input delays and is checked in the reports.
+
 Stages
 ------
 
@@ -368,8 +419,8 @@ DEF to ``build/LEVEL/``.
      - ``face_pdn.tcl``, ``top_pdn.tcl``
      - power grid
    * - ``3_1_first_place``
-     - ``first_place.tcl``, ``top_regions.tcl``
-     - regions at the top, placement by wire length, for the chain order
+     - ``first_place.tcl``, ``face_regions.tcl``, ``top_regions.tcl``
+     - regions, placement by wire length, for the chain order
    * - ``3_2_scan_stitch``
      - ``scan_stitch.tcl``
      - chains and lockup latches
@@ -377,6 +428,16 @@ DEF to ``build/LEVEL/``.
      - ``place.tcl``
      - timing-driven placement, legalization, tie cells, electrical and setup
        repair, detailed placement
+   * - ``4_cts``
+     - ``face_cts.tcl``
+     - clock trees, memory clocks, setup and hold repair with the tree
+   * - ``5_route``
+     - ``route.tcl``
+     - global route, repair, antenna check, detailed route, hold repair on
+       extracted wires
+   * - ``6_final``
+     - ``final.tcl``
+     - fill, checks, netlist (``6_final.v``) and parasitics (``6_final.spef``)
 
 Placement repairs setup against the FUNC_HI constraints, with 20 ps of margin
 for the clock tree to come, and may use SLVT cells. Clock nets are estimated
@@ -386,11 +447,18 @@ because the top's long nets need repeaters that no slew limit asks for.
 ``make flow-place LEVEL=...`` also writes the timing report of each mode at
 the slow corner (``reports/place_MODE.txt``), with the count of cells by
 threshold, and a picture (``3_place.png``, and ``3_place_small.png`` about 600
-pixels wide). For the face it writes the views for the top: ``crp_face.lef``
-and ``crp_face_SS.lib``, ``crp_face_TT.lib`` and ``crp_face_FF.lib``, each
-corner in a session of its own. The views are timed with
-``constraints/crp_face/views.sdc``, which creates only the port clocks, with
-no driving cell, derate, case analysis or generated clock, so that both
+pixels wide).
+
+``make flow-cts``, ``flow-route`` and ``flow-final`` build the later stages.
+``flow-final`` also writes ``6_final.gds`` (``merge_gds.py``, which streams
+the DEF with KLayout and puts the kit's cell layouts into it; the fakeram
+macros have abstracts only) and ``reports/6_final_timing.txt``, the slack of
+every mode at SS and FF with the clock latencies and skews. For the face it
+writes the views for the top from the routed face and its extracted
+parasitics: ``crp_face.lef`` and ``crp_face_SS.lib``, ``crp_face_TT.lib`` and
+``crp_face_FF.lib``, each corner in a session of its own. The views are timed
+with ``constraints/crp_face/views.sdc``, which creates only the port clocks,
+with no driving cell, derate, case analysis or generated clock, so that both
 camera clocks reach the pixel inputs through the mux and one set serves every
 mode.
 

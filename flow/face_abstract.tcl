@@ -1,13 +1,13 @@
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 3_place
+load_stage 6_final
 
 # VIEW CONSTRAINTS
 # Only the port clocks, so that the top pays drivers, derates and the choice of
-# camera clock once, in its own constraints.
+# camera clock once, in its own constraints. The arcs carry the latency of the
+# routed trees.
 read_sdc $::env(VIEWS_SDC)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $level_dir/6_final.spef
 report_clock_properties
 
 # VIEWS

@@ -39,7 +39,10 @@ set column_orient {MY R0 MY R0}
 
 set linebuf_y 19.44
 set hist_low_y 114.48
-set hist_high_y [expr {$hist_low_y + $ram_height}]
+# The two histogram bands stand 0.48 um apart. Abutted, the M4 pin shapes of
+# the macros meet at their corners and break the M4 spacing rule.
+set band_gap 0.48
+set hist_high_y [expr {$hist_low_y + $ram_height + $band_gap}]
 
 proc place_band {names y} {
   if {[llength $names] != 4} {

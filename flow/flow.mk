@@ -21,11 +21,20 @@ export RTL_DIR := rtl
 # LEVEL SETTINGS
 crp_face_settings = LEVEL=crp_face LEVEL_DIR=$(FACE_DIR) NETLIST=$(FACE_DIR)/synth.v \
     MAX_ROUTING_LAYER=M6 SCAN_CLOCK_PORT=core_clk PLACE_DENSITY=0.60 \
-    FLOW_SDC=$(call mode_sdc,crp_face,FUNC_HI) VIEWS_SDC=$(VIEWS_SDC) LOOP_CELLS='*u_grid.accumulator*'
+    FLOW_SDC=$(call mode_sdc,crp_face,FUNC_HI) SHIFT_SDC=$(call mode_sdc,crp_face,SHIFT) VIEWS_SDC=$(VIEWS_SDC) \
+    LOOP_CELLS='*u_grid.accumulator*'
 crp_top_settings = LEVEL=crp_top LEVEL_DIR=$(TOP_DIR) NETLIST=$(TOP_DIR)/synth.v \
     MAX_ROUTING_LAYER=M7 SCAN_CLOCK_PORT=scan_clk PLACE_DENSITY=0.60 \
-    FLOW_SDC=$(call mode_sdc,crp_top,FUNC_HI) LOOP_CELLS= \
+    FLOW_SDC=$(call mode_sdc,crp_top,FUNC_HI) SHIFT_SDC=$(call mode_sdc,crp_top,SHIFT) LOOP_CELLS= \
     FACE_LEF=$(FACE_DIR)/crp_face.lef $(foreach corner,$(FACE_CORNERS),FACE_LIB_$(corner)=$(FACE_DIR)/crp_face_$(corner).lib)
+
+KLAYOUT ?= klayout
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(ram).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Stages from the clock tree on repair setup and hold at the slow and the fast corner together.
+REPAIR_SETTINGS := CORNERS='SS FF' HOLD_MARGIN=10
 
 # Run a stage script: $(call run_stage,LEVEL,SCRIPT,LOG,MORE SETTINGS,OUTPUTS).
 # A stage runs again only when the content of a prerequisite, the settings or the command change, never for a
@@ -51,7 +60,12 @@ $(FACE_DIR)/1_floorplan.odb: flow/face_floorplan.tcl $(FLOORPLAN_SCRIPTS) $(FACE
 $(FACE_DIR)/2_pdn.odb: flow/face_pdn.tcl $(FACE_DIR)/1_scan.odb
 	$(call run_stage,crp_face,$<,2_pdn)
 
-$(FACE_DIR)/crp_face_%.lib: flow/face_abstract.tcl $(FACE_DIR)/3_place.odb $(VIEWS_SDC) constraints/crp_face/cameras.sdc
+$(FACE_DIR)/4_cts.odb: flow/face_cts.tcl $(FACE_DIR)/3_place.odb $(wildcard $(SDC_DIR)/crp_face/*.sdc)
+	$(call run_stage,crp_face,$<,4_cts,$(REPAIR_SETTINGS) CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 CTS_SETUP_MARGIN=10)
+
+# The views come from the routed face and its extracted parasitics.
+$(FACE_DIR)/crp_face_%.lib: flow/face_abstract.tcl $(FACE_DIR)/6_final.odb $(FACE_DIR)/6_final.spef \
+    $(VIEWS_SDC) constraints/crp_face/cameras.sdc
 	$(call run_stage,crp_face,$<,abstract_$*,CORNER=$*,$@ $(if $(filter SS,$*),$(FACE_DIR)/crp_face.lef))
 
 # The abstract LEF comes with the slow view.
@@ -69,7 +83,7 @@ define level_stages
 $(BUILD)/$(1)/1_scan.odb: flow/scan_swap.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/1_floorplan.odb
 	$$(call run_stage,$(1),$$<,1_scan)
 
-$(BUILD)/$(1)/3_1_first_place.odb: flow/first_place.tcl $(BUILD)/$(1)/2_pdn.odb $(if $(filter crp_top,$(1)),flow/top_regions.tcl)
+$(BUILD)/$(1)/3_1_first_place.odb: flow/first_place.tcl $(BUILD)/$(1)/2_pdn.odb flow/$(if $(filter crp_top,$(1)),top,face)_regions.tcl
 	$$(call run_stage,$(1),$$<,3_1_first_place)
 
 $(BUILD)/$(1)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/3_1_first_place.odb
@@ -80,6 +94,26 @@ $(BUILD)/$(1)/3_place.odb: flow/place.tcl $(BUILD)/$(1)/3_2_scan_stitch.odb $(wi
 
 $(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
 	$$(call run_stage,$(1),$$<,report_$$*,MODE=$$* MODE_SDC=$$(call mode_sdc,$(1),$$*))
+
+$(BUILD)/$(1)/5_route.odb: flow/route.tcl $(BUILD)/$(1)/4_cts.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
+	$$(call run_stage,$(1),$$<,5_route,$(REPAIR_SETTINGS) ROUTE_SETUP_MARGIN=5)
+
+$(BUILD)/$(1)/6_final.odb: flow/final.tcl $(BUILD)/$(1)/5_route.odb
+	$$(call run_stage,$(1),$$<,6_final,,$$@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef)
+
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
+
+$(BUILD)/$(1)/6_final.gds: flow/merge_gds.py $(BUILD)/$(1)/6_final.def $(if $(filter crp_top,$(1)),$(FACE_DIR)/6_final.gds)
+	@echo "$(1) gds"
+	@$(STAGE) $(BUILD)/$(1)/.stamps/gds $$(addprefix -i ,$$^ scripts/stage.sh) -o $$@ -- \
+	    sh -c '"$$$$@" > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }' \
+	    gds $(KLAYOUT) -zz -r flow/merge_gds.py -rd design=$(BUILD)/$(1)/6_final.def -rd out=$$@ \
+	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(if $(filter crp_top,$(1)),$(FACE_DIR)/crp_face.lef)" \
+	    -rd cells="$(GDS_CELLS) $(if $(filter crp_top,$(1)),$(FACE_DIR)/6_final.gds)" -rd empty='fakeram.*'
+
+$(BUILD)/$(1)/reports/%_timing.txt: flow/report_timing.tcl $(BUILD)/$(1)/%.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
+	$$(call run_stage,$(1),$$<,report_$$*,$(REPAIR_SETTINGS) STAGE=$$* \
+	    PARASITICS=$$(if $$(filter 6_final,$$*),extracted,placement) FUNC_LO_SDC=$$(call mode_sdc,$(1),FUNC_LO))
 
 # The picture comes in full and at about 600 px wide.
 $(BUILD)/$(1)/3_place.png: scripts/layout_picture.tcl $(BUILD)/$(1)/3_place.odb $(if $(filter crp_top,$(1)),$(FACE_DIR)/crp_face.lef)
@@ -95,12 +129,19 @@ $(eval $(call level_stages,crp_face))
 $(eval $(call level_stages,crp_top))
 
 # TARGETS
-.PHONY: flow-floorplan flow-place flow-check check-floorplan-bad
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-check check-floorplan-bad
 
 flow-floorplan: $(BUILD)/$(LEVEL)/2_pdn.odb
 
 flow-place: $(BUILD)/$(LEVEL)/3_place.odb $(foreach mode,$(MODES),$(BUILD)/$(LEVEL)/reports/place_$(mode).txt) \
-    $(BUILD)/$(LEVEL)/3_place.png $(if $(filter crp_face,$(LEVEL)),$(FACE_VIEWS))
+    $(BUILD)/$(LEVEL)/3_place.png
+
+flow-cts: $(BUILD)/$(LEVEL)/4_cts.odb $(BUILD)/$(LEVEL)/reports/4_cts_timing.txt
+
+flow-route: $(BUILD)/$(LEVEL)/5_route.odb
+
+flow-final: $(BUILD)/$(LEVEL)/6_final.odb $(BUILD)/$(LEVEL)/6_final.gds $(BUILD)/$(LEVEL)/reports/6_final_timing.txt \
+    $(if $(filter crp_face,$(LEVEL)),$(FACE_VIEWS))
 
 # The floorplan and scan targets, held on the placed DEF of a level.
 CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl

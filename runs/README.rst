@@ -1,14 +1,17 @@
 Layout runs
 ===========
 
-Each row is one placement of a level at the slow corner (SS), timed with
-placement parasitics and ideal clocks, with the scan flops, lockup latches and
-clock gates in. WNS and TNS are the worse of FUNC_HI and FUNC_LO, which came
-out equal in every run. Hold is not judged before the clock tree. Overflow is
-the busiest spot of the router's trial route (``check_routability``), as a
-share of what detailed routing fills with ease, and no run has been routed, so
-there is no DRC count yet. Area is the report's design area with the macros,
-and utilization is that area over the core.
+Each row is one layout of a level at the slow corner (SS), with the scan
+flops, lockup latches and clock gates in. A placed row is timed with placement
+parasitics and ideal clocks, and a routed row with extracted parasitics and
+propagated clocks. WNS and TNS are the worse of FUNC_HI and FUNC_LO, which came
+out equal in every run. Hold is not judged before the clock tree, and after it
+is the worst of all modes at SS and FF. For a placed row, overflow is the
+busiest spot of the router's trial route (``check_routability``), as a share of
+what detailed routing fills with ease. For a routed row it is the global
+route's overflow, and DRC is the count of the router's checker after fill.
+Area is the report's design area with the macros, and utilization is that area
+over the core.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +76,46 @@ and utilization is that area over the core.
      - not routed
      - 24,236
      - 58.2%
+   * - face-05
+     - crp_face
+     - placement, clock mux held to the south strip
+     - -23.9
+     - -608.3
+     - not judged
+     - not checked
+     - not routed
+     - 24,193
+     - 58.1%
+   * - face-06 (:doc:`face-06`)
+     - crp_face
+     - face-05 to detailed routing, extracted
+     - +23.5
+     - 0
+     - +11.9
+     - 0
+     - 4
+     - 24,447
+     - 58.7%
+   * - face-07 (:doc:`face-06`)
+     - crp_face
+     - as face-06, histogram bands 0.48 um apart
+     - +21.5
+     - 0
+     - -3.3
+     - 0
+     - 0
+     - 24,351
+     - 58.5%
+   * - face-08 (:doc:`face-06`)
+     - crp_face
+     - as face-07, hold repaired on extracted wires
+     - +21.5
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 24,403
+     - 58.6%
    * - top-00
      - crp_top
      - placement, electrical repair only

@@ -1,0 +1,127 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 3_place
+read_mode_sdc $::env(FLOW_SDC)
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set block [ord::get_db_block]
+set clock_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "net [$net getName] has no driver"
+}
+
+# LOADS KEPT OFF THE TREES
+# The tree builder balances the memories apart from the registers, and it
+# treats the scan side of the pixel root mux as a gate whose tree must come
+# early, which sent the core tree north to the mux and back. Both are taken
+# off the clock nets and joined again once the trees stand.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set pin [$inst findITerm clk]
+  lappend memory_clocks $pin
+  $pin disconnect
+}
+set scan_root [[$block findInst u_clk_mux.u_root_mux] findITerm A1]
+set core_net [$scan_root getNet]
+$scan_root disconnect
+
+# CAMERA CLOCKS
+# Each camera clock reaches only its two enable flops and its clock gate, so
+# it gets one buffer by hand. The tree builder would otherwise delay the
+# enable flops to the depth of the pixel tree behind the gate.
+foreach camera {pclk_hi pclk_lo} {
+  set gate [[$block findInst u_clk_mux.u_gate_[string range $camera 5 end].u_icg] getLocation]
+  insert_buffer -net $camera -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name clkbuf_$camera \
+    -net_name ${camera}_buffered -location [lmap v $gate {ord::dbu_to_microns $v}]
+}
+
+# TREES
+set pixel_net [[[$block findInst u_clk_mux.u_root_mux] findITerm Y] getNet]
+clock_tree_synthesis -clk_nets [list [$core_net getName] [$pixel_net getName]] \
+  -buf_list $clock_cells -root_buf BUFx16f_ASAP7_75t_SL \
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+$scan_root connect $core_net
+
+# MEMORY CLOCKS
+# A memory takes a copy of the buffer that drives the leaf nearest its clock
+# pin, fed from the same net, so it is clocked one stage ahead of the
+# registers around it. Its input hold then needs few buffers, and the setup
+# slack that this costs at its inputs is over 300 ps.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} { continue }
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^SDF|^DFF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+foreach pin $memory_clocks {
+  set memory [$pin getInst]
+  lassign [$pin getAvgXY] found x y
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaves {
+    lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set parent [driver_of $feed]
+  set name clkmem_[regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} [$memory getName]] _]
+  set copy [odb::dbInst_create $block [$parent getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$parent findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  $pin connect $net
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  puts [format "%s on a copy of %s, leaf %s %.1f um away" [$memory getName] [$parent getName] \
+          [$nearest getName] [ord::dbu_to_microns $best]]
+}
+global_connect
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the mean clock arrival at the registers once
+# the tree stands, so the constraints are read again. SHIFT joins the
+# functional mode, because only there do the scan paths have a hold check.
+set ::clock_tree_built 1
+read_modes [list FUNC_HI $::env(FLOW_SDC) SHIFT $::env(SHIFT_SDC)]
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+foreach scene [get_scenes] {
+  puts "scene [get_name $scene]"
+  report_clock_latency -scenes $scene -digits 1
+  report_check_types -scenes $scene -max_delay -min_delay -digits 1
+}
+
+save_stage 4_cts

@@ -1,0 +1,29 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 5_route
+
+# FILL
+# Decaps take the larger gaps and plain fillers the rest. Both have only
+# supply pins, so the routed signal wires stay as they are.
+set fillers {}
+foreach vt {R L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fillers DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# CHECKS
+detailed_route -check_only
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 6_final
+write_verilog $level_dir/6_final.v
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/6_final.spef

@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 4_cts
+set ::clock_tree_built 1
+read_modes [list FUNC_HI $::env(FLOW_SDC) SHIFT $::env(SHIFT_SDC)]
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+file mkdir $level_dir/reports
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $level_dir/reports/route_congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check is kept only to
+# stop the flow if a rule ever appears. There is no diode cell to repair with.
+set antennas [check_antennas]
+if {$antennas > 0} {
+  error "$antennas nets break antenna rules, and the kit has no diode cell"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $level_dir/reports/route_drc.rpt
+
+# REPAIR ON EXTRACTED WIRES
+# The global routes read some scan-input hold paths up to 13 ps better than
+# extraction does, so hold is repaired once more on the routed wires.
+repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+detailed_route -check_only
+
+save_stage 5_route
