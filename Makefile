@@ -60,3 +60,8 @@ ci-flow:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

@@ -92,15 +92,21 @@ Its last word carries EOF. The core side keeps two states.
 - Waiting for SOL: a word without SOL is dropped silently. A word with SOL
   starts a line, and starts a frame if none is in progress. WIDTH and CLASSIFY
   are sampled at the start of a frame and hold for the whole frame.
-- In a line: the ``W / 8`` words of the line are taken. A word with SOL before
-  the last word, or with EOF on any word but the last, is a framing error.
-  After the last word the state returns to waiting for SOL. If the last word
-  carries EOF the frame ends normally.
+- In a line: the ``W / 8`` words of the line are taken. A word with SOL after
+  the first, or with EOF on any word but the last, is a framing error. After
+  the last word the state returns to waiting for SOL. If the last word carries
+  EOF the frame ends normally.
+
+A word with both SOL and EOF while waiting for SOL is a framing error too. It
+discards any frame in progress and starts nothing.
 
 A framing error discards the frame in progress (see below), increments the
 ERRORS counter and drops the offending word. A frame that would get more than
-32,768 lines is discarded at its 32,769th SOL in the same way, and that word
-starts nothing.
+32,768 lines is discarded at its 32,769th SOL in the same way, counted in
+ERRORS and DISCARDS, and that word starts nothing. A discard caused on the
+pixel side (a rate switch, a full FIFO or a pixel reset) takes effect when the
+core side sees it, within a few core cycles, and the rest of the current word
+is dropped.
 
 A discarded frame sends an END event with the discard flag to the top, which
 then forgets the frame. No tile of it reaches the top after that event. A
@@ -416,13 +422,18 @@ Rate switch
 A RATE write whose select differs from the current one switches the face's mux
 at once. From the write the port accepts no word, the frame in progress is
 discarded, and words held in the FIFO are dropped. The switch completes within
-64 ns of the write reaching the face, and then the port opens. The hub holds
+64 ns of the write reaching the face, and the port opens once the mux runs
+on the selected clock alone and the FIFO is empty. A write that arrives during
+a pixel reset still opens the port after the reset. Words still in the FIFO at
+a RATE write belong to the discarded frame, so the hub lets the FIFO drain
+(about 30 ns) before it writes RATE at the end of a frame. The hub holds
 ``pix_valid`` low for that time. The first SOL after that starts a new frame.
 
 The mux output has no pulse shorter than 1.6 ns, high or low, in a switch,
 because each branch is enabled and disabled through an ICG on its own clock,
-and a branch is enabled only after the other's enable has been seen low on the
-new branch's clock.
+and a branch is enabled only after both synchronizer flops of the other branch
+have been seen low on the new branch's clock. A select that reverses in the
+middle of a switch therefore can't enable both.
 
 A RATE write equal to the current select, with the port open, changes nothing.
 A RATE write while the port is closed opens it, after a switch if the select
@@ -462,6 +473,29 @@ clock, 28.8 ns, in which ``pix_clk`` has no edge), the synchronizer and the
 register in the slowest domain (3 cycles of ``pclk_lo``) and the pixel side's
 acknowledgement back to the core. The command port's ``cmd_tready`` rises at
 most 8 core cycles after ``core_rst_n`` is released.
+
+Timing budgets
+--------------
+
+- Every face port on the register bus and the result bus is registered inside
+  the face near its pin. Of the 709.2 ps core period, the top takes 60%
+  (425.5 ps, the face's input and output delay) and the face 40% (283.7 ps).
+- Pixel ports are timed against the camera clock at the pin, valid by 40% of
+  its period and held 100 ps. The falling-edge capture puts the sample inside
+  the data eye for any mux and tree latency from 0 to about 1.5 ns.
+- Crossings between ``core_clk`` and ``pix_clk`` (FIFO pointers and data, the
+  mux's status and the port control) are bounded to one core period (709.2 ps)
+  with no hold check. The Gray pointers then keep their one-bit steps.
+- ``core_rst_n`` feeds only reset synchronizers. It is bounded to two core
+  periods (1,418.4 ps) across the die, because a face may leave reset up to
+  three cycles after the decoder and a command needs at least five cycles to
+  reach a face's register bus.
+- The accumulate loop (clock to Q, a 16-bit saturating add of a 5-bit
+  increment, the load select and setup) must fit 709.2 ps less 21.3 ps of
+  uncertainty and the 5% derate at SS.
+- Memory paths take a 10% derate on the typical-only macro views. Inputs need
+  about 50 ps of hold at every corner, and every macro input comes from a flop
+  and every output lands on one.
 
 Floorplan
 ---------

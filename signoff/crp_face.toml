@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/crp_face/synth.v"
-def = "build/crp_face/3_place.def"
+def = "build/crp_face/6_final.def"
+gds = "build/crp_face/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
