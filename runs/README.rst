@@ -1,6 +1,8 @@
 Layout runs
 ===========
 
+Cell counts of the first synthesis are in :doc:`synthesis`.
+
 Each row is one layout of a level at the slow corner (SS), with the scan
 flops, lockup latches and clock gates in. A placed row is timed with placement
 parasitics and ideal clocks, and a routed row with extracted parasitics and
