@@ -15,6 +15,7 @@ SDC_FILES = $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
 SYNTH_NETLIST = $(LEVEL_DIR)/synth.v
 
 include tools/tools.mk
+include tests/tests.mk
 
 CI_STAGES := synth floorplan place
 -include flow/flow.mk

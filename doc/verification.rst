@@ -20,7 +20,9 @@ of ``+period_ns``), 3.2 ns for ``pclk_hiN`` and 6.4 ns for ``pclk_loN``. Each
 face has its own phase, drawn from the seed, and faces 1 and 3 run half a
 period behind faces 0 and 2. The ``pclk_lo`` edges of faces 0 and 2 fall on
 rising ``pclk_hi`` edges and those of faces 1 and 3 on falling ones. So two
-faces share every time step of the cameras, which keeps the simulation short. ``scan_clk``,
+faces share every time step of the cameras, which keeps the simulation short.
+``scan_clk`` runs at its 5.0 ns period in every run, as the hub keeps it
+running, so a root mux that passes it in a functional mode corrupts the boxes.
 ``scan_mode`` and ``scan_en`` stay at 0, and ``scan_in`` toggles from a
 pseudo-random sequence, since the chains are false paths in the functional
 modes.
@@ -99,7 +101,10 @@ face (at most one new region per eight lattice cells).
        boundaries, and checkerboards, so both votes of a cycle land in one
        bin. Weights 14 and 15, T at 16 T_MIN exactly, BAR_NUM 8 and 9,
        MAT_NUM 0 to 15, T_MIN 0 and 65,535. CLASSIFY is written during the
-       frame before the one it applies to.
+       frame before the one it applies to. Faces 0 and 2 then get a 512x192
+       frame with a U whose arms start two regions that merge, and face 0 a
+       512x576 frame of single cells with score 0, in which a score-0 entry
+       follows the merged one after 24 kept entries.
      -
    * - ``test=wide``
      - A 16,384-pixel frame of 128 lines with 35 regions, one of whose
@@ -148,7 +153,10 @@ face (at most one new region per eight lattice cells).
    * - ``test=mixed``
      - Random widths up to 256 pixels, heights from 40 to 100 lines, CLASSIFY
        values, idle words inside frames and reads between packets. WIDTH and
-       CLASSIFY change during the frame before the one they apply to.
+       CLASSIFY change during the frame before the one they apply to. Then
+       lines of more than 64 words: 1536x96 on face 0, whose flat left third
+       differs from its flat right third, and 1024x96 on faces 1 and 3, with
+       content in the first tile of every grid on face 1.
      -
 
 Running
@@ -168,6 +176,48 @@ cells that the RTL instantiates::
 ``+verilator+error+limit+N`` lets a run go on past its first failed check. The
 notes on the other simulator are in ``tools/``.
 
+Mutants left standing
+---------------------
+
+We judge these survivors of the mutant check unobservable at the ports of the
+top, or outside the functional modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - reason
+   * - ``crp_gradient.sv:103``, fold term of the upper compares stuck at 1
+     - It differs only for a folded vector with ``gy C(k) + gx S(k) = 0`` at
+       k = 1, 2, 3, 5, 6 or 7. A 2x2 window gives ``gx + gy = 2 (d - a)`` and
+       ``gx - gy = 2 (b - c)``, and no such pair of differences lies on one of
+       these boundaries.
+   * - ``crp_clk_mux.sv:28``, ``lo_arm`` without ``hi_on``
+     - ``lo_on`` rises one ``pclk_lo`` period after ``lo_arm``, when ``hi_on``
+       has already fallen, so both branches are never enabled. A select that
+       reverses in the 3.2 ns window only lengthens the switch, which stays
+       within 64 ns with the port closed.
+   * - ``crp_clock_gate.sv:9``, SE stuck at 0
+     - ``scan_en`` acts only with ``scan_mode`` at 1. Raised alone, it opens
+       both camera ICGs, for which the plan gives no behaviour, and the
+       sign-off holds it at 0 for the scan logic added in layout.
+   * - ``crp_region.sv:189``, class of a request stuck at set
+     - A cell set only by the close then starts an entry with its raw angle.
+       The combine ignores an operand without kind bits, and every region
+       holds a set cell, so the first set cell replaces best and angle. Its
+       score is 0 either way.
+   * - ``crp_ingest.sv:349``, votes on line 0
+     - Votes of line 0 reach only tiles of grids 0 and 1, which start from
+       zero again on line 1, so they never reach a tile result.
+   * - ``crp_face_regs.sv:144`` (face), read data on write acks
+     - The command decoder takes ``reg_rdata`` only with the ack of a read, so
+       the value on a write ack never reaches a port of ``crp_top``.
+   * - ``crp_ingest.sv:270`` (face), ``line_full`` in ``keep_word``
+     - The frame is still discarded and counted in DISCARDS and ERRORS. Only
+       pair 0 of the dropped word enters the pipeline, as a pair of line 0
+       that casts no vote and is overwritten by the next line's first pair.
+
 Not covered here
 ----------------
 
@@ -179,3 +229,177 @@ Not covered here
 - Two faces ending frames in the same core cycle. The camera clocks keep their
   own phases, so the bench can't place two ends in one cycle.
 - Scan shift, which has its own simulation.
+
+Focused simulations
+-------------------
+
+Three benches check what ``crp_tb`` can't see from the ports: the pixel clock
+mux of a face during a rate switch, unknown control flags after the resets,
+and scan shift through the face's stitched netlist. They live in ``tests/``,
+reuse the drivers, monitor, scoreboard and model of ``crp_tb_pkg`` where they
+need them, and end with ``BENCH PASS`` only when every check passed. Each has a
+bad input under ``tests/cases/`` that must make it fail, so that we see the
+check bite. The rules are in ``tests/tests.mk``, and the simulator and its
+options are set in ``tools/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - target
+     - bench
+     - design
+   * - ``sim-rate-switch``
+     - ``crp_rate_switch_tb``
+     - ``crp_top`` from RTL, or with the face's final netlist
+       (``RATE_FACE=netlist``)
+   * - ``sim-reset-x``
+     - ``crp_reset_x_tb``
+     - ``crp_top`` from RTL, in four states
+   * - ``sim-scan-shift``
+     - ``crp_scan_shift_tb``
+     - ``crp_face`` from ``build/crp_face/6_final.v`` (``SCAN_NETLIST``)
+
+``make sims`` runs all three and ``make sims-bad`` runs the bad inputs, which
+pass only when the bench fails on the expected check. The netlists run with
+zero-delay cell models. The kit ships RVT models only, so
+``tests/cell_models.sh`` writes LVT and SLVT copies under ``build/sims/cells``.
+
+Rate switch
+~~~~~~~~~~~
+
+Every face gets ``WIDTH`` 7 and opens on ``pclk_hi``. Faces 0, 1 and 3 stream
+64x512 frames back to back at 2.5 Gpix/s for the whole run. Face 2 sends one
+frame, then gets a RATE write to ``pclk_lo`` 45% of the way into the next one.
+The hub stops that frame at the write, waits 64 ns and 48 core cycles, and
+sends a 64x512 frame on ``pclk_lo``. The same is done back to ``pclk_hi``, with
+the write 30% into a frame.
+
+The ``pclk_lo`` edges of face 2 fall 2.4 ns after a rising ``pclk_hi`` edge,
+in its low phase. With the edges aligned, as in ``crp_tb``, a mux that let both
+branches through at once would give no pulse shorter than 1.6 ns and the fault
+would pass unseen. The bench probes ``dut.u_face2.u_clk_mux.pix_clk`` (the
+output pin of ``u_clk_mux.u_root_mux`` in a netlist) and fails on any high or
+low pulse shorter than 1.6 ns, or an unknown level, from the release of the
+resets on.
+
+For each frame after a switch, PIXELS must grow by exactly eight times the
+words sent and FRAMES by one, and its box packet must equal the model's. The
+model must give that frame at least one box. At the end FRAMES, DISCARDS,
+ERRORS, OVERRUNS, PACKETS_N and DROPS_N of every face are read, and PIXELS of
+faces 0, 1 and 3 must equal eight times their words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL
+     - face netlist
+   * - shortest ``pix_clk`` pulse of face 2
+     - 1.600 ns
+     - 1.600 ns
+   * - longest gap inside a switch
+     - 16.8 ns
+     - 16.8 ns
+   * - words sent and taken after the switches
+     - 8,192 and 8,192
+     - 8,192 and 8,192
+   * - box packets checked, faces 0 to 3
+     - 6, 6, 3, 6
+     - 6, 6, 3, 6
+
+Reset
+~~~~~
+
+All resets are held from time zero for 102.4 ns, the specified minimum, and
+then released. From the release on, the bench samples ``cmd_tready``,
+``box_tvalid``, ``box_tlast`` and, through hierarchical names, ``reg_ack`` and
+``res_valid`` of every face in the middle of each core cycle, and fails on any
+unknown bit. A read, register writes and one 64x64 frame on each face make
+every flag rise at least once, except ``box_tlast``, which is checked for the
+level it holds. The run covers 2,693 core cycles with no unknown sample.
+
+Scan shift
+~~~~~~~~~~
+
+The face netlist runs in SHIFT with ``scan_mode`` and ``scan_en`` at 1 and
+``core_clk`` at 5 ns. A random pattern goes into all eight ``scan_in`` bits,
+and each ``scan_out`` bit must repeat its input after the chain's number of
+cycles, inverted where the chain inverts, for the 400 cycles after the longest
+chain has filled.
+
+``tests/scan_shift/chains.py`` derives the expected values. The flop count of
+each chain comes from the stitch report (``reports/scan_stitch.txt``). Each
+stitched flop passes its bit on from QN, so a chain inverts once for each of
+its flops and once for each inverter that repair left on the scan path, which
+the script finds by tracing the netlist back from ``scan_out``. The same trace
+gives the clock edge of every flop and lockup latch, and with it the cycles
+that latches and falling-edge flops add. In chain 0 the falling-edge flops of
+the pixel port sit between two lockup latches. Each latch opens on the edge
+where the next flop captures, so each of the two half-cycle hops takes one
+and a half cycles, and the chain needs 1,346 cycles for its 1,345 flops. The
+longest chain takes 1,346 cycles as well, so the shift length of a pattern is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - lockup latches
+     - inverters on the path
+     - cycles expected and measured
+     - inverted
+   * - 0
+     - 1,345
+     - 3
+     - 54
+     - 1,346
+     - yes
+   * - 1, 2, 4, 5, 6
+     - 1,345
+     - 0
+     - 52, 28, 38, 18, 52
+     - 1,345
+     - yes
+   * - 3, 7
+     - 1,346
+     - 0
+     - 10, 12
+     - 1,346
+     - no
+
+Bad inputs
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - case
+     - change
+     - failure seen
+   * - ``rate_switch_no_cross.patch``
+     - ``crp_clk_mux`` enables each branch from the select alone
+     - 0.8 ns low pulses on face 2 at the switch back to ``pclk_hi``
+   * - ``reset_x_skid_valid.patch``
+     - ``crp_box_out`` leaves ``skid_valid`` out of its reset
+     - ``box_tvalid`` unknown 2.7 ns after the release, ``cmd_tready`` 7.7 ns
+       after it
+   * - ``scan_shift_swap.txt``
+     - flops 100 and 400 of chain 3 trade scan inputs
+     - chain 3 shifts in 1,046 cycles against 1,346
+
+The patches are applied to copies under ``build/sims``, and the swap is made
+by ``chains.py`` on a copy of the netlist.
+
+Not covered
+~~~~~~~~~~~
+
+- The netlist runs have no delays, so they show function and polarity but not
+  hold or glitches from the cells' own timing.
+- The reset bench runs on the RTL only.
+- Scan shift of the top, whose chains pass through the four faces, waits for
+  a top netlist.
+- Each bench runs one seed. In the rate-switch bench ``SIM_ARGS=+seed=N``
+  draws other images and camera phases.

@@ -31,6 +31,10 @@ for level in $LEVELS; do
 done
 
 check model_selftest scripts/model_selftest.sh
+check sim_rate_switch_rtl make sim-rate-switch
+check sim_rate_switch_refuses_bad_mux make sim-rate-switch-bad
+check sim_reset_x make sim-reset-x
+check sim_reset_x_refuses_bad_reset make sim-reset-x-bad
 
 # FLOW AT FULL SIZE
 check flow make ci-flow THREADS="$THREADS"
@@ -40,6 +44,9 @@ for level in $LEVELS; do
   check "placed_slack_$level" scripts/placed_slack.sh "$level"
 done
 check floorplan_refuses_bad_case make check-floorplan-bad
+check sim_rate_switch_face_netlist make sim-rate-switch RATE_FACE=netlist
+check sim_scan_shift_face make sim-scan-shift
+check sim_scan_shift_refuses_bad_chain make sim-scan-shift-bad
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

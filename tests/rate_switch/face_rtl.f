@@ -1,0 +1,1 @@
+-f rtl/crp_face.f

@@ -1,0 +1,89 @@
+include tools/sims.mk
+
+SIMS_DIR := $(BUILD)/sims
+SIM_ARGS ?=
+
+# CELL MODELS
+# The kit has RVT models only. The netlists mix flavours, so LVT and SLVT copies are written under build.
+CELL_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS := $(sort $(wildcard $(CELL_KIT)/asap7sc7p5t_*_RVT_*.v)) $(CELL_KIT)/empty.v
+VT_MODELS := $(SIMS_DIR)/cells/asap7sc7p5t_LVT.v $(SIMS_DIR)/cells/asap7sc7p5t_SLVT.v
+CELL_MODELS := $(KIT_MODELS) $(VT_MODELS)
+
+$(VT_MODELS) &: tests/cell_models.sh $(KIT_MODELS)
+	tests/cell_models.sh $(CELL_KIT) $(SIMS_DIR)/cells
+
+# $(call sim_list,FILE,DESIGN_LISTS,BENCH_LISTS,SED) writes one file list for a run,
+# with the cells as libraries and SED applied to the design's lines.
+sim_list = { scripts/rtl_files.sh $(2) | sed -e '$(4)'; \
+    for model in $(CELL_MODELS); do echo "$(SIM_LIBRARY_FLAG) $$model"; done; scripts/rtl_files.sh $(3); } > $(1)
+
+.PHONY: sims sims-bad sim-rate-switch sim-rate-switch-bad sim-reset-x sim-reset-x-bad sim-scan-shift sim-scan-shift-bad
+
+sims: sim-rate-switch sim-reset-x sim-scan-shift
+sims-bad: sim-rate-switch-bad sim-reset-x-bad sim-scan-shift-bad
+
+# RATE SWITCH
+# RATE_FACE=netlist runs the four faces from the face's final netlist.
+RATE_FACE ?= rtl
+RATE_DIR = $(SIMS_DIR)/rate_switch_$(RATE_FACE)
+RATE_FLAGS = $(if $(filter netlist,$(RATE_FACE)),$(SIM_GATE_FLAGS))
+RATE_PATCH := tests/cases/rate_switch_no_cross.patch
+
+sim-rate-switch: $(VT_MODELS)
+	@mkdir -p $(RATE_DIR)
+	$(call sim_list,$(RATE_DIR)/files.f,tests/rate_switch/face_$(RATE_FACE).f tests/rate_switch/top.f,tests/rate_switch/bench.f)
+	$(call sim_run,$(RATE_DIR)/files.f,crp_rate_switch_tb,$(RATE_FLAGS) $(SIM_ARGS)) > $(RATE_DIR)/sim.log 2>&1; \
+	    tests/verdict.sh $$? $(RATE_DIR)/sim.log
+
+sim-rate-switch-bad: $(VT_MODELS)
+	@mkdir -p $(SIMS_DIR)/rate_switch_bad
+	cp rtl/crp_clk_mux.sv $(SIMS_DIR)/rate_switch_bad/crp_clk_mux.sv
+	patch -s $(SIMS_DIR)/rate_switch_bad/crp_clk_mux.sv $(RATE_PATCH)
+	$(call sim_list,$(SIMS_DIR)/rate_switch_bad/files.f,tests/rate_switch/face_rtl.f tests/rate_switch/top.f,\
+	    tests/rate_switch/bench.f,s|^rtl/crp_clk_mux.sv$$|$(SIMS_DIR)/rate_switch_bad/crp_clk_mux.sv|)
+	$(call sim_run,$(SIMS_DIR)/rate_switch_bad/files.f,crp_rate_switch_tb, $(SIM_ARGS)) > $(SIMS_DIR)/rate_switch_bad/sim.log 2>&1; \
+	    tests/verdict.sh $$? $(SIMS_DIR)/rate_switch_bad/sim.log 'pix_clk .* pulse'
+
+# FOUR-STATE RESET
+RESET_DIR := $(SIMS_DIR)/reset_x
+RESET_PATCH := tests/cases/reset_x_skid_valid.patch
+
+sim-reset-x: $(VT_MODELS)
+	@mkdir -p $(RESET_DIR)
+	$(call sim_list,$(RESET_DIR)/files.f,rtl/crp_top.f,tests/reset_x/bench.f)
+	$(call sim_run,$(RESET_DIR)/files.f,crp_reset_x_tb, $(SIM_ARGS)) > $(RESET_DIR)/sim.log 2>&1; \
+	    tests/verdict.sh $$? $(RESET_DIR)/sim.log
+
+sim-reset-x-bad: $(VT_MODELS)
+	@mkdir -p $(RESET_DIR)_bad
+	cp rtl/crp_box_out.sv $(RESET_DIR)_bad/crp_box_out.sv
+	patch -s $(RESET_DIR)_bad/crp_box_out.sv $(RESET_PATCH)
+	$(call sim_list,$(RESET_DIR)_bad/files.f,rtl/crp_top.f,tests/reset_x/bench.f,s|^rtl/crp_box_out.sv$$|$(RESET_DIR)_bad/crp_box_out.sv|)
+	$(call sim_run,$(RESET_DIR)_bad/files.f,crp_reset_x_tb, $(SIM_ARGS)) > $(RESET_DIR)_bad/sim.log 2>&1; \
+	    tests/verdict.sh $$? $(RESET_DIR)_bad/sim.log 'box_tvalid is'
+
+# SCAN SHIFT
+# The face's netlist after routing, with the chains that layout stitched
+SCAN_NETLIST ?= $(BUILD)/crp_face/6_final.v
+SCAN_REPORT ?= $(BUILD)/crp_face/reports/scan_stitch.txt
+SCAN_DIR := $(SIMS_DIR)/scan_shift
+SCAN_CASE := tests/cases/scan_shift_swap.txt
+
+# $(call scan_shift,DIR,NETLIST,PATTERN) traces the chains, then shifts through them
+scan_shift = mkdir -p $(1); \
+    tests/scan_shift/chains.py expect $(2) $(SCAN_REPORT) $(1)/chains.args > $(1)/chains.txt && cat $(1)/chains.txt && \
+    { echo $(2); for model in $(CELL_MODELS); do echo "$(SIM_LIBRARY_FLAG) $$model"; done; \
+      scripts/rtl_files.sh tests/scan_shift/bench.f; } > $(1)/files.f && \
+    { $(call sim_run,$(1)/files.f,crp_scan_shift_tb,$(SIM_GATE_FLAGS) $$(cat $(1)/chains.args) $(SIM_ARGS)) > $(1)/sim.log 2>&1; \
+      tests/verdict.sh $$? $(1)/sim.log $(3); }
+
+sim-scan-shift: $(VT_MODELS)
+	@test -f $(SCAN_NETLIST) -a -f $(SCAN_REPORT) || { echo "no $(SCAN_NETLIST) or $(SCAN_REPORT), run the layout first"; exit 1; }
+	$(call scan_shift,$(SCAN_DIR),$(SCAN_NETLIST))
+
+sim-scan-shift-bad: $(VT_MODELS)
+	@test -f $(SCAN_NETLIST) -a -f $(SCAN_REPORT) || { echo "no $(SCAN_NETLIST) or $(SCAN_REPORT), run the layout first"; exit 1; }
+	@mkdir -p $(SCAN_DIR)_bad
+	tests/scan_shift/chains.py swap $(SCAN_NETLIST) $(SCAN_DIR)_bad/crp_face_swapped.v $(SCAN_CASE)
+	$(call scan_shift,$(SCAN_DIR)_bad,$(SCAN_DIR)_bad/crp_face_swapped.v,'chain 3 does not shift')
