@@ -289,8 +289,15 @@ found by its wiring: a cell joins a region when every register or memory that
 it feeds through logic belongs to it. About 230 cells feed several regions
 and stay free.
 
+The stream logic (``u_cmd``, ``u_box_out``, the core clock root and reset
+synchronizer) has a region of its own over the lowest 80 um of the east
+column, beside the stream pins, and the register file and sorter take the rest
+of the column. With the clock tree in place, the budgets of the stream ports
+lose about 60 ps to the derates over the tree's latency, so these paths cannot
+also cross the column.
+
 The regions guide global placement only. Placement and legalization keep all
-other cells out of a region, and the five regions cover the whole north strip
+other cells out of a region, and the six regions cover the whole north strip
 and east column, so the placement step removes them before repair, whose
 buffers on the east-west nets must stand in the north strip.
 
@@ -397,6 +404,29 @@ pixel tree takes the scan clock through the root mux, and the paths between
 the two trees and through the lockup latches are timed only there. FUNC_LO differs from FUNC_HI only
 in the pixel input delays and is checked in the reports.
 
+Top
+~~~
+
+The core clock trunk is built by ``top_cts.tcl``. The root mux
+(``u_core_root``) stands at the ``core_clk`` pin at the east end, and a line
+of ``INVx11`` cells, about 71 um apart, runs west along the south margin with
+a node at the x of each face's ``core_clk`` pin. At each node a tap cell (a
+buffer or an inverter, to restore the polarity) drives the face pin and the
+lockup latches after that face. A second line climbs the east column to the
+rows above the faces, where one tap takes every register of the top. The tree
+builder makes the tree below that tap, and the memories are clocked one stage
+early as in the faces. Inverters are used because a buffer stage took about
+24 ps for 47 um at SS.
+
+The trunk is then balanced with pads (``BUFx4f``, about 13 ps each) in front
+of the taps. Faces 1 to 3 are padded to the pin arrival of face 0, the
+farthest. The top's tap is padded until its latest register comes no earlier
+than the latest face register, which is the face pin arrival plus the slow
+view's ``max_clock_tree_path`` on ``core_clk`` at that pin's slew, with the
+late derate of 5%. One tap serves all the top's registers because the pads
+of separate taps are not shared, and their derates cost the paths between the
+taps up to 60 ps.
+
 Stages
 ------
 
@@ -426,11 +456,12 @@ DEF to ``build/LEVEL/``.
      - chains and lockup latches
    * - ``3_place``
      - ``place.tcl``
-     - timing-driven placement, legalization, tie cells, electrical and setup
-       repair, detailed placement
+     - timing-driven placement, legalization, port buffers, tie cells,
+       electrical and setup repair, detailed placement
    * - ``4_cts``
-     - ``face_cts.tcl``
-     - clock trees, memory clocks, setup and hold repair with the tree
+     - ``face_cts.tcl``, ``top_cts.tcl``
+     - clock trees (the top's trunk and its pads), memory clocks, setup and
+       hold repair with the tree
    * - ``5_route``
      - ``route.tcl``
      - global route, repair, antenna check, detailed route, hold repair on
@@ -465,6 +496,15 @@ mode.
 Each stage runs again only when the content of one of its inputs, its
 settings or its command change (``scripts/stage.sh``), not for a newer date
 alone.
+
+``make clock-figures`` times the routed top flat, with each face's final
+netlist and parasitics under its instance, at SS and FF. It prints the
+``core_clk`` insertion from the top pin and the skew over the block, within
+each face and over the top's own registers, and for each face the insertion
+and skew of the selected camera clock from its pin through the pixel root mux,
+in FUNC_HI and FUNC_LO. The limits are read from ``scripts/clock_limits.txt``,
+and the target fails when a row misses one. ``make clock-figures-bad`` shows
+that it refuses a tighter limit (``tests/cases/clock_limits_tight.txt``).
 
 ``make flow-check LEVEL=...`` holds a placed level to these notes and the
 specification's limits: utilization (63% in a face), macro orientation, a 1 um

@@ -78,6 +78,10 @@ $(TOP_DIR)/1_floorplan.odb: flow/top_floorplan.tcl $(FLOORPLAN_SCRIPTS) $(TOP_DI
 $(TOP_DIR)/2_pdn.odb: flow/top_pdn.tcl $(TOP_DIR)/1_scan.odb
 	$(call run_stage,crp_top,$<,2_pdn)
 
+# The trunk is padded to the face view's latency, so the stage follows the slow view.
+$(TOP_DIR)/4_cts.odb: flow/top_cts.tcl $(TOP_DIR)/3_place.odb $(wildcard $(SDC_DIR)/crp_top/*.sdc) $(FACE_DIR)/crp_face_SS.lib
+	$(call run_stage,crp_top,$<,4_cts,$(REPAIR_SETTINGS) CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 CTS_SETUP_MARGIN=10)
+
 # BOTH LEVELS
 define level_stages
 $(BUILD)/$(1)/1_scan.odb: flow/scan_swap.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/1_floorplan.odb
@@ -128,8 +132,34 @@ endef
 $(eval $(call level_stages,crp_face))
 $(eval $(call level_stages,crp_top))
 
+# CLOCK FIGURES
+# Flat timing of the routed top with its four faces, a session for each corner.
+# The target fails when a row misses its limit, and the bad case passes only
+# when the check refuses it.
+CLOCK_LIMITS ?= scripts/clock_limits.txt
+CLOCK_FIGURE_INPUTS := $(foreach level,$(FACE_DIR) $(TOP_DIR),$(level)/6_final.v $(level)/6_final.spef)
+clock_figures = env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) FACE_DIR=$(FACE_DIR) THREADS=$(THREADS) \
+    MODE_SDC=$(call mode_sdc,crp_top,FUNC_HI) LIMITS=$(1) CORNER=$(2) TABLE=$(3) $(PNR_COMMAND) scripts/clock_figures.tcl
+
+clock-figures: $(CLOCK_FIGURE_INPUTS)
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@status=0; for corner in SS FF; do \
+	    $(call clock_figures,$(CLOCK_LIMITS),$$corner,$(TOP_DIR)/reports/clock_figures_$$corner.txt) \
+	        > $(TOP_DIR)/logs/clock_figures_$$corner.log 2>&1 || status=1; \
+	    cat $(TOP_DIR)/reports/clock_figures_$$corner.txt || { tail -n 20 $(TOP_DIR)/logs/clock_figures_$$corner.log; status=1; }; \
+	done; exit $$status
+
+clock-figures-bad: $(CLOCK_FIGURE_INPUTS)
+	@mkdir -p $(BUILD)/pnr
+	@if $(call clock_figures,tests/cases/clock_limits_tight.txt,SS,$(BUILD)/pnr/clock_figures_bad.txt) \
+	    > $(BUILD)/pnr/clock_figures_bad.log 2>&1; then \
+	    echo "clock_figures passed the bad case"; exit 1; \
+	fi
+	@grep -E 'MISS|^clock_figures' $(BUILD)/pnr/clock_figures_bad.log
+
 # TARGETS
-.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-check check-floorplan-bad
+.PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-check check-floorplan-bad \
+    clock-figures clock-figures-bad
 
 flow-floorplan: $(BUILD)/$(LEVEL)/2_pdn.odb
 

@@ -37,6 +37,12 @@ if {$guided} {
 # Legalizing them here, ahead of repair, lets repair time the places they end in.
 detailed_placement
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that no port pin drives or
+# is driven by logic. Clock ports and the ports under case analysis are left
+# out (scan_en gets its tree from the repair below).
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 # scan_en reaches every flop straight from its port after the swap, and gets
 # its buffer tree here.

@@ -2,7 +2,7 @@
 # Each face's slice of the top (relay and result registers, close and region
 # logic) is held to the north strip above that face, widened by half a channel
 # on either side, and the command decoder, register file, sorter and box output
-# to the east column. Only registers and macros keep their RTL names after
+# to the east column, with the stream logic at its south end. Only registers and macros keep their RTL names after
 # synthesis, so the logic is found by its wiring: a cell joins a region when
 # every register or memory that it feeds through logic lies in that region.
 # Cells that feed several regions stay free.
@@ -15,7 +15,10 @@ proc region_of {name} {
   if {[regexp {^g_face\[?([0-9]+)\]?\.} $name -> n]} {
     return $n
   }
-  if {[regexp {^u_(cmd|regs|sorter|box_out|core_reset|core_root)\.} $name]} {
+  if {[regexp {^u_(cmd|box_out|core_reset|core_root)\.} $name]} {
+    return stream
+  }
+  if {[regexp {^u_(regs|sorter)\.} $name]} {
     return east
   }
   return ""
@@ -77,7 +80,13 @@ for {set n 0} {$n < [llength $faces]} {incr n} {
   set x1 [expr {min([$core xMax], [$box xMax] + $channel / 2)}]
   set boxes($n) [list $x0 [expr {[$box yMax] + $halo}] $x1 [$core yMax]]
 }
-set boxes(east) [list [lindex $boxes(3) 2] [$core yMin] [$core xMax] [$core yMax]]
+# The stream ports stand at the south end of the east column. Their decoder
+# input side, box output and core reset take its lowest 80 um, because with
+# the clock tree in place the port paths lose about 60 ps to the derates over
+# its latency and cannot also cross the column.
+set stream_top [expr {[$core yMin] + [ord::microns_to_dbu 80.0]}]
+set boxes(stream) [list [lindex $boxes(3) 2] [$core yMin] [$core xMax] $stream_top]
+set boxes(east) [list [lindex $boxes(3) 2] $stream_top [$core xMax] [$core yMax]]
 
 foreach name [array names boxes] {
   set region [odb::dbRegion_create $block "region_$name"]

@@ -118,6 +118,16 @@ over the core.
      - 0
      - 24,403
      - 58.6%
+   * - face-09 (:doc:`face-09`)
+     - crp_face
+     - as face-08, port buffers
+     - +27.7
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 24,385
+     - 58.6%
    * - top-00
      - crp_top
      - placement, electrical repair only
@@ -228,6 +238,56 @@ over the core.
      - not routed
      - 185,653
      - 82.4%
+   * - top-11 (:doc:`top-11`)
+     - crp_top
+     - top-10 from the floorplan on the face-09 views, port buffers
+     - +20.6
+     - 0
+     - not judged
+     - not checked
+     - not routed
+     - 185,672
+     - 82.4%
+   * - top-12 (:doc:`top-11`)
+     - crp_top
+     - clock trunk of buffers, seven register taps
+     - -61.5
+     - -6,336.8
+     - +10.1
+     - not checked
+     - not routed
+     - 186,198
+     - 82.6%
+   * - top-13 (:doc:`top-11`)
+     - crp_top
+     - trunk of inverters, seven register taps
+     - -44.0
+     - -2,548.6
+     - +10.1
+     - not checked
+     - not routed
+     - 186,191
+     - 82.6%
+   * - top-14 (:doc:`top-11`)
+     - crp_top
+     - one tap for the top's registers
+     - -56.4
+     - -3,534.8
+     - +9.4
+     - not checked
+     - not routed
+     - 186,049
+     - 82.6%
+   * - top-15 (:doc:`top-11`)
+     - crp_top
+     - as top-14, stream logic held to the south of the east column
+     - -41.3
+     - -624.6
+     - +9.6
+     - not checked
+     - not routed
+     - 186,214
+     - 82.6%
 
 face-02 and top-06 were tried and dropped. At top-07 and top-08 the report
 gives 0.0 ps, which is lockup latches borrowing time at their D pins (see
