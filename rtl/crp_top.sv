@@ -332,6 +332,34 @@ module crp_top
       .ack_label(ack_label)
     );
 
+    // TABLE READ RELAY
+    // One register on the entries' way to the sorter, which counts them by
+    // entry_valid and so takes the extra cycle as it comes. The table sits
+    // above its face and the sorter in the east column, up to 450 um away.
+    logic        table_valid;
+    logic [63:0] table_data;
+    logic        table_live;
+    logic        relay_entry_valid;
+    logic [63:0] relay_entry_data;
+    logic        relay_entry_live;
+
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        relay_entry_valid <= 1'b0;
+      end else begin
+        relay_entry_valid <= table_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      relay_entry_data <= table_data;
+      relay_entry_live <= table_live;
+    end
+
+    assign entry_valid[f] = relay_entry_valid;
+    assign entry_data[f] = relay_entry_data;
+    assign entry_live[f] = relay_entry_live;
+
     crp_region u_region (
       .clk(clk),
       .rst(rst_q),
@@ -353,9 +381,9 @@ module crp_top
       .take(take[f]),
       .read_valid(read_valid[f]),
       .read_index(read_index),
-      .entry_valid(entry_valid[f]),
-      .entry_data(entry_data[f]),
-      .entry_live(entry_live[f]),
+      .entry_valid(table_valid),
+      .entry_data(table_data),
+      .entry_live(table_live),
       .table_release(table_release[f]),
       .drop_pulse(drop_pulse[f]),
       .overflow_pulse(overflow_pulse[f])
