@@ -16,7 +16,9 @@ Stimulus
 --------
 
 The clocks keep their exact periods, 0.7092 ns for ``core_clk`` (or the value
-of ``+period_ns``), 3.2 ns for ``pclk_hiN`` and 6.4 ns for ``pclk_loN``. Each
+of ``+period_ns``), 3.2 ns for ``pclk_hiN`` and 6.4 ns for ``pclk_loN``. The
+one exception is the end of ``test=rate``, where ``pclk_hi1`` runs at 2.0 ns
+so that the FIFO of face 1 can fill. Each
 face has its own phase, drawn from the seed, and faces 1 and 3 run half a
 period behind faces 0 and 2. The ``pclk_lo`` edges of faces 0 and 2 fall on
 rising ``pclk_hi`` edges and those of faces 1 and 3 on falling ones. So two
@@ -80,7 +82,7 @@ ends since the last core reset, dropped frames included.
 Runs
 ----
 
-All runs take about 1,650,000 core cycles together, 1,200,000 of them in
+All runs take about 1,890,000 core cycles together, 1,200,000 of them in
 ``test=wide``, because more than 256 regions need about 263,000 words on one
 face (at most one new region per eight lattice cells).
 
@@ -102,7 +104,7 @@ face (at most one new region per eight lattice cells).
        bin. Weights 14 and 15, T at 16 T_MIN exactly, BAR_NUM 8 and 9,
        MAT_NUM 0 to 15, T_MIN 0 and 65,535. CLASSIFY is written during the
        frame before the one it applies to. Faces 0 and 2 then get a 512x192
-       frame with a U whose arms start two regions that merge, and face 0 a
+       frame with a U whose arms start two regions that merge, and face 3 a
        512x576 frame of single cells with score 0, in which a score-0 entry
        follows the merged one after 24 kept entries.
      -
@@ -148,7 +150,10 @@ face (at most one new region per eight lattice cells).
      - Face 2 switches to ``pclk_lo`` and back in mid-frame while the other
        faces stream, then gets a 64x512 frame on ``pclk_lo`` with boxes. The
        current select is written again in mid-frame, a switch between frames
-       discards nothing, and all four faces run on ``pclk_lo``.
+       discards nothing, and all four faces run on ``pclk_lo``. Last, face 1
+       takes 64 words without SOL on a 2.0 ns ``pclk_hi``. OVERRUNS must grow
+       by 1 to 64 with FRAMES and DISCARDS unchanged, and the next frame at
+       3.2 ns must give its packet.
      - DR-10, DR-13
    * - ``test=mixed``
      - Random widths up to 256 pixels, heights from 40 to 100 lines, CLASSIFY
@@ -217,6 +222,22 @@ top, or outside the functional modes.
      - The frame is still discarded and counted in DISCARDS and ERRORS. Only
        pair 0 of the dropped word enters the pipeline, as a pair of line 0
        that casts no vote and is overwritten by the next line's first pair.
+   * - ``crp_classifier.sv:156`` (face), reset of ``item_valid``
+     - The tile grids and the event queue that feed the item pipeline are
+       reset, so its seven stages empty within seven cycles of any reset,
+       and every reset lasts at least 144 core cycles.
+
+Three survivors are observable but not yet caught, and stay open as weaknesses
+of the bench:
+
+- ``crp_close.sv:131`` (top), the END test in the event queue's fold. It shows
+  only as a lost event when frames without lattice rows end faster than a
+  close pass runs, which needs wide-frame end passes followed by one-line
+  frames.
+- The classifier's bin 13, bit 1 inverted (face). It needs a tile whose bins 5
+  and 13 differ by at most 2, so that the peak bin flips.
+- A constant bit of grid 3's preload select (face, ``crp_hist_grid.sv:164``).
+  It survived frames with grid 3 content, and the cause is not found.
 
 Not covered here
 ----------------
@@ -225,7 +246,6 @@ Not covered here
   inner signals. The RTL asserts it on every pair in every run.
 - The 1.6 ns minimum pulse of the pixel clock mux, which the rate-switch bench
   probes inside a face.
-- OVERRUNS, since the FIFO can't fill at the specified clocks.
 - Two faces ending frames in the same core cycle. The camera clocks keep their
   own phases, so the bench can't place two ends in one cycle.
 - Scan shift, which has its own simulation.

@@ -60,3 +60,56 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added in layout"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pix_rst_n"]
+to = ["u_core_reset_sync.u_sync.stage", "u_pix_reset_sync.u_sync.stage"]
+modes = ["FUNC_HI", "FUNC_LO"]
+reason = "outside resets, synchronized on assertion and release in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pix_reset_sync.rst_n_out"]
+to = ["u_pix_ack_sync.u_sync.stage"]
+modes = ["FUNC_HI", "FUNC_LO"]
+reason = "the pixel side's registered reset, taken back to the core as its acknowledgement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.write_gray", "u_ingest.read_gray"]
+reason = "Gray pointers of the pixel FIFO, one bit changing a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.port_open", "u_ingest.overrun_toggle"]
+reason = "port-open level into the pixel side, overrun toggle into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_mux.hi_on", "u_clk_mux.lo_on"]
+to = ["u_clk_mux.u_status_sync.stage"]
+reason = "branch enables of the camera clock mux, reported to the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.storage"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.rate_select", "u_clk_mux.hi_arm", "u_clk_mux.hi_on", "u_clk_mux.lo_arm", "u_clk_mux.lo_on"]
+to = ["u_clk_mux.hi_arm", "u_clk_mux.lo_arm"]
+reason = "glitch-free mux: each branch's first enable stage takes the select with the other branch's two enable flops, so it starts only after the other has stopped. The rate-switch simulation checks every pulse"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock trees or from rising to falling edges"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "no face register has bits 31:24, so those write-data bits are unread"

@@ -11,6 +11,7 @@ module crp_tb;
   logic pclk_hi [4];
   logic pclk_lo [4];
   real hi_phase [4];
+  real hi_period [4];            // pclk_hi, faster than specified only to fill a FIFO
   bit cameras_on = 1'b0;
   bit drivers_on = 1'b0;
 
@@ -63,6 +64,7 @@ module crp_tb;
   longint words_base [4];        // words sent before the last core reset
   int epoch [4];                 // resets seen by the face, so a frame across one expects nothing
   int expected_overflow [4];
+  int overrun_count [4];
   int expected_boxes [4];
   int cmd_error_count;
 
@@ -140,8 +142,7 @@ module crp_tb;
   // half a period before the face samples it, so driving it adds no time step.
   for (genvar f = 0; f < 4; f++) begin : g_face
     initial begin : camera
-      longint period;
-      period = 0;
+      real edge_time;
       pclk_hi[f] = 1'b0;
       pclk_lo[f] = 1'b0;
       pix_data[f] = '0;
@@ -149,21 +150,22 @@ module crp_tb;
       pix_sol[f] = 1'b0;
       pix_eof[f] = 1'b0;
       wait (cameras_on);
+      edge_time = hi_phase[f];
       forever begin
-        #(hi_phase[f] + period * 3.2 - $realtime);
+        #(edge_time - $realtime);
         pclk_hi[f] = 1'b1;
         if (f % 2 == 0)
           pclk_lo[f] = ~pclk_lo[f];
         if (!pixel[f].use_lo || (f % 2 == 0 && pclk_lo[f]))
           drive_pixels(f);
-        #(hi_phase[f] + period * 3.2 + 1.6 - $realtime);
+        #(edge_time + hi_period[f] / 2.0 - $realtime);
         pclk_hi[f] = 1'b0;
         if (f % 2 == 1) begin
           pclk_lo[f] = ~pclk_lo[f];
           if (pixel[f].use_lo && pclk_lo[f])
             drive_pixels(f);
         end
-        period++;
+        edge_time += hi_period[f];
       end
     end
   end
@@ -189,6 +191,18 @@ module crp_tb;
   logic scan_en = 1'b0;
   logic [7:0] scan_in = 8'h00;
   logic [7:0] scan_out;
+
+  // The hub keeps scan_clk running, so a root mux that lets it through shows
+  // in the boxes.
+  initial begin : scan_clock
+    longint edges;
+    edges = 0;
+    forever begin
+      edges++;
+      #(edges * 2.5 - $realtime);
+      scan_clk = ~scan_clk;
+    end
+  end
 
   // SCAN INPUTS
   // The chains are false paths in the functional modes, so scan_in toggles
@@ -293,6 +307,7 @@ module crp_tb;
     discard_count[f] = 0;
     framing_errors[f] = 0;
     expected_overflow[f] = 0;
+    overrun_count[f] = 0;
     expected_boxes[f] = 0;
   endfunction
 
@@ -425,6 +440,49 @@ module crp_tb;
     return image;
   endfunction
 
+  // Flat 512x192 frame with 24x4 bright bars inside 32x32 blocks. A block sets
+  // the 2x2 lattice cells around it. Two arms of a U start regions 0 and 1 in the
+  // first lattice row and meet in the third, and a lone block to the right starts
+  // region 2 with score 0, right after the merged entry in the table.
+  function automatic crp_image make_merge();
+    crp_image image = new(512, 192, 120);
+    int blocks[$];
+    for (int r = 1; r <= 4; r++)
+      blocks.push_back(r * 16 + 1);
+    for (int r = 1; r <= 4; r++)
+      blocks.push_back(r * 16 + 8);
+    for (int b = 2; b <= 7; b++)
+      blocks.push_back(3 * 16 + b);
+    blocks.push_back(16 + 14);
+    foreach (blocks[n])
+      image.fill(32 * (blocks[n] % 16) + 4, 32 * (blocks[n] / 16) + 14, 24, 4, 200);
+    return image;
+  endfunction
+
+  // Flat 512x576 frame of single set lattice cells, each from a faint 32x24
+  // patch centred on its cell, so T_MIN = 42 sets the cell and none beside it.
+  // Every cell has score 0. The 23 cells of rows 0 to 10 start regions 0 to 22.
+  // A U in rows 14 to 16 then starts regions 23 and 24, which merge one row
+  // later, and a cell to its right starts region 25. The sorter thus meets a
+  // score-0 entry right after a merged one, with 24 entries kept.
+  function automatic crp_image make_sorter_gap();
+    crp_image image = new(512, 576, 120);
+    int cells[$];
+    for (int j = 0; j <= 10; j += 2)
+      for (int i = (j % 4 == 2) ? 2 : 0; i <= 14 && cells.size() < 23; i += 4)
+        cells.push_back(j * 16 + i);
+    cells.push_back(14 * 16 + 0);
+    cells.push_back(14 * 16 + 6);
+    cells.push_back(14 * 16 + 12);
+    cells.push_back(15 * 16 + 0);
+    cells.push_back(15 * 16 + 6);
+    for (int i = 0; i <= 6; i++)
+      cells.push_back(16 * 16 + i);
+    foreach (cells[n])
+      image.add_columns(32 * (cells[n] % 16) + 16, 32 * (cells[n] / 16) + 20, 32, 24, 1, 120, 124);
+    return image;
+  endfunction
+
   // After a core reset the port is closed, and the hub sends short frames
   function automatic crp_image background_image(int f);
     int width = 64 * (width_reg[f] + 1);
@@ -488,7 +546,7 @@ module crp_tb;
     reg_check(f, REG_FRAMES, frame_count[f]);
     reg_check(f, REG_DISCARDS, discard_count[f]);
     reg_check(f, REG_ERRORS, framing_errors[f]);
-    reg_check(f, REG_OVERRUNS, 0);
+    reg_check(f, REG_OVERRUNS, overrun_count[f]);
     reg_check(TARGET_TOP, REG_PACKETS + f, scoreboard.packets[f]);
     reg_check(TARGET_TOP, REG_DROPS + f, scoreboard.skipped[f]);
     reg_check(TARGET_TOP, REG_OVERFLOW + f, expected_overflow[f]);
@@ -588,6 +646,8 @@ module crp_tb;
         image.add_columns(0, 0, width, height, 1, 0, 255, 1);
         images.push_back(image);
         settings.push_back(32'h0020_0000);
+        images.push_back(make_merge());
+        settings.push_back(32'h0023_0001);
       end
       1: begin
         // alternating columns across the weight step from 14 to 15
@@ -612,6 +672,8 @@ module crp_tb;
           images.push_back(image);
           settings.push_back(CLASSIFY_RESET);
         end
+        images.push_back(make_merge());
+        settings.push_back(32'h0023_0001);
       end
       default: begin
         // checkerboards and matrices, with T_MIN at zero and MAT_NUM at its limits
@@ -630,6 +692,8 @@ module crp_tb;
         image.add_checker(0, 0, width, height, 2, 0, 255);
         images.push_back(image);
         settings.push_back(32'h00F0_0000);
+        images.push_back(make_sorter_gap());
+        settings.push_back(32'h0023_002A);
       end
     endcase
   endtask
@@ -653,7 +717,8 @@ module crp_tb;
   task automatic run_settings(int f, crp_image images[$], logic [31:0] settings[$]);
     for (int n = 0; n < images.size(); n++) begin
       if (n + 1 < images.size())
-        settings_start(f, images[n].width * images[n].height * 3.2 / 24.0, width_reg[f], settings[n + 1]);
+        settings_start(f, images[n].width * images[n].height * 3.2 / 24.0, images[n + 1].width / 64 - 1,
+                       settings[n + 1]);
       send_frame(f, images[n]);
       settings_wait(f);
     end
@@ -1306,6 +1371,18 @@ module crp_tb;
     reg_check(f, REG_RATE, 32'h2 | lo);
   endtask
 
+  task automatic overrun_check(int f, int words);
+    logic [31:0] overruns;
+    reg_read(f, REG_OVERRUNS, overruns);
+    $display("face %0d: %0d words dropped for a full FIFO", f, overruns - overrun_count[f]);
+    if (overruns <= overrun_count[f] || overruns > overrun_count[f] + words)
+      fail($sformatf("face %0d OVERRUNS is %0d after %0d words into a full FIFO, against %0d before", f, overruns,
+                     words, overrun_count[f]));
+    overrun_count[f] = overruns;
+    reg_check(f, REG_DISCARDS, discard_count[f]);
+    reg_check(f, REG_FRAMES, frame_count[f]);
+  endtask
+
   task automatic test_rate();
     crp_expected expected;
     watchdog_us = 300.0;
@@ -1360,6 +1437,20 @@ module crp_tb;
       end
     join
     drain();
+
+    // A FIFO fills only with a camera faster than specified. Face 1 then drops
+    // words while it waits for SOL, and the next frame must come through.
+    note("face 1 on a 2.0 ns pclk_hi fills its FIFO");
+    open_ports(4'b0010, 4'b0000);
+    hi_period[1] = 2.0;
+    #(10.0);
+    pixel[1].junk(64);
+    pixel[1].idle(2);
+    hi_period[1] = 3.2;
+    #(10.0);
+    overrun_check(1, 64);
+    send_frame(1, make_scene(face_rng[1], 128, 64, 2));
+    drain();
     check_all_counters();
     check_boxes_seen(4'hf);
   endtask
@@ -1385,6 +1476,39 @@ module crp_tb;
     pixel[f].idle(1);
   endtask
 
+  // Lines longer than 64 words on faces 0, 1 and 3. On face 0 the left third
+  // is flat and differs from the right third, where the line buffer would alias
+  // it. Face 1 has content in the first tile of every grid.
+  task automatic wide_lines();
+    crp_image images [4];
+    images[0] = new(1536, 96, 100);
+    images[0].add_noise(face_rng[0], 2);
+    images[0].fill(1024, 0, 512, 96, 200);
+    images[0].add_bars(face_rng[0], 560, 0, 200, 96, face_rng[0].range(0, 179), 20, 230);
+    images[0].add_matrix(face_rng[0], 800, 8, 180, 80, face_rng[0].range(2, 6), 30, 220);
+    images[1] = make_scene(face_rng[1], 1024, 96, 2);
+    images[1].add_bars(face_rng[1], 0, 24, 128, 72, face_rng[1].range(0, 179), 20, 230);
+    images[3] = make_scene(face_rng[3], 1024, 96, 3);
+    configure(0, 23, CLASSIFY_RESET);
+    configure(1, 15, CLASSIFY_RESET);
+    configure(3, 15, CLASSIFY_RESET);
+
+    // A reply comes after every earlier write, so the first SOL meets the new WIDTH
+    reg_check(3, REG_WIDTH, 15);
+    fork
+      begin
+        for (int f = 0; f < 4; f++) begin
+          automatic int face = f;
+          if (face != 2)
+            fork
+              send_frame(face, images[face]);
+            join_none
+        end
+        wait fork;
+      end
+    join
+  endtask
+
   task automatic test_mixed();
     bit done = 1'b0;
     watchdog_us = 400.0;
@@ -1401,6 +1525,8 @@ module crp_tb;
           join_none
         end
         wait fork;
+        note("wide lines");
+        wide_lines();
         done = 1'b1;
       end
       while (!done) begin
@@ -1450,6 +1576,7 @@ module crp_tb;
     for (int f = 0; f < 4; f++) begin
       face_rng[f] = new(rng.next());
       hi_phase[f] = (f % 2 == 0) ? 0.05 + 0.4 * f + 0.001 * rng.range(0, 700) : hi_phase[f - 1] + 1.6;
+      hi_period[f] = 3.2;
     end
     for (int f = 0; f < 4; f++) begin
       pix_rst_n[f] = 1'b0;
