@@ -96,8 +96,6 @@ module crp_classifier
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) event_push |-> queue_count != 4'(EVENT_DEPTH));
-
   // ARBITER
   // Lowest grid first. A grid finishes a tile at most every 32 cycles, so
   // every grid is served long before its next tile.

@@ -167,14 +167,6 @@ module crp_close
 
   assign head = queue[queue_read];
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst && res_valid && !queue_push && !queue_cancel && !queue_fold) begin
-      $error("crp_close: result event lost, queue full");
-    end
-  end
-`endif
-
   // MAP MACROS
   logic                   mem_ce;
   logic                   mem_we;

@@ -299,7 +299,13 @@ module crp_face
       g_grid[0].u_grid.position[7].vote_b == $past(pair_valid && line_votes, 5);
   endproperty
 
+  property classifier_queue_room;
+    @(posedge core_clk) disable iff (core_rst_n !== 1'b1 || core_reset_n !== 1'b1)
+      u_classifier.event_push |-> u_classifier.queue_count != 4'(u_classifier.EVENT_DEPTH);
+  endproperty
+
   assert property (pair_was_read);
   assert property (vote_depth);
+  assert property (classifier_queue_room);
 
 endmodule

@@ -166,13 +166,6 @@ module crp_region
   assign rdata_dead = table_rdata[8:0] == DEAD_MARK;
   assign rdata_parent = table_rdata[16:9];
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst && own_ce && sorter_read) begin
-      $error("crp_region: table access while the sorter holds the table");
-    end
-  end
-`endif
 
   // REQUEST
   // The cell is stored already masked and decoded, which keeps the class decode

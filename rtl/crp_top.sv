@@ -360,6 +360,24 @@ module crp_top
     assign entry_data[f] = relay_entry_data;
     assign entry_live[f] = relay_entry_live;
 
+    // MAP CHECKS
+    // The close's event queue never overflows, and the region builder never
+    // touches its table while the sorter holds it. The checks wait for the
+    // reset port as well, because the synchronized reset is unknown until the
+    // port's level has reached it.
+    property close_queue_room;
+      @(posedge clk) disable iff (core_rst_n !== 1'b1 || rst_n !== 1'b1)
+        u_close.res_valid |-> u_close.queue_push || u_close.queue_cancel || u_close.queue_fold;
+    endproperty
+
+    property table_held_by_sorter;
+      @(posedge clk) disable iff (core_rst_n !== 1'b1 || rst_n !== 1'b1)
+        !(u_region.own_ce && u_region.sorter_read);
+    endproperty
+
+    assert property (close_queue_room);
+    assert property (table_held_by_sorter);
+
     crp_region u_region (
       .clk(clk),
       .rst(rst_q),

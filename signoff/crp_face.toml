@@ -113,3 +113,8 @@ reason = "lockup latches where a scan chain passes between clock trees or from r
 what = "unread_input"
 names = ["reg_wdata"]
 reason = "no face register has bits 31:24, so those write-data bits are unread"
+
+# RETIMED REGISTERS
+[[retimed]]
+registers = ["u_gradient.boundary*"]
+reason = "synthesis folds constant and shared bits of the boundary compare registers, and the equivalence check proves the netlist equal to the RTL"
