@@ -10,10 +10,10 @@ failed=0
 log_dir=build/ci
 mkdir -p "$log_dir"
 
-check() {
+report() {
   local name="$1"
-  shift
-  if "$@" > "$log_dir/$name.log" 2>&1; then
+  local status="$2"
+  if [ "$status" -eq 0 ]; then
     echo "PASS  $name"
     passed=$((passed + 1))
   else
@@ -23,11 +23,21 @@ check() {
   fi
 }
 
+check() {
+  local name="$1"
+  shift
+  "$@" > "$log_dir/$name.log" 2>&1
+  report "$name" $?
+}
 
 # FUNCTION
+# The sign-off function checks of both levels run beside the flow, each on its
+# own cores, since the mutants take most of an hour.
+declare -A function_pid
 for level in $LEVELS; do
-  check "signoff_function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
-      --out "build/signoff/ci_$level" -j "$THREADS"
+  signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+      --out "build/signoff/ci_$level" -j "$THREADS" > "$log_dir/signoff_function_$level.log" 2>&1 &
+  function_pid[$level]=$!
 done
 
 check model_selftest scripts/model_selftest.sh
@@ -47,6 +57,11 @@ check floorplan_refuses_bad_case make check-floorplan-bad
 check sim_rate_switch_face_netlist make sim-rate-switch RATE_FACE=netlist
 check sim_scan_shift_face make sim-scan-shift
 check sim_scan_shift_refuses_bad_chain make sim-scan-shift-bad
+
+for level in $LEVELS; do
+  wait "${function_pid[$level]}"
+  report "signoff_function_$level" $?
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
