@@ -40,5 +40,14 @@ if missing:
     print("no layout for " + " ".join(missing))
     sys.exit(1)
 
+# ABSTRACT-ONLY MACROS
+# An abstract's pins are not its drawn metal. The fakeram LEFs put each M4
+# supply strap 24 nm from the signal pins beside it, which reads as a spacing
+# fault in the GDS, so these cells are streamed empty as black boxes.
+abstracts = sorted(name for name in masters if name not in filled)
+for name in abstracts:
+    layout.cell(name).clear()
+
 layout.write(out)
-print("wrote %s, %d masters placed, %d cell layouts merged" % (out, len(masters), len(filled)))
+print("wrote %s, %d masters placed, %d cell layouts merged, %d left empty: %s"
+      % (out, len(masters), len(filled), len(abstracts), " ".join(abstracts)))
