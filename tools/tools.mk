@@ -22,6 +22,8 @@ SYNTH_COMMAND = $(SYNTH_TOOL) --run-record $(LEVEL_DIR)/synth.run.json $(SYNTH_S
 
 # PLACE AND ROUTE
 PNR_TOOL := laypnr
+# The router's commands of its own, which the layout scripts reach through procs
+export TOOL_HOOKS := tools/hooks
 PNR_VERSION := $(shell $(PNR_TOOL) -version 2>/dev/null)
 PNR_COMMAND = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 
