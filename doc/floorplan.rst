@@ -286,7 +286,7 @@ on either side. The decoder, register file, sorter, box output and the core
 clock root and reset synchronizer go into a region over the east column.
 Synthesis keeps the RTL names of registers and macros only, so the logic is
 found by its wiring: a cell joins a region when every register or memory that
-it feeds through logic belongs to it. About 230 cells feed several regions
+it feeds through logic belongs to it. About 420 cells feed several regions
 and stay free.
 
 The stream logic (``u_cmd``, ``u_box_out``, the core clock root and reset
@@ -295,6 +295,38 @@ column, beside the stream pins, and the register file and sorter take the rest
 of the column. With the clock tree in place, the budgets of the stream ports
 lose about 60 ps to the derates over the tree's latency, so these paths cannot
 also cross the column.
+
+Logic that the east column's registers drive stays in the east region, even
+where it feeds only stream registers. The box output takes its data from the
+sorter's 32-way read of the kept boxes, and with that read in the stream
+region about 2,500 nets crossed the region's top edge, against about 2,900
+tracks across the whole edge of that corner. Global routing then failed there,
+and a lower placement density made it worse.
+
+Each face's table read relay (``g_face[n].relay_entry_*``) is taken out of its
+face's region and put into the region that holds the midpoint of the way from
+the face's region memory, east along the north strip and down the east column,
+to the middle of the column. The relay thereby splits the table read wire,
+which is up to 450 um long, into two halves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - relay
+     - midpoint (um)
+     - region
+   * - face 0
+     - 410.8, 354.2
+     - ``region_2``
+   * - face 1
+     - 481.8, 354.2
+     - ``region_3``
+   * - face 2
+     - 552.9, 354.2
+     - ``region_3``
+   * - face 3
+     - 584.7, 315.0
+     - ``region_east``
 
 The regions guide global placement only. Placement and legalization keep all
 other cells out of a region, and the six regions cover the whole north strip
@@ -463,7 +495,7 @@ DEF to ``build/LEVEL/``.
      - clock trees (the top's trunk and its pads), memory clocks, setup and
        hold repair with the tree
    * - ``5_route``
-     - ``route.tcl``
+     - ``route.tcl``, ``top_route.tcl``
      - global route, repair, antenna check, detailed route, hold repair on
        extracted wires
    * - ``6_final``
@@ -475,13 +507,22 @@ for the clock tree to come, and may use SLVT cells. Clock nets are estimated
 on M5, where the tree will be routed. Electrical repair cuts nets to 150 um,
 because the top's long nets need repeaters that no slew limit asks for.
 
+The top routes with ``top_route.tcl``, which differs from ``route.tcl`` in
+two settings. It leaves out electrical repair on the global routes, which at
+the top found one slew miss but buffered about 11,000 nets into or over the
+faces to sharpen their edges, and took setup from -118 to -273 ps. Timing
+repair alone took the same routes to -37 ps. The repair on extracted wires
+keeps 20 ps of setup in hand, because sign-off read the register bus to face 0
+18 ps worse than the flow's extraction.
+
 ``make flow-place LEVEL=...`` also writes the timing report of each mode at
 the slow corner (``reports/place_MODE.txt``), with the count of cells by
 threshold, and a picture (``3_place.png``, and ``3_place_small.png`` about 600
 pixels wide).
 
 ``make flow-cts``, ``flow-route`` and ``flow-final`` build the later stages.
-``flow-final`` also writes ``6_final.gds`` (``merge_gds.py``, which streams
+``flow-final`` also writes a picture of the routed level (``6_final.png`` and
+``6_final_small.png``) and ``6_final.gds`` (``merge_gds.py``, which streams
 the DEF with KLayout and puts the kit's cell layouts into it; the fakeram
 macros have abstracts only) and ``reports/6_final_timing.txt``, the slack of
 every mode at SS and FF with the clock latencies and skews. For the face it

@@ -48,7 +48,7 @@ define run_stage
 	    sh -c '"$$@" > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }' \
 	    stage env $($(1)_settings) $(4) $(PNR_COMMAND) $(2)
 endef
-STAGE_SOURCES := flow/setup.tcl /opt/signoff/sdc.tcl scripts/stage.sh
+STAGE_SOURCES := flow/setup.tcl /opt/signoff/sdc.tcl scripts/stage.sh $(TOOL_HOOKS)/routing.tcl
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan_util.tcl
 SCAN_SCRIPTS := flow/setup.tcl flow/scan_trace.tcl
@@ -99,7 +99,7 @@ $(BUILD)/$(1)/3_place.odb: flow/place.tcl $(BUILD)/$(1)/3_2_scan_stitch.odb $(wi
 $(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
 	$$(call run_stage,$(1),$$<,report_$$*,MODE=$$* MODE_SDC=$$(call mode_sdc,$(1),$$*))
 
-$(BUILD)/$(1)/5_route.odb: flow/route.tcl $(BUILD)/$(1)/4_cts.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
+$(BUILD)/$(1)/5_route.odb: flow/$(if $(filter crp_top,$(1)),top_,)route.tcl $(BUILD)/$(1)/4_cts.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
 	$$(call run_stage,$(1),$$<,5_route,$(REPAIR_SETTINGS) ROUTE_SETUP_MARGIN=5)
 
 $(BUILD)/$(1)/6_final.odb: flow/final.tcl $(BUILD)/$(1)/5_route.odb
@@ -119,13 +119,14 @@ $(BUILD)/$(1)/reports/%_timing.txt: flow/report_timing.tcl $(BUILD)/$(1)/%.odb $
 	$$(call run_stage,$(1),$$<,report_$$*,$(REPAIR_SETTINGS) STAGE=$$* \
 	    PARASITICS=$$(if $$(filter 6_final,$$*),extracted,placement) FUNC_LO_SDC=$$(call mode_sdc,$(1),FUNC_LO))
 
-# The picture comes in full and at about 600 px wide.
-$(BUILD)/$(1)/3_place.png: scripts/layout_picture.tcl $(BUILD)/$(1)/3_place.odb $(if $(filter crp_top,$(1)),$(FACE_DIR)/crp_face.lef)
-	@$(STAGE) $(BUILD)/$(1)/.stamps/picture $$(addprefix -i ,$$^ scripts/stage.sh) \
-	    -o $$@ -o $(BUILD)/$(1)/3_place_small.png -- \
-	    sh -c '"$$$$@" > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1; }' \
-	    picture env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/3_place.def PNG=$$@ \
-	    SMALL_PNG=$(BUILD)/$(1)/3_place_small.png SMALL_WIDTH=600 \
+# A picture of the placed or the routed level comes in full and at about 600 px wide.
+$(BUILD)/$(1)/3_place.png $(BUILD)/$(1)/6_final.png: $(BUILD)/$(1)/%.png: scripts/layout_picture.tcl $(BUILD)/$(1)/%.odb \
+    $(if $(filter crp_top,$(1)),$(FACE_DIR)/crp_face.lef)
+	@$(STAGE) $(BUILD)/$(1)/.stamps/picture_$$* $$(addprefix -i ,$$^ scripts/stage.sh) \
+	    -o $$@ -o $(BUILD)/$(1)/$$*_small.png -- \
+	    sh -c '"$$$$@" > $(BUILD)/$(1)/logs/picture_$$*.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/logs/picture_$$*.log; exit 1; }' \
+	    picture env QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/$$*.def PNG=$$@ \
+	    SMALL_PNG=$(BUILD)/$(1)/$$*_small.png SMALL_WIDTH=600 \
 	    $(if $(filter crp_top,$(1)),FACE_LEF=$(FACE_DIR)/crp_face.lef) \
 	    $(OPENROAD) -exit -no_init scripts/layout_picture.tcl
 endef
@@ -171,6 +172,7 @@ flow-cts: $(BUILD)/$(LEVEL)/4_cts.odb $(BUILD)/$(LEVEL)/reports/4_cts_timing.txt
 flow-route: $(BUILD)/$(LEVEL)/5_route.odb
 
 flow-final: $(BUILD)/$(LEVEL)/6_final.odb $(BUILD)/$(LEVEL)/6_final.gds $(BUILD)/$(LEVEL)/reports/6_final_timing.txt \
+    $(BUILD)/$(LEVEL)/6_final.png \
     $(if $(filter crp_face,$(LEVEL)),$(FACE_VIEWS))
 
 # The floorplan and scan targets, held on the placed DEF of a level.

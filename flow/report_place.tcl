@@ -53,7 +53,8 @@ sta::redirect_file_end
 # ROUTABILITY
 # A trial route of a copy, once a level. Its summary (GRT-9041) goes to the log.
 if {$mode eq "FUNC_HI"} {
-  set routable [check_routability -allow_congestion -report_file $level_dir/reports/place_congestion.rpt]
+  source $::env(TOOL_HOOKS)/routing.tcl
+  set routable [trial_route $level_dir/reports/place_congestion.rpt]
   set report [open $level_dir/reports/place_$mode.txt a]
   puts $report "\ntrial route: [expr {$routable ? "routes" : "does not route"}], crowded places in place_congestion.rpt"
   close $report

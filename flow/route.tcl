@@ -33,8 +33,8 @@ detailed_route -output_drc $level_dir/reports/route_drc.rpt
 # REPAIR ON EXTRACTED WIRES
 # The global routes read some scan-input hold paths up to 13 ps better than
 # extraction does, so hold is repaired once more on the routed wires.
-repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+source $::env(TOOL_HOOKS)/routing.tcl
+repair_on_extracted_wires 0 $::env(HOLD_MARGIN) $platform/rcx_patterns.rules
 detailed_route -check_only
 
 save_stage 5_route

@@ -12,6 +12,9 @@ set halo [ord::microns_to_dbu 1.08]
 
 proc region_of {name} {
   set name [string map {\\ {}} $name]
+  if {[regexp {^g_face\[?([0-9]+)\]?\.relay_entry_} $name -> n]} {
+    return $::relay_region($n)
+  }
   if {[regexp {^g_face\[?([0-9]+)\]?\.} $name -> n]} {
     return $n
   }
@@ -27,41 +30,6 @@ proc region_of {name} {
 proc is_sequential {inst} {
   set master [$inst getMaster]
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
-}
-
-# LOGIC BEHIND THE REGISTERS
-# owner(cell) is the one region that the cell feeds, or "shared".
-array set owner {}
-set front {}
-foreach inst [$block getInsts] {
-  if {![is_sequential $inst]} { continue }
-  set n [region_of [$inst getName]]
-  if {$n ne ""} { lappend front [list $inst $n] }
-}
-while {[llength $front]} {
-  set next {}
-  foreach item $front {
-    lassign $item inst n
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} { continue }
-        set source [$driver getInst]
-        if {[is_sequential $source]} { continue }
-        set key [$source getName]
-        if {![info exists owner($key)]} {
-          set owner($key) $n
-          lappend next [list $source $n]
-        } elseif {$owner($key) ne $n && $owner($key) ne "shared"} {
-          set owner($key) shared
-          lappend next [list $source shared]
-        }
-      }
-    }
-  }
-  set front $next
 }
 
 # BOXES
@@ -87,6 +55,118 @@ for {set n 0} {$n < [llength $faces]} {incr n} {
 set stream_top [expr {[$core yMin] + [ord::microns_to_dbu 80.0]}]
 set boxes(stream) [list [lindex $boxes(3) 2] [$core yMin] [$core xMax] $stream_top]
 set boxes(east) [list [lindex $boxes(3) 2] $stream_top [$core xMax] [$core yMax]]
+
+
+# TABLE READ RELAY
+# A face's relay of the table read stays out of that face's region and goes to
+# the region that holds the midpoint of the way from its region memory, along
+# the north strip and down the east column, to the middle of the column. The
+# relay then splits that wire, and its repeaters, about in half.
+proc box_holding {x y} {
+  foreach name [array names ::boxes] {
+    lassign $::boxes($name) x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $name
+    }
+  }
+  error "no region holds ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+}
+
+lassign $boxes(east) x0 y0 x1 y1
+set sink_x [expr {($x0 + $x1) / 2}]
+set sink_y [expr {($y0 + $y1) / 2}]
+for {set n 0} {$n < [llength $faces]} {incr n} {
+  set memory [$block findInst "g_face\\\[$n\\\].u_region.u_sram.u_macro"]
+  if {$memory eq "NULL"} {
+    set memory [$block findInst "g_face\[$n\].u_region.u_sram.u_macro"]
+  }
+  if {$memory eq "NULL"} {
+    error "face $n has no region memory"
+  }
+  set source_x [[$memory getBBox] xMin]
+  set source_y [expr {([lindex $boxes($n) 1] + [lindex $boxes($n) 3]) / 2}]
+  set half [expr {(abs($sink_x - $source_x) + abs($source_y - $sink_y)) / 2}]
+  if {$half <= $sink_x - $source_x} {
+    set mid_x [expr {$source_x + $half}]
+    set mid_y $source_y
+  } else {
+    set mid_x $sink_x
+    set mid_y [expr {$source_y - ($half - ($sink_x - $source_x))}]
+  }
+  set relay_region($n) [box_holding $mid_x $mid_y]
+  puts [format "relay of face %d: midpoint (%.1f, %.1f) um in region_%s" $n \
+    [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y] $relay_region($n)]
+}
+
+# LOGIC AFTER THE EAST COLUMN
+# The box output's data comes from the sorter's 32-way read of its kept boxes.
+# Drawn into the stream region with the box output, that read brought about
+# 2,500 nets across the region's top edge, more than the 38 um column has
+# tracks for, so logic that the east column's registers drive stays east.
+array set east_driven {}
+set front {}
+foreach inst [$block getInsts] {
+  if {[is_sequential $inst] && [region_of [$inst getName]] eq "east"} {
+    lappend front $inst
+  }
+}
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} { continue }
+        set sink [$load getInst]
+        if {[is_sequential $sink] || [info exists east_driven([$sink getName])]} { continue }
+        set east_driven([$sink getName]) 1
+        lappend next $sink
+      }
+    }
+  }
+  set front $next
+}
+
+# LOGIC BEHIND THE REGISTERS
+# owner(cell) is the one region that the cell feeds, or "shared".
+array set owner {}
+set front {}
+foreach inst [$block getInsts] {
+  if {![is_sequential $inst]} { continue }
+  set n [region_of [$inst getName]]
+  if {$n ne ""} { lappend front [list $inst $n] }
+}
+while {[llength $front]} {
+  set next {}
+  foreach item $front {
+    lassign $item inst n
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} { continue }
+        set source [$driver getInst]
+        if {[is_sequential $source]} { continue }
+        set key [$source getName]
+        set label $n
+        if {$n eq "stream" && [info exists east_driven($key)]} {
+          set label east
+        }
+        if {![info exists owner($key)]} {
+          set owner($key) $label
+          lappend next [list $source $label]
+        } elseif {$owner($key) ne $label && $owner($key) ne "shared"} {
+          set owner($key) shared
+          lappend next [list $source shared]
+        }
+      }
+    }
+  }
+  set front $next
+}
 
 foreach name [array names boxes] {
   set region [odb::dbRegion_create $block "region_$name"]

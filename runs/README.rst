@@ -128,6 +128,16 @@ over the core.
      - 0
      - 24,385
      - 58.6%
+   * - face-10 (:doc:`face-10`)
+     - crp_face
+     - face-09 with the memories streamed as black boxes
+     - +27.7
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 24,385
+     - 58.6%
    * - top-00
      - crp_top
      - placement, electrical repair only
@@ -288,8 +298,68 @@ over the core.
      - not routed
      - 186,214
      - 82.6%
+   * - top-16 (:doc:`top-16`)
+     - crp_top
+     - new synthesis with the table read relays, relays left free
+     - -221.8 (placed)
+     - -5,252.6
+     - not judged
+     - not checked
+     - not routed
+     - 185,984
+     - 82.5%
+   * - top-17 (:doc:`top-16`)
+     - crp_top
+     - relays in the region of their midpoint
+     - +5.6
+     - 0
+     - +9.4
+     - 218%, global route failed
+     - not routed
+     - 186,347
+     - 82.7%
+   * - top-18 (:doc:`top-16`)
+     - crp_top
+     - as top-17, placement density 0.40
+     - +1.9
+     - 0
+     - +10.0
+     - 284%, global route failed
+     - not routed
+     - 186,764
+     - 82.9%
+   * - top-19 (:doc:`top-16`)
+     - crp_top
+     - as top-17, logic driven by the east column kept there
+     - +8.2
+     - 0
+     - +10.0
+     - 0
+     - stopped
+     - 186,528
+     - 82.8%
+   * - top-20 (:doc:`top-16`)
+     - crp_top
+     - top-19 routed without electrical repair on global routes
+     - +0.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 186,718
+     - 82.9%
+   * - top-21 (:doc:`top-16`)
+     - crp_top
+     - as top-20, 20 ps setup margin on extracted wires
+     - +19.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 186,701
+     - 82.8%
 
-face-02 and top-06 were tried and dropped. At top-07 and top-08 the report
+face-02, top-06 and top-18 were tried and dropped. At top-07 and top-08 the report
 gives 0.0 ps, which is lockup latches borrowing time at their D pins (see
 :doc:`top-07`), and the table gives the worst path that ends at a register
 or a port instead.

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/crp_top/synth.v"
-def = "build/crp_top/3_place.def"
+def = "build/crp_top/6_final.def"
+gds = "build/crp_top/6_final.gds"
 
 [[macro]]
 name = "crp_face"
