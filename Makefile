@@ -17,10 +17,10 @@ SYNTH_NETLIST = $(LEVEL_DIR)/synth.v
 include tools/tools.mk
 include tests/tests.mk
 
-CI_STAGES := synth floorplan place
+CI_STAGES := synth floorplan place final
 -include flow/flow.mk
 
-.PHONY: synth equiv floorplan place early ci-flow clean
+.PHONY: synth equiv floorplan place final early ci-flow clean
 
 # SYNTHESIS
 synth:
@@ -43,6 +43,9 @@ floorplan: synth
 
 place: floorplan
 	$(MAKE) flow-place LEVEL=$(LEVEL) THREADS=$(THREADS)
+
+final: place
+	$(MAKE) flow-final LEVEL=$(LEVEL) THREADS=$(THREADS)
 
 # EARLY SIGN-OFF
 # Each level is judged on its placed DEF where the flow has written one, else on its synthesized netlist.

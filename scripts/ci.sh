@@ -53,6 +53,10 @@ for level in $LEVELS; do
   check "floorplan_$level" make flow-check LEVEL="$level"
   check "placed_slack_$level" scripts/placed_slack.sh "$level"
 done
+for level in $LEVELS; do
+  check "routed_checks_$level" scripts/routed_checks.sh "$level"
+done
+check routed_checks_refuse_bad_case sh -c '! scripts/routed_checks.sh crp_face tests/cases/routed_bad'
 check floorplan_refuses_bad_case make check-floorplan-bad
 check sim_rate_switch_face_netlist make sim-rate-switch RATE_FACE=netlist
 check sim_scan_shift_face make sim-scan-shift
