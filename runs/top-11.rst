@@ -104,7 +104,7 @@ over face 1 to the sorter inputs in the east column, about 350 um of wire on
   g_face[1].u_region.u_sram.read_data[47]$_DFFE_PP_ -> u_sorter.in_data_q[47]$_DFF_P_/D   -34.6 (VIOLATED)
     launch clock 584.0, capture clock 445.6 early, reconvergence credit 56.7
 
-Repair at this stage was taken back by laypnr, because it ended worse than
+Repair at this stage was taken back by the router, because it ended worse than
 it began (RSZ-9930).
 
 Not done: routing, fill, the final views, the GDS and the flat clock figures
