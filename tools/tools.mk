@@ -20,6 +20,9 @@ SYNTH_MODE_SDC = constraints/$(LEVEL)/func_hi.sdc
 SYNTH_COMMAND = $(SYNTH_TOOL) --run-record $(LEVEL_DIR)/synth.run.json $(SYNTH_SCRIPT) \
     $(LEVEL) $(LEVEL_DIR) $(THREADS) $(SYNTH_MODE_SDC) $(RTL_FILES)
 
+# The synthesis log's closing estimate of slack after layout
+SYNTH_SUMMARY = grep -h '\[FLOW-040\]' $(LEVEL_DIR)/synth.log
+
 # PLACE AND ROUTE
 PNR_TOOL := laypnr
 # The router's commands of its own, which the layout scripts reach through procs
