@@ -30,7 +30,7 @@ synth:
 	    -o $(SYNTH_NETLIST) -o $(LEVEL_DIR)/synth_counts.txt -- \
 	    sh -c '$(SYNTH_COMMAND) > $(LEVEL_DIR)/synth.log 2>&1 || { tail -40 $(LEVEL_DIR)/synth.log; exit 1; }'
 	@cat $(LEVEL_DIR)/synth_counts.txt
-	@grep -h '\[FLOW-040\]' $(LEVEL_DIR)/synth.log
+	@$(SYNTH_SUMMARY)
 
 # EQUIVALENCE
 equiv: synth

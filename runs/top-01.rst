@@ -15,8 +15,8 @@ south margin, and the north strip's wires grew to hundreds of um::
 
   [INFO GPL-1013] Total timing-driven delta area: 8123.98 (+192.48%)
   [INFO RSZ-0038] Inserted 86360 buffers in 13328 nets.
-  [INFO LPN-0116] The worst path runs from g_face\[0\].u_close.pass_slot\[0\]$_DFFE_PP_/CLK
-                  to g_face\[0\].u_close.req_cell\[3\]$_DFFE_PP_/D, with slack -1315.542.
+  worst path: g_face\[0\].u_close.pass_slot\[0\]$_DFFE_PP_/CLK
+              to g_face\[0\].u_close.req_cell\[3\]$_DFFE_PP_/D, slack -1315.542
 
 .. list-table::
    :header-rows: 1
