@@ -51,7 +51,7 @@ report_checks -path_delay max -format full_clock_expanded
 sta::redirect_file_end
 
 # ROUTABILITY
-# A trial route of a copy, once a level. Its summary (GRT-9041) goes to the log.
+# A trial route of a copy, once a level. Its summary goes to the log.
 if {$mode eq "FUNC_HI"} {
   source $::env(TOOL_HOOKS)/routing.tcl
   set routable [trial_route $level_dir/reports/place_congestion.rpt]

@@ -9,7 +9,7 @@ face-04, had an insertion of 413 to 443 ps at SS by the builder's own count,
 against the specification's 300 ps for a face. It was ten levels deep, and its
 first buffers ran from the pin up to y = 222 um and back down::
 
-  CTS-0901  Latency 412.6 - 436.6 ps, skew 24.0 ps, largest slew at a register 60.2 ps
+  tree: latency 412.6 - 436.6 ps, skew 24.0 ps, largest slew at a register 60.2 ps
   level 2 clkbuf_leaf_0_core_clk  (45.4 222.2)  other load u_clk_mux.u_root_mux
   level 3 clkbuf_2_0_0_core_clk   (47.2 188.5)
 

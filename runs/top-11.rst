@@ -41,7 +41,7 @@ as the latest face register, which is the pin arrival plus the face view's
 The stage log of top-15::
 
   top tap: 10667 registers
-  CTS-0901  Latency 278.8 - 297.2 ps, skew 18.5 ps, largest slew at a register 59.5 ps, wire 14096 um
+  tree: latency 278.8 - 297.2 ps, skew 18.5 ps, largest slew at a register 59.5 ps, wire 14096 um
   pad u_face1: 3 buffers, latest 367.5 ps for 361.2
   pad u_face2: 6 buffers, latest 357.3 ps for 361.2
   pad u_face3: 10 buffers, latest 358.0 ps for 361.2
@@ -105,7 +105,7 @@ over face 1 to the sorter inputs in the east column, about 350 um of wire on
     launch clock 584.0, capture clock 445.6 early, reconvergence credit 56.7
 
 Repair at this stage was taken back by the router, because it ended worse than
-it began (RSZ-9930).
+it began.
 
 Not done: routing, fill, the final views, the GDS and the flat clock figures
 of the routed top. SS hold was not the limit in any run.
