@@ -1,7 +1,8 @@
 Layout runs
 ===========
 
-Cell counts of the first synthesis are in :doc:`synthesis`.
+Cell counts of the first synthesis are in :doc:`synthesis`, and the face's
+whole sign-off run, which passes, in :doc:`signoff-face-10`.
 
 Each row is one layout of a level at the slow corner (SS), with the scan
 flops, lockup latches and clock gates in. A placed row is timed with placement

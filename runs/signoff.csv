@@ -1,0 +1,16 @@
+name,figure,value
+crp_face,bench_cycles,56659
+crp_face,bench_px_per_cycle,2
+crp_face,cell_area_um2,7361.68
+crp_face,core_area_um2,41638.8
+crp_face,die_area_um2,42616.1
+crp_face,excepted_endpoints,172
+crp_face,exceptions,13
+crp_face,hold_slack_ns,0.012671
+crp_face,max_delays_ns,0.7092
+crp_face,period_ns,0.7092
+crp_face,power_mw,99.075
+crp_face,setup_slack_ns,0.034934
+crp_face,synth_cells,41694
+crp_face,timed_endpoints,69717
+crp_face,wire_length_um,368983
