@@ -11,7 +11,7 @@ DESIGN_JSON = designs/$(LEVEL).json
 RTL_LIST = rtl/$(LEVEL).f
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(call json_files,$(DESIGN_JSON)),$(shell scripts/rtl_files.sh $(RTL_LIST)))
-SDC_FILES = $(sort $(wildcard constraints/$(LEVEL)/*.sdc))
+SDC_FILES = $(sort $(filter-out %/views.sdc,$(wildcard constraints/$(LEVEL)/*.sdc)))
 SYNTH_NETLIST = $(LEVEL_DIR)/synth.v
 
 include tools/tools.mk

@@ -13,6 +13,8 @@ VIEWS_SDC := constraints/crp_face/views.sdc
 # Constraints of a level in a mode: $(call mode_sdc,LEVEL,MODE).
 SDC_DIR ?= constraints
 mode_sdc = $(SDC_DIR)/$(1)/$(shell echo $(2) | tr A-Z a-z).sdc
+# The constraints that time a level's own layout: every SDC of the level but the one its timing views are written from.
+level_sdc = $(filter-out %/views.sdc,$(wildcard $(SDC_DIR)/$(1)/*.sdc))
 
 export PLATFORM_DIR HUB_PINS
 export FLOW_DIR := flow
@@ -60,7 +62,7 @@ $(FACE_DIR)/1_floorplan.odb: flow/face_floorplan.tcl $(FLOORPLAN_SCRIPTS) $(FACE
 $(FACE_DIR)/2_pdn.odb: flow/face_pdn.tcl $(FACE_DIR)/1_scan.odb
 	$(call run_stage,crp_face,$<,2_pdn)
 
-$(FACE_DIR)/4_cts.odb: flow/face_cts.tcl $(FACE_DIR)/3_place.odb $(wildcard $(SDC_DIR)/crp_face/*.sdc)
+$(FACE_DIR)/4_cts.odb: flow/face_cts.tcl $(FACE_DIR)/3_place.odb $(call level_sdc,crp_face)
 	$(call run_stage,crp_face,$<,4_cts,$(REPAIR_SETTINGS) CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 CTS_SETUP_MARGIN=10)
 
 # The views come from the routed face and its extracted parasitics.
@@ -79,7 +81,7 @@ $(TOP_DIR)/2_pdn.odb: flow/top_pdn.tcl $(TOP_DIR)/1_scan.odb
 	$(call run_stage,crp_top,$<,2_pdn)
 
 # The trunk is padded to the face view's latency, so the stage follows the slow view.
-$(TOP_DIR)/4_cts.odb: flow/top_cts.tcl $(TOP_DIR)/3_place.odb $(wildcard $(SDC_DIR)/crp_top/*.sdc) $(FACE_DIR)/crp_face_SS.lib
+$(TOP_DIR)/4_cts.odb: flow/top_cts.tcl $(TOP_DIR)/3_place.odb $(call level_sdc,crp_top) $(FACE_DIR)/crp_face_SS.lib
 	$(call run_stage,crp_top,$<,4_cts,$(REPAIR_SETTINGS) CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 CTS_SETUP_MARGIN=10)
 
 # BOTH LEVELS
@@ -93,13 +95,13 @@ $(BUILD)/$(1)/3_1_first_place.odb: flow/first_place.tcl $(BUILD)/$(1)/2_pdn.odb 
 $(BUILD)/$(1)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/3_1_first_place.odb
 	$$(call run_stage,$(1),$$<,3_2_scan_stitch)
 
-$(BUILD)/$(1)/3_place.odb: flow/place.tcl $(BUILD)/$(1)/3_2_scan_stitch.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
+$(BUILD)/$(1)/3_place.odb: flow/place.tcl $(BUILD)/$(1)/3_2_scan_stitch.odb $(call level_sdc,$(1))
 	$$(call run_stage,$(1),$$<,3_place)
 
-$(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
+$(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.odb $(call level_sdc,$(1))
 	$$(call run_stage,$(1),$$<,report_$$*,MODE=$$* MODE_SDC=$$(call mode_sdc,$(1),$$*))
 
-$(BUILD)/$(1)/5_route.odb: flow/$(if $(filter crp_top,$(1)),top_,)route.tcl $(BUILD)/$(1)/4_cts.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
+$(BUILD)/$(1)/5_route.odb: flow/$(if $(filter crp_top,$(1)),top_,)route.tcl $(BUILD)/$(1)/4_cts.odb $(call level_sdc,$(1))
 	$$(call run_stage,$(1),$$<,5_route,$(REPAIR_SETTINGS) ROUTE_SETUP_MARGIN=5)
 
 $(BUILD)/$(1)/6_final.odb: flow/final.tcl $(BUILD)/$(1)/5_route.odb
@@ -115,7 +117,7 @@ $(BUILD)/$(1)/6_final.gds: flow/merge_gds.py $(BUILD)/$(1)/6_final.def $(if $(fi
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(if $(filter crp_top,$(1)),$(FACE_DIR)/crp_face.lef)" \
 	    -rd cells="$(GDS_CELLS) $(if $(filter crp_top,$(1)),$(FACE_DIR)/6_final.gds)" -rd empty='fakeram.*'
 
-$(BUILD)/$(1)/reports/%_timing.txt: flow/report_timing.tcl $(BUILD)/$(1)/%.odb $(wildcard $(SDC_DIR)/$(1)/*.sdc)
+$(BUILD)/$(1)/reports/%_timing.txt: flow/report_timing.tcl $(BUILD)/$(1)/%.odb $(call level_sdc,$(1))
 	$$(call run_stage,$(1),$$<,report_$$*,$(REPAIR_SETTINGS) STAGE=$$* \
 	    PARASITICS=$$(if $$(filter 6_final,$$*),extracted,placement) FUNC_LO_SDC=$$(call mode_sdc,$(1),FUNC_LO))
 
