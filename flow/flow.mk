@@ -191,3 +191,23 @@ check-floorplan-bad:
 	    echo "check_floorplan passed the bad case"; exit 1; \
 	fi
 	@grep -E '^(MISS|check_floorplan)' $(BUILD)/pnr/check_floorplan_bad.log
+
+# THRESHOLD VOLTAGE SHARE
+# SLVT share of logic cells in each routed level and in the whole block. The bad case passes only when the check
+# refuses it.
+VT_SHARE = python3 scripts/vt_share.py
+
+vt-share: $(FACE_DIR)/6_final.def $(TOP_DIR)/6_final.def
+	@mkdir -p $(TOP_DIR)/reports
+	@$(VT_SHARE) --face $(FACE_DIR)/6_final.def --top $(TOP_DIR)/6_final.def > $(TOP_DIR)/reports/vt_share.txt; \
+	    status=$$?; cat $(TOP_DIR)/reports/vt_share.txt; exit $$status
+
+vt-share-bad:
+	@mkdir -p $(BUILD)/pnr
+	@if $(VT_SHARE) --face tests/cases/vt_share_bad/crp_face.def --top tests/cases/vt_share_bad/crp_top.def \
+	    > $(BUILD)/pnr/vt_share_bad.log 2>&1; then \
+	    echo "vt_share passed the bad case"; exit 1; \
+	fi
+	@grep -E '^(MISS|vt_share)' $(BUILD)/pnr/vt_share_bad.log
+
+.PHONY: vt-share vt-share-bad

@@ -58,6 +58,8 @@ for level in $LEVELS; do
 done
 check routed_checks_refuse_bad_case sh -c '! scripts/routed_checks.sh crp_face tests/cases/routed_bad'
 check floorplan_refuses_bad_case make check-floorplan-bad
+check vt_share make vt-share
+check vt_share_refuses_bad_case make vt-share-bad
 check sim_rate_switch_face_netlist make sim-rate-switch RATE_FACE=netlist
 check sim_scan_shift_face make sim-scan-shift
 check sim_scan_shift_refuses_bad_chain make sim-scan-shift-bad
