@@ -65,6 +65,12 @@ ci-flow:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
+# SIGN-OFF
+# Every level rebuilt from the committed files, signed off whole, with the project's own checks and the hand-off views.
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

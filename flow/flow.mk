@@ -66,7 +66,7 @@ $(FACE_DIR)/4_cts.odb: flow/face_cts.tcl $(FACE_DIR)/3_place.odb $(call level_sd
 	$(call run_stage,crp_face,$<,4_cts,$(REPAIR_SETTINGS) CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 CTS_SETUP_MARGIN=10)
 
 # The views come from the routed face and its extracted parasitics.
-$(FACE_DIR)/crp_face_%.lib: flow/face_abstract.tcl $(FACE_DIR)/6_final.odb $(FACE_DIR)/6_final.spef \
+$(FACE_DIR)/crp_face_%.lib: flow/abstract.tcl $(FACE_DIR)/6_final.odb $(FACE_DIR)/6_final.spef \
     $(VIEWS_SDC) constraints/crp_face/cameras.sdc
 	$(call run_stage,crp_face,$<,abstract_$*,CORNER=$*,$@ $(if $(filter SS,$*),$(FACE_DIR)/crp_face.lef))
 
@@ -74,6 +74,16 @@ $(FACE_DIR)/crp_face_%.lib: flow/face_abstract.tcl $(FACE_DIR)/6_final.odb $(FAC
 $(FACE_DIR)/crp_face.lef: $(FACE_DIR)/crp_face_SS.lib
 
 # TOP
+# The top's own views, for the chip, come from its routed layout with the face views inside.
+TOP_VIEWS := $(TOP_DIR)/crp_top.lef $(foreach corner,$(FACE_CORNERS),$(TOP_DIR)/crp_top_$(corner).lib)
+TOP_VIEWS_SDC := constraints/crp_top/views.sdc
+
+$(TOP_DIR)/crp_top_%.lib: flow/abstract.tcl $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef \
+    $(TOP_VIEWS_SDC) constraints/crp_top/cameras.sdc $(FACE_VIEWS)
+	$(call run_stage,crp_top,$<,abstract_$*,CORNER=$* VIEWS_SDC=$(TOP_VIEWS_SDC),$@ $(if $(filter SS,$*),$(TOP_DIR)/crp_top.lef))
+
+$(TOP_DIR)/crp_top.lef: $(TOP_DIR)/crp_top_SS.lib
+
 $(TOP_DIR)/1_floorplan.odb: flow/top_floorplan.tcl $(FLOORPLAN_SCRIPTS) $(TOP_DIR)/synth.v $(HUB_PINS) $(FACE_VIEWS)
 	$(call run_stage,crp_top,$<,1_floorplan)
 
@@ -211,3 +221,35 @@ vt-share-bad:
 	@grep -E '^(MISS|vt_share)' $(BUILD)/pnr/vt_share_bad.log
 
 .PHONY: vt-share vt-share-bad
+
+# HAND-OFF
+# The views that the chip is built from: for each level its GDS, abstract LEF, Liberty for each corner, routed
+# netlist, extracted parasitics and resolved constraints for each mode, with a list of their checksums.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LEVELS := crp_face crp_top
+handoff_files = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/$(1).lef $(foreach corner,$(FACE_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) \
+    $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff_$(mode).sdc)
+
+define handoff_sdc
+$(BUILD)/$(1)/handoff_%.sdc: flow/handoff_sdc.tcl $(BUILD)/$(1)/6_final.odb $(call level_sdc,$(1)) \
+    $(if $(filter crp_top,$(1)),$(FACE_VIEWS))
+	$$(call run_stage,$(1),$$<,handoff_$$*,MODE_SDC=$$(call mode_sdc,$(1),$$*) OUT=$$@,$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc,$(level))))
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+	@rm -rf $(HANDOFF_DIR)
+	@for level in $(HANDOFF_LEVELS); do \
+	    mkdir -p $(HANDOFF_DIR)/$$level; \
+	    cp $(BUILD)/$$level/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	    cp $(BUILD)/$$level/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	    cp $(BUILD)/$$level/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
+	    cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
+	    for mode in $(MODES); do \
+	        cp $(BUILD)/$$level/handoff_$$mode.sdc $(HANDOFF_DIR)/$$level/$${level}_$$(echo $$mode | tr A-Z a-z).sdc; \
+	    done; \
+	done
+	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF_DIR)/SHA256SUMS
+
+.PHONY: handoff

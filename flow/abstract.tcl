@@ -2,9 +2,8 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage 6_final
 
 # VIEW CONSTRAINTS
-# Only the port clocks, so that the top pays drivers, derates and the choice of
-# camera clock once, in its own constraints. The arcs carry the latency of the
-# routed trees.
+# Only the port clocks, so that the level above pays drivers, derates and the choice of camera clock once, in its
+# own constraints. The arcs carry the latency of the routed trees.
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 read_spef $level_dir/6_final.spef
@@ -13,7 +12,7 @@ report_clock_properties
 # VIEWS
 # Each corner is written in a session of its own, because with several corners
 # loaded the fast view takes the slow clock-to-output.
-write_timing_model -library_name crp_face_$corner $level_dir/crp_face_$corner.lib
+write_timing_model -library_name ${level}_$corner $level_dir/${level}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $level_dir/crp_face.lef
+  write_abstract_lef -bloat_occupied_layers $level_dir/$level.lef
 }

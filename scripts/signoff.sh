@@ -1,0 +1,68 @@
+#!/bin/bash
+# Rebuilds every level from the committed files, signs each off whole and runs the project's own checks on it.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-4}"
+passed=0
+failed=0
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+
+report() {
+  local name="$1"
+  local status="$2"
+  if [ "$status" -eq 0 ]; then
+    echo "PASS  $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (log in $log_dir/$name.log)"
+    tail -20 "$log_dir/$name.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+}
+
+check() {
+  local name="$1"
+  shift
+  "$@" > "$log_dir/$name.log" 2>&1
+  report "$name" $?
+}
+
+# Only SIGNOFF PASS signs a level off. OPEN and PARTIAL exit 0 but count as misses here.
+signoff_level() {
+  local level="$1"
+  signoff run "signoff/$level.toml" -j "$THREADS" --out "build/signoff/$level" --record
+  python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; print("verdict", verdict); sys.exit(verdict != "PASS")' \
+      "build/signoff/$level/report.json"
+}
+
+# FACE
+check flow_crp_face make final equiv LEVEL=crp_face THREADS="$THREADS"
+
+# The face's whole sign-off runs beside the top's layout, which reads only the face views.
+signoff_level crp_face > "$log_dir/signoff_crp_face.log" 2>&1 &
+face_pid=$!
+check flow_crp_top make final equiv LEVEL=crp_top THREADS="$THREADS"
+wait "$face_pid"
+report signoff_crp_face $?
+
+# TOP
+# The top's levels check needs the face's run to have passed on the same GDS and RTL.
+check signoff_crp_top signoff_level crp_top
+
+# OWN CHECKS
+for level in crp_face crp_top; do
+  check "floorplan_$level" make flow-check LEVEL="$level"
+  check "routed_checks_$level" scripts/routed_checks.sh "$level"
+done
+check vt_share make vt-share
+check clock_figures make clock-figures THREADS="$THREADS"
+check sim_rate_switch_rtl make sim-rate-switch
+check sim_rate_switch_face_netlist make sim-rate-switch RATE_FACE=netlist
+check sim_reset_x make sim-reset-x
+check sim_scan_shift_face make sim-scan-shift
+check handoff make handoff THREADS="$THREADS"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
