@@ -500,5 +500,85 @@ Timing budgets
 Floorplan
 ---------
 
-The outline, strips and macro positions are derived in the floorplan notes
-(``doc/floorplan.rst``).
+The strips, macro positions and pins are derived in the floorplan notes
+(``doc/floorplan.rst``). The die and core outline follows from the face's
+utilization limit and the strips of both levels, as below. All sizes are in
+um and whole numbers of sites (0.054) and rows (0.27), and each core stands
+1.08 inside its die.
+
+Face
+~~~~
+
+The face's height is the sum of its bands, which the macros and the strips
+beside the pins fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+   * - south strip (ingest, clock mux, reset synchronizers)
+     - 18.36
+   * - line buffer macros
+     - 84.0
+   * - gradient strip
+     - 11.04
+   * - histogram macros, two bands with 0.48 between them
+     - 168.48
+   * - north strip (classifier, register slave)
+     - 38.34
+   * - core height
+     - 320.22
+
+The routed face holds 24,403 um2 of standard cells and macros. At the limit
+of 63% that needs a core of at least 38,735 um2, which at a height of 320.22
+is a width of at least 120.96. The macros take 66.88 of the width in four
+columns, and the rest forms the two channels that hold the logic of the
+grids. We take a core width of 130.032 (channels of 31.6), which puts the
+routed face at 58.6% and leaves 4.4 points for later repair and ECOs.
+
+- face core: 130.032 x 320.22, 41,639 um2
+- face die: 132.192 x 322.38, 42,616 um2
+
+Top
+~~~
+
+The top stands the four faces in a row on its south margin. Its width is the
+west margin, four faces, three channels and the east column, and its height is
+the south margin, a face and the north strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width
+     - height
+   * - die edge to core
+     - 1.08
+     - 1.08
+   * - west margin (core edge to face 0), south margin
+     - 3.24
+     - 7.56
+   * - four faces
+     - 4 x 132.192
+     - 322.38
+   * - three channels
+     - 3 x 9.936
+     -
+   * - east column, north strip
+     - 38.664
+     - 45.36
+   * - core edge to die edge
+     - 1.08
+     - 1.08
+   * - die
+     - 602.64
+     - 377.46
+
+- top core: 600.48 x 375.3, 225,360 um2
+- top die: 602.64 x 377.46, 227,472 um2 (0.2275 mm2), aspect 1.597 with the
+  long edge south
+
+The channels (9.936) stay under the limit of 12, and the aspect is the plan's
+1.6:1 within 0.2%. This outline is held as the block's goal from the RTL
+freeze on.
