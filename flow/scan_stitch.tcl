@@ -230,6 +230,17 @@ for {set k 0} {$k < $chains} {incr k} {
   foreach face $faces {
     set face [lindex $face 0]
     attach_iterm [$face findITerm "scan_in\[$k\]"] [link_net $link "scan_${k}_[$face getName]"]
+
+    # The RTL joins the last face's chain ends to the ports, which the top's own flops take over below. That net is
+    # freed from the port and renamed now, because a net that keeps a port's name without the port reads as a second
+    # driver of the port in the Verilog written from the layout.
+    set face_net [[$face findITerm "scan_out\[$k\]"] getNet]
+    if {$face_net ne "NULL" && [llength [$face_net getBTerms]] > 0} {
+      foreach term [$face_net getBTerms] {
+        $term disconnect
+      }
+      $face_net rename "scan_${k}_[$face getName]_out"
+    }
     set out [link_net [list $face "scan_out\[$k\]"] "scan_${k}_[$face getName]_out"]
     set pin [[$face findITerm "scan_out\[$k\]"] getBBox]
     set latch [lockup [[$face findITerm core_clk] getNet] 1 R $k $out]
