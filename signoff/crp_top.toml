@@ -37,11 +37,34 @@ name = "SHIFT"
 sdc = ["constraints/crp_top/shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "crp_face/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan flops, chains and lockup latches are added in layout"
+reason = "the top's scan flops, chains and lockup latches are added in layout. Layout puts a lockup latch between each face's scan_out and the next face's scan_in, so those face inputs are held too. A face reads scan_in only through the scan muxes of its chain heads, which scan_en at 0 deselects"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage", "u_face*.core_rst_n"]
+modes = ["FUNC_HI", "FUNC_LO"]
+reason = "outside core reset, synchronized on assertion and release at the top and again in each domain of every face"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix*_rst_n"]
+to = ["u_face*.pix_rst_n"]
+modes = ["FUNC_HI", "FUNC_LO"]
+reason = "outside pixel resets, each synchronized on assertion and release inside its face"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_face0.scan_in"]
+modes = ["FUNC_HI", "FUNC_LO"]
+reason = "the scan inputs reach only the scan inputs of face 0's chain heads, which scan_en keeps deselected in the functional modes"
+
+# STRUCTURE
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
