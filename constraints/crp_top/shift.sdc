@@ -13,8 +13,9 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] environment.sdc]
 
 # FACE PIXEL PINS
-# One set of face views serves every mode, so its pixel pins carry checks against all three of its clock pins. In shift
-# the pixel registers take scan_clk through the face's core_clk pin, so the checks against the camera clocks are removed.
+# One set of face views serves every mode, so its pixel pins carry checks against both camera clock pins. In shift the
+# pixel registers take scan_clk through the face's core_clk pin, so those checks are removed. The face's own shift
+# constraints time its pixel inputs against scan_clk.
 set pixel_pins {pix_valid pix_sol pix_eof}
 for {set bit 0} {$bit < 64} {incr bit} {
     lappend pixel_pins "pix_data\[$bit\]"
