@@ -493,6 +493,14 @@ Timing budgets
 - The accumulate loop (clock to Q, a 16-bit saturating add of a 5-bit
   increment, the load select and setup) must fit 709.2 ps less 21.3 ps of
   uncertainty and the 5% derate at SS.
+- In the functional modes ``scan_en`` is 0, and the scan links between the
+  faces (each face's ``scan_out`` through a lockup latch into the next face's
+  ``scan_in``) and the top's scan ports carry no setup check. Every such path
+  ends on a scan input that its flop does not select. The sign-off equivalence
+  check of each level proves the routed netlist, with ``scan_en`` and
+  ``scan_mode`` at 0, equal to the RTL, in which a face's ``scan_in`` is
+  unread, so no register takes these paths in either functional mode. Hold
+  stays checked on them, and SHIFT times them in full.
 - Memory paths take a 10% derate on the typical-only macro views. Inputs need
   about 50 ps of hold at every corner, and every macro input comes from a flop
   and every output lands on one.

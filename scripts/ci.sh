@@ -32,10 +32,11 @@ check() {
 
 # FUNCTION
 # The sign-off function checks of both levels run beside the flow, each on its
-# own cores, since the mutants take most of an hour.
+# own cores, since the mutants take most of an hour. Coverage counts from the
+# RTL freeze on.
 declare -A function_pid
 for level in $LEVELS; do
-  signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+  signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage \
       --out "build/signoff/ci_$level" -j "$THREADS" > "$log_dir/signoff_function_$level.log" 2>&1 &
   function_pid[$level]=$!
 done
