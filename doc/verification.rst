@@ -106,7 +106,9 @@ face (at most one new region per eight lattice cells).
        frame before the one it applies to. Faces 0 and 2 then get a 512x192
        frame with a U whose arms start two regions that merge, and face 3 a
        512x576 frame of single cells with score 0, in which a score-0 entry
-       follows the merged one after 24 kept entries.
+       follows the merged one after 24 kept entries. Face 1 ends with a frame
+       whose first tile peaks in bin 5, with bin 13 less than its bit 1 away
+       from the MAT_NUM threshold.
      -
    * - ``test=wide``
      - A 16,384-pixel frame of 128 lines with 35 regions, one of whose
@@ -161,7 +163,8 @@ face (at most one new region per eight lattice cells).
        CLASSIFY change during the frame before the one they apply to. Then
        lines of more than 64 words: 1536x96 on face 0, whose flat left third
        differs from its flat right third, and 1024x96 on faces 1 and 3, with
-       content in the first tile of every grid on face 1.
+       content in the first tile of every grid on face 1. Three one-line
+       frames of 64 pixels follow on face 0 during the close's end pass.
      -
 
 Running
@@ -207,7 +210,7 @@ top, or outside the functional modes.
      - ``scan_en`` acts only with ``scan_mode`` at 1. Raised alone, it opens
        both camera ICGs, for which the plan gives no behaviour, and the
        sign-off holds it at 0 for the scan logic added in layout.
-   * - ``crp_region.sv:189``, class of a request stuck at set
+   * - ``crp_region.sv:182``, class of a request stuck at set
      - A cell set only by the close then starts an entry with its raw angle.
        The combine ignores an operand without kind bits, and every region
        holds a set cell, so the first set cell replaces best and angle. Its
@@ -222,22 +225,35 @@ top, or outside the functional modes.
      - The frame is still discarded and counted in DISCARDS and ERRORS. Only
        pair 0 of the dropped word enters the pipeline, as a pair of line 0
        that casts no vote and is overwritten by the next line's first pair.
-   * - ``crp_classifier.sv:156`` (face), reset of ``item_valid``
+   * - ``crp_classifier.sv:154`` (face), reset of ``item_valid``
      - The tile grids and the event queue that feed the item pipeline are
        reset, so its seven stages empty within seven cycles of any reset,
        and every reset lasts at least 144 core cycles.
+   * - ``crp_hist_grid.sv:164`` (face), grid 3's preload select with
+       ``zero_start`` of stage 5
+     - ``zero_start`` depends only on the line, and the line index changes
+       only with the first pair of a word. A tile of grid 3 starts on pair
+       16 + 32 k, which is the first pair of a word, and the FIFO passes the
+       four pairs of a word in consecutive cycles or stops at a reset, so
+       stage 5 always holds the line of the start in stage 7.
 
-Three survivors are observable but not yet caught, and stay open as weaknesses
-of the bench:
+Two observable survivors are caught by stimulus added for them:
 
-- ``crp_close.sv:131`` (top), the END test in the event queue's fold. It shows
-  only as a lost event when frames without lattice rows end faster than a
-  close pass runs, which needs wide-frame end passes followed by one-line
-  frames.
-- The classifier's bin 13, bit 1 inverted (face). It needs a tile whose bins 5
-  and 13 differ by at most 2, so that the peak bin flips.
-- A constant bit of grid 3's preload select (face, ``crp_hist_grid.sv:164``).
-  It survived frames with grid 3 content, and the cause is not found.
+- ``crp_close.sv:131`` (top), the END test in the event queue's fold, fails
+  ``test=mixed``. With the END pushed instead of folded, each frame without
+  rows takes two entries of the queue of four, and the third one-line frame
+  that arrives during face 0's end pass is lost. Such frames must come after
+  the row pass, because an END lost there is replaced unseen by the next
+  START, which then folds into the waiting one.
+- Bit 1 of bin 13 inverted where it becomes the partner of bin 5 (face,
+  ``crp_classifier.sv:188``) fails ``test=gradients``. Only the MATRIX test
+  reads the partner, so the tile must peak in bin 5 and have bin 13 within
+  its bit 1 of the threshold, after which the class changes between MATRIX and
+  BAR.
+
+We found the preload select of grid 3 unobservable, as given in the table. A
+probe in a copy of the RTL compared ``zero_start`` two stages after every tile
+start in all ten runs and found no difference in 68,362 starts of grid 3.
 
 Not covered here
 ----------------

@@ -483,6 +483,70 @@ module crp_tb;
     return image;
   endfunction
 
+  // Bins of tile 0 of grid 0 in a frame, as the model counts them
+  function automatic void first_tile_bins(crp_image image, output int counts[16]);
+    crp_frame_model model = new(image.width, 0, 0, 0);
+    byte unsigned line[];
+    for (int y = 0; y < 64; y++) begin
+      image.get_line(y, line);
+      model.add_line(line);
+    end
+    counts = model.hist[0][0];
+  endfunction
+
+  // Bin 5 is the peak and bin 13 meets or misses the MAT_NUM test by less than
+  // its bit 1, once the votes of the bumps are added to bins 4 and 12
+  function automatic bit partner_edge(int counts[16], int bumps, int mat, int t_min);
+    int peak = 0;
+    int total = 4 * bumps;
+    int threshold;
+    for (int k = 0; k < 16; k++) begin
+      total += counts[k];
+      if (k == 4 || k == 12)
+        counts[k] += 2 * bumps;
+      if (counts[k] > counts[peak])
+        peak = k;
+    end
+    threshold = total * mat;
+    return peak == 5 && total >= 16 * t_min && 8 * counts[5] >= threshold
+        && ((8 * counts[13] >= threshold) != (8 * (counts[13] ^ 2) >= threshold));
+  endfunction
+
+  // 128x64 frame whose tile 0 of grid 0 peaks in bin 5, with its partner bin 13
+  // so close to the MAT_NUM test that a change of 2 in bin 13 changes the
+  // class. Ramps of slope 1:2 fill x 0 to 23, above and below a drawn line.
+  // Bumps of 5 on the flat background then raise the total in steps of 4, each
+  // adding 2 to bins 4 and 12, until the test falls inside that margin. The
+  // bumps at x 34 and beyond also reach tile 0 of grid 1, which stays under
+  // T_MIN. The drawn frame is checked again against the model's bins.
+  function automatic crp_image make_partner_edge(crp_random generator, output logic [31:0] classify);
+    localparam int T_MIN = 64;
+    localparam int BAR_NUM = 3;
+    int bump_x[10] = '{26, 29, 34, 37, 40, 43, 46, 49, 52, 55};
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      crp_image image = new(128, 64, 120);
+      int split = generator.range(24, 40);
+      int counts[16];
+      image.add_ramp(0, 0, 24, split, generator.range(0, 255), 5, 10);
+      image.add_ramp(0, split, 24, 64 - split, generator.range(0, 255), -10, 5);
+      first_tile_bins(image, counts);
+      for (int mat = 2; mat <= 3; mat++)
+        for (int bumps = 0; bumps <= 200; bumps++)
+          if (partner_edge(counts, bumps, mat, T_MIN)) begin
+            for (int n = 0; n < bumps; n++)
+              image.put(bump_x[n % 10], 3 + 3 * (n / 10), 125);
+            first_tile_bins(image, counts);
+            if (!partner_edge(counts, 0, mat, T_MIN))
+              fail($sformatf("bench: %0d bumps left bin 13 of the partner frame off its MAT_NUM edge", bumps));
+            classify = {8'h0, 4'(mat), 4'(BAR_NUM), 16'(T_MIN)};
+            return image;
+          end
+    end
+    fail("bench: no partner frame with bin 13 on its MAT_NUM edge");
+    classify = CLASSIFY_RESET;
+    return make_scene(generator, 128, 64, 0);
+  endfunction
+
   // After a core reset the port is closed, and the hub sends short frames
   function automatic crp_image background_image(int f);
     int width = 64 * (width_reg[f] + 1);
@@ -617,6 +681,7 @@ module crp_tb;
     int height = 64;
     crp_image image;
     crp_random generator = face_rng[f];
+    logic [31:0] partner_classify;
     case (f)
       0: begin
         // weight 1 in bin 8 everywhere, T = 63 * 64 in a full tile
@@ -661,6 +726,8 @@ module crp_tb;
           images.push_back(image);
           settings.push_back(classify[n]);
         end
+        images.push_back(make_partner_edge(generator, partner_classify));
+        settings.push_back(partner_classify);
       end
       2: begin
         // stripes at bin centres and on bin boundaries
@@ -1476,6 +1543,20 @@ module crp_tb;
     pixel[f].idle(1);
   endtask
 
+  // Three one-line frames of 64 pixels reach face 0 during the close's end pass
+  // of its wide frame. Each frame without rows must take one entry of the
+  // close's queue of four, or the third is lost. The 40 idle words let the
+  // shorter row pass before it finish first, so that the wide frame's END has
+  // left the queue and the three frames are all that wait.
+  task automatic short_after_wide(crp_image image);
+    settings_start(0, image.width * image.height * 3.2 / 8.0 * 0.5, 0, CLASSIFY_RESET);
+    send_frame(0, image);
+    settings_wait(0);
+    pixel[0].idle(40);
+    for (int n = 0; n < 3; n++)
+      send_frame(0, make_scene(face_rng[0], 64, 1, 0), n < 2);
+  endtask
+
   // Lines longer than 64 words on faces 0, 1 and 3. On face 0 the left third
   // is flat and differs from the right third, where the line buffer would alias
   // it. Face 1 has content in the first tile of every grid.
@@ -1499,7 +1580,11 @@ module crp_tb;
       begin
         for (int f = 0; f < 4; f++) begin
           automatic int face = f;
-          if (face != 2)
+          if (face == 0)
+            fork
+              short_after_wide(images[0]);
+            join_none
+          else if (face != 2)
             fork
               send_frame(face, images[face]);
             join_none
