@@ -146,17 +146,19 @@ $(eval $(call level_stages,crp_face))
 $(eval $(call level_stages,crp_top))
 
 # CLOCK FIGURES
-# Flat timing of the routed top with its four faces, a session for each corner.
-# The target fails when a row misses its limit, and the bad case passes only
-# when the check refuses it.
+# Clock insertion and skew of the routed top with its four faces flat, a
+# session for each corner. The target fails when a row misses its limit, and
+# the bad case passes only when the check refuses it.
 CLOCK_LIMITS ?= scripts/clock_limits.txt
+CLOCK_CORNERS := SS TT FF
 CLOCK_FIGURE_INPUTS := $(foreach level,$(FACE_DIR) $(TOP_DIR),$(level)/6_final.v $(level)/6_final.spef)
 clock_figures = env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) FACE_DIR=$(FACE_DIR) THREADS=$(THREADS) \
     MODE_SDC=$(call mode_sdc,crp_top,FUNC_HI) LIMITS=$(1) CORNER=$(2) TABLE=$(3) $(PNR_COMMAND) scripts/clock_figures.tcl
 
 clock-figures: $(CLOCK_FIGURE_INPUTS)
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	@status=0; for corner in SS FF; do \
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    rm -f $(TOP_DIR)/reports/clock_figures_$$corner.txt; \
 	    $(call clock_figures,$(CLOCK_LIMITS),$$corner,$(TOP_DIR)/reports/clock_figures_$$corner.txt) \
 	        > $(TOP_DIR)/logs/clock_figures_$$corner.log 2>&1 || status=1; \
 	    cat $(TOP_DIR)/reports/clock_figures_$$corner.txt || { tail -n 20 $(TOP_DIR)/logs/clock_figures_$$corner.log; status=1; }; \
@@ -169,6 +171,48 @@ clock-figures-bad: $(CLOCK_FIGURE_INPUTS)
 	    echo "clock_figures passed the bad case"; exit 1; \
 	fi
 	@grep -E 'MISS|^clock_figures' $(BUILD)/pnr/clock_figures_bad.log
+
+# FLAT TIMING
+# Setup and hold of the routed top with its four faces flat, in every mode at
+# the slow and the fast corner, a session for each. Setup is judged at SS and
+# hold at FF, and a miss passes only where signoff/pending lists it as
+# flat_setup_MODE or flat_hold_MODE. The bad case passes only when the check
+# refuses a tighter core clock.
+FLAT_CORNERS := SS FF
+FLAT_SDC_DIR := $(SDC_DIR)/crp_top/flat
+# The first stage of each reset synchronizer is bounded only from its reset
+# port and has no hold check, so nine endpoints stay unconstrained in a mode.
+FLAT_UNCONSTRAINED := FUNC_HI 9 FUNC_LO 9 SHIFT 9
+FLAT_SUMMARY := $(TOP_DIR)/reports/flat_summary.txt
+flat_timing = env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) FACE_DIR=$(FACE_DIR) THREADS=$(THREADS) \
+    MODE=$(1) CORNER=$(2) MODE_SDC=$(3) REPORT=$(4) SUMMARY=$(5) PENDING=$(6) \
+    UNCONSTRAINED_LIMITS='$(FLAT_UNCONSTRAINED)' $(PNR_COMMAND) scripts/flat_timing.tcl
+
+flat-timing: $(CLOCK_FIGURE_INPUTS)
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@rm -f $(FLAT_SUMMARY)
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(MODES); do \
+	    report=$(TOP_DIR)/reports/flat_$${mode}_$$corner.txt; \
+	    log=$(TOP_DIR)/logs/flat_$${mode}_$$corner.log; \
+	    rm -f $$report; \
+	    $(call flat_timing,$$mode,$$corner,$(FLAT_SDC_DIR)/$$(echo $$mode | tr A-Z a-z).sdc,$$report,$(FLAT_SUMMARY),signoff/pending) \
+	        > $$log 2>&1 || status=1; \
+	    [ -f $$report ] || { echo "$$mode $$corner: no report"; tail -n 20 $$log; status=1; }; \
+	done; done; \
+	cat $(FLAT_SUMMARY) || status=1; \
+	grep -h '^flat_timing:' $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(MODES),$(TOP_DIR)/logs/flat_$(mode)_$(corner).log)); \
+	exit $$status
+
+flat-timing-bad: $(CLOCK_FIGURE_INPUTS)
+	@mkdir -p $(BUILD)/pnr
+	@rm -f $(BUILD)/pnr/flat_timing_bad.txt
+	@if $(call flat_timing,FUNC_HI,SS,tests/cases/flat_tight_clock.sdc,$(BUILD)/pnr/flat_timing_bad.txt,,/dev/null) \
+	    > $(BUILD)/pnr/flat_timing_bad.log 2>&1; then \
+	    echo "flat_timing passed the bad case"; exit 1; \
+	fi
+	@grep -E '^flat_timing: .*setup slack' $(BUILD)/pnr/flat_timing_bad.log
+
+.PHONY: flat-timing flat-timing-bad
 
 # TARGETS
 .PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-check check-floorplan-bad \

@@ -1,0 +1,282 @@
+set platform $::env(PLATFORM_DIR)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set top_dir $::env(TOP_DIR)
+set face_dir $::env(FACE_DIR)
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# LIMITS
+set unconstrained_limits $::env(UNCONSTRAINED_LIMITS)
+if {![dict exists $unconstrained_limits $mode]} {
+  error "UNCONSTRAINED_LIMITS gives no $mode"
+}
+set unconstrained_limit [dict get $unconstrained_limits $mode]
+
+# The slow corner judges setup and the fast one hold. Both are reported at both.
+set judged [dict get {SS max TT {} FF min} $corner]
+
+set pending {}
+if {[file exists $::env(PENDING)]} {
+  set stream [open $::env(PENDING)]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $stream
+}
+
+# FLAT DESIGN
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach ram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  read_lef $platform/lef/$ram.lef
+}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+  }
+}
+foreach ram {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  read_liberty $platform/lib/NLDM/$ram.lib
+}
+read_verilog $face_dir/6_final.v
+read_verilog $top_dir/6_final.v
+link_design -hier crp_top
+
+read_spef $top_dir/6_final.spef
+set faces [lsort [lmap inst [get_cells u_face?] {get_full_name $inst}]]
+if {[llength $faces] != 4} {
+  error "found [llength $faces] face instances in $top_dir/6_final.v"
+}
+foreach face $faces {
+  read_spef -path $face $face_dir/6_final.spef
+}
+
+# Parasitics are read before the constraints, so that the port budgets count
+# from clock arrivals on the extracted wires. Note that the mean arrival here
+# takes in the faces' registers as well, so port paths differ from the top's
+# own timing by the shift of that mean.
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+# PATH GROUPS
+# A path belongs to a face when it starts and ends in it, to the top when it
+# starts and ends outside every face, and crosses a boundary otherwise.
+foreach face $faces {
+  set members [get_cells $face/*]
+  group_path -name $face -from $members -to $members
+}
+group_path -name across -through [get_pins u_face?/*]
+
+proc side_of {pin} {
+  return [expr {[regexp {^(u_face\d+)/} [get_full_name $pin] -> face] ? $face : "top"}]
+}
+
+proc category_of {path_end} {
+  set start [side_of [get_property $path_end startpoint]]
+  set end [side_of [get_property $path_end endpoint]]
+  if {$start ne $end} {
+    return across
+  }
+  return [expr {$start eq "top" ? "top" : "face"}]
+}
+
+proc name_of {object} {
+  return [expr {$object in {"" NULL} ? "-" : [get_full_name $object]}]
+}
+
+# SLACK BY CATEGORY
+# Each group gives its five worst endpoints and every violating one. The
+# category comes from the path's own ends, and a path whose group disagrees
+# with it stops the run, since it would be counted in the wrong place.
+set categories {face top across}
+set groups [lsearch -all -inline -not -exact [sta::path_group_names] unconstrained]
+set worst_count 5
+foreach side {max min} {
+  foreach category $categories {
+    set worst($side,$category) {}
+    set violations($side,$category) {}
+  }
+  foreach group $groups {
+    set expected [expr {$group in $faces ? "face" : ($group eq "across" ? "across" : "top")}]
+    foreach {kind count limits} [list worst $worst_count {} violations 1000000 {-slack_max 0}] {
+      set ends [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count $count \
+        -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack {*}$limits]
+      foreach path_end $ends {
+        set category [category_of $path_end]
+        if {$category ne $expected} {
+          error "path group $group holds a path in $category, from [name_of [get_property $path_end startpoint]]\
+            to [name_of [get_property $path_end endpoint]]"
+        }
+        set slack [get_property $path_end slack]
+        if {$kind eq "violations" && $slack >= 0} continue
+        lappend ${kind}($side,$category) [list $slack [get_full_name [get_property $path_end endpoint]] $path_end]
+      }
+    }
+  }
+}
+
+# An endpoint that several groups reach counts once, at its worst slack.
+proc worst_by_endpoint {items} {
+  set seen {}
+  set kept {}
+  foreach item [lsort -real -index 0 $items] {
+    if {[dict exists $seen [lindex $item 1]]} continue
+    dict set seen [lindex $item 1] 1
+    lappend kept $item
+  }
+  return $kept
+}
+
+foreach side {max min} {
+  set found {}
+  foreach category $categories {
+    set worst($side,$category) [lrange [worst_by_endpoint $worst($side,$category)] 0 $worst_count-1]
+    set slacks [lmap item [worst_by_endpoint $violations($side,$category)] {lindex $item 0}]
+    set first [expr {[llength $worst($side,$category)] ? [lindex $worst($side,$category) 0 0] : "-"}]
+    set totals($side,$category) [list $first [expr {[llength $slacks] ? [tcl::mathop::+ {*}$slacks] : 0.0}] [llength $slacks]]
+    lappend found {*}$worst($side,$category)
+  }
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set totals($side,all) [list $wns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]] [sta::endpoint_violation_count $side]]
+
+  # The groups must hold the design's worst path.
+  if {![llength $found]} {
+    error "no path group holds a timed $side path"
+  }
+  set first [lindex [lsort -real -index 0 $found] 0 0]
+  if {abs($first - $wns) > 0.01} {
+    error "the worst $side slack of the path groups is $first ps against $wns ps of the design"
+  }
+}
+
+# UNCONSTRAINED ENDPOINTS
+# The check prints its count and then one pin a line. Any other text stops the
+# run, since a count that can't be read must not pass.
+with_output_to_variable unconstrained_text {check_setup -verbose -unconstrained_endpoints}
+set unconstrained_text [string trim $unconstrained_text]
+set unconstrained_pins {}
+if {$unconstrained_text ne ""} {
+  set lines [split $unconstrained_text "\n"]
+  if {![regexp {There (?:are|is) (\d+) unconstrained endpoints?\.} [lindex $lines 0] -> unconstrained_count]} {
+    error "can't read the unconstrained endpoint count from: [lindex $lines 0]"
+  }
+  set unconstrained_pins [lmap line [lrange $lines 1 end] {string trim $line}]
+  if {[llength $unconstrained_pins] != $unconstrained_count} {
+    error "the check names $unconstrained_count unconstrained endpoints and lists [llength $unconstrained_pins]"
+  }
+}
+
+# VERDICT
+set failures {}
+set notes {}
+set check_names {max setup min hold}
+foreach side $judged {
+  set wns [lindex $totals($side,all) 0]
+  if {$wns < 0} {
+    set key flat_[dict get $check_names $side]_$mode
+    if {$key in $pending} {
+      lappend notes "[dict get $check_names $side] slack [format %.1f $wns] ps, listed as $key in $::env(PENDING)"
+    } else {
+      lappend failures "[dict get $check_names $side] slack [format %.1f $wns] ps, not listed as $key in $::env(PENDING)"
+    }
+  }
+}
+if {[llength $unconstrained_pins] > $unconstrained_limit} {
+  lappend failures "[llength $unconstrained_pins] unconstrained endpoints, more than the $unconstrained_limit expected"
+}
+set result [expr {[llength $failures] ? "MISS" : ([llength $notes] ? "pending" : "pass")}]
+
+# REPORT
+proc slack_text {value} {
+  return [expr {$value eq "-" ? "-" : [format %.1f $value]}]
+}
+
+set text "flat timing of crp_top, $mode at $corner\n"
+append text "top:         $top_dir/6_final.v, $top_dir/6_final.spef\n"
+append text "faces:       $face_dir/6_final.v, $face_dir/6_final.spef under [join $faces {, }]\n"
+append text "constraints: $::env(MODE_SDC)\n"
+append text "judged:      [expr {[llength $judged] ? [dict get $check_names $judged] : "nothing"}] at this corner\n\n"
+
+set columns "%-8s %-6s %9s %10s %9s %9s %10s %9s %13s  %s"
+set header [format $columns mode corner "setup WNS" "setup TNS" violating "hold WNS" "hold TNS" violating unconstrained result]
+set row [format $columns $mode $corner \
+  [slack_text [lindex $totals(max,all) 0]] [format %.1f [lindex $totals(max,all) 1]] [lindex $totals(max,all) 2] \
+  [slack_text [lindex $totals(min,all) 0]] [format %.1f [lindex $totals(min,all) 1]] [lindex $totals(min,all) 2] \
+  "[llength $unconstrained_pins] / $unconstrained_limit" $result]
+append text "$header\n$row\n\n"
+
+append text [format "%-6s %-8s %9s %10s %9s\n" check category WNS TNS violating]
+foreach side {max min} {
+  foreach category [concat $categories all] {
+    lassign $totals($side,$category) wns tns violating
+    append text [format "%-6s %-8s %9s %10.1f %9d\n" [dict get $check_names $side] $category [slack_text $wns] $tns $violating]
+  }
+}
+
+set headings {face "inside a face" top "inside the top" across "across a face boundary"}
+foreach side {max min} {
+  foreach category $categories {
+    append text "\n[string toupper "[dict get $check_names $side], five worst paths [dict get $headings $category]"]\n"
+    append text [format "%9s  %-9s %-9s %s\n" slack launch capture "startpoint -> endpoint"]
+    foreach item $worst($side,$category) {
+      set path_end [lindex $item 2]
+      append text [format "%9.1f  %-9s %-9s %s -> %s\n" [lindex $item 0] \
+        [name_of [get_property $path_end startpoint_clock]] [name_of [get_property $path_end endpoint_clock]] \
+        [name_of [get_property $path_end startpoint]] [name_of [get_property $path_end endpoint]]]
+    }
+  }
+}
+
+append text "\nUNCONSTRAINED ENDPOINTS\n"
+foreach pin $unconstrained_pins {
+  append text "$pin\n"
+}
+
+append text "\nRESULT\n"
+foreach line [concat $failures $notes] {
+  append text "$line\n"
+}
+append text "$result\n"
+
+# The worst path of each check and category in full.
+foreach side {max min} {
+  foreach category $categories {
+    set item [lindex $worst($side,$category) 0]
+    if {![llength $item]} continue
+    set path_end [lindex $item 2]
+    set start [get_property $path_end startpoint]
+    set from [expr {[$start is_top_level_port] ? $start : [$start instance]}]
+    with_output_to_variable path_text {
+      report_checks -from $from -to [get_property $path_end endpoint] -path_delay $side -format full_clock_expanded -digits 1
+    }
+    append text "\n[string toupper "worst [dict get $check_names $side] path [dict get $headings $category]"]\n$path_text"
+  }
+}
+
+set stream [open $::env(REPORT) w]
+puts -nonewline $stream $text
+close $stream
+
+# The target's summary takes one row from each session.
+if {[info exists ::env(SUMMARY)] && $::env(SUMMARY) ne ""} {
+  set first [expr {![file exists $::env(SUMMARY)]}]
+  set stream [open $::env(SUMMARY) a]
+  if {$first} {
+    puts $stream $header
+  }
+  puts $stream $row
+  close $stream
+}
+
+puts "$header\n$row"
+foreach line $failures {
+  puts "flat_timing: $mode $corner: $line"
+}
+if {[llength $failures]} {
+  exit 1
+}
