@@ -10,6 +10,7 @@ gds = "build/crp_top/6_final.gds"
 [[macro]]
 name = "crp_face"
 lef = "build/crp_face/crp_face.lef"
+gds = "build/crp_face/6_final.gds"
 lib = { slow = "build/crp_face/crp_face_SS.lib", typical = "build/crp_face/crp_face_TT.lib", fast = "build/crp_face/crp_face_FF.lib" }
 
 [[macro]]
