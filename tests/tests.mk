@@ -18,10 +18,11 @@ $(VT_MODELS) &: tests/cell_models.sh $(KIT_MODELS)
 sim_list = { scripts/rtl_files.sh $(2) | sed -e '$(4)'; \
     for model in $(CELL_MODELS); do echo "$(SIM_LIBRARY_FLAG) $$model"; done; scripts/rtl_files.sh $(3); } > $(1)
 
-.PHONY: sims sims-bad sim-rate-switch sim-rate-switch-bad sim-reset-x sim-reset-x-bad sim-scan-shift sim-scan-shift-bad
+.PHONY: sims sims-bad sim-rate-switch sim-rate-switch-bad sim-reset-x sim-reset-x-bad sim-scan-shift sim-scan-shift-bad \
+    sim-scan-shift-top sim-scan-shift-top-bad
 
-sims: sim-rate-switch sim-reset-x sim-scan-shift
-sims-bad: sim-rate-switch-bad sim-reset-x-bad sim-scan-shift-bad
+sims: sim-rate-switch sim-reset-x sim-scan-shift sim-scan-shift-top
+sims-bad: sim-rate-switch-bad sim-reset-x-bad sim-scan-shift-bad sim-scan-shift-top-bad
 
 # RATE SWITCH
 # RATE_FACE=netlist runs the four faces from the face's final netlist.
@@ -87,3 +88,32 @@ sim-scan-shift-bad: $(VT_MODELS)
 	@mkdir -p $(SCAN_DIR)_bad
 	tests/scan_shift/chains.py swap $(SCAN_NETLIST) $(SCAN_DIR)_bad/crp_face_swapped.v $(SCAN_CASE)
 	$(call scan_shift,$(SCAN_DIR)_bad,$(SCAN_DIR)_bad/crp_face_swapped.v,'chain 3 does not shift')
+
+# TOP SCAN SHIFT
+# The top's netlist after routing, with the face's netlist inside it and the chains that both layouts stitched
+SCAN_TOP_NETLIST ?= $(BUILD)/crp_top/6_final.v
+SCAN_TOP_REPORT ?= $(BUILD)/crp_top/reports/scan_stitch.txt
+SCAN_TOP_INPUTS = $(SCAN_TOP_NETLIST) $(SCAN_TOP_REPORT) $(SCAN_NETLIST) $(SCAN_REPORT)
+SCAN_TOP_DIR := $(SIMS_DIR)/scan_shift_top
+SCAN_TOP_CASE := tests/cases/scan_shift_top_cross.txt
+
+# $(call scan_shift_top,DIR,NETLIST,PATTERN) traces the chains through the faces, then shifts through them
+scan_shift_top = mkdir -p $(1); \
+    tests/scan_shift/chains.py expect-top $(2) $(SCAN_NETLIST) $(SCAN_TOP_REPORT) $(SCAN_REPORT) $(1)/chains.args \
+      > $(1)/chains.txt && cat $(1)/chains.txt && \
+    { echo $(2); echo $(SCAN_NETLIST); for model in $(CELL_MODELS); do echo "$(SIM_LIBRARY_FLAG) $$model"; done; \
+      scripts/rtl_files.sh tests/scan_shift/bench_top.f; } > $(1)/files.f && \
+    { $(call sim_run,$(1)/files.f,crp_scan_shift_top_tb,$(SIM_GATE_FLAGS) $$(cat $(1)/chains.args) $(SIM_ARGS)) \
+      > $(1)/sim.log 2>&1; tests/verdict.sh $$? $(1)/sim.log $(3); }
+
+scan_top_inputs = for file in $(SCAN_TOP_INPUTS); do test -f $$file || { echo "no $$file, run the layout first"; exit 1; }; done
+
+sim-scan-shift-top: $(VT_MODELS)
+	@$(scan_top_inputs)
+	$(call scan_shift_top,$(SCAN_TOP_DIR),$(SCAN_TOP_NETLIST))
+
+sim-scan-shift-top-bad: $(VT_MODELS)
+	@$(scan_top_inputs)
+	@mkdir -p $(SCAN_TOP_DIR)_bad
+	tests/scan_shift/chains.py cross $(SCAN_TOP_NETLIST) $(SCAN_TOP_DIR)_bad/crp_top_crossed.v $(SCAN_TOP_CASE)
+	$(call scan_shift_top,$(SCAN_TOP_DIR)_bad,$(SCAN_TOP_DIR)_bad/crp_top_crossed.v,'chain [23] does not shift')

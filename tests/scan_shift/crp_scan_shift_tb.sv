@@ -49,8 +49,8 @@ module crp_scan_shift_tb;
   );
 
   // PATTERN AND RESPONSE
-  // scan_in changes 1 ns after the rising edge and scan_out is sampled 0.5 ns
-  // before the next one, after any falling-edge flop at the end of a chain.
+  // scan_in changes 1 ns after the falling edge, 1.5 ns before the rising one,
+  // and scan_out is sampled 2 ns after the rising edge.
   logic [CHAINS-1:0] sent [MAX_CYCLES];
   logic [CHAINS-1:0] seen [MAX_CYCLES];
   int flops [CHAINS];
@@ -103,7 +103,6 @@ module crp_scan_shift_tb;
       seen[t] = scan_out;
       #0.5;
       core_clk = 1'b0;
-      #(SCAN_PERIOD / 2.0 - 1.0);
     end
 
     // The word sampled after cycle t left scan_in in cycle t - length + 1
