@@ -269,9 +269,9 @@ Not covered here
 Focused simulations
 -------------------
 
-Three benches check what ``crp_tb`` can't see from the ports: the pixel clock
+Four benches check what ``crp_tb`` can't see from the ports: the pixel clock
 mux of a face during a rate switch, unknown control flags after the resets,
-and scan shift through the face's stitched netlist. They live in ``tests/``,
+and scan shift through the stitched netlists of the face and of the top. They live in ``tests/``,
 reuse the drivers, monitor, scoreboard and model of ``crp_tb_pkg`` where they
 need them, and end with ``BENCH PASS`` only when every check passed. Each has a
 bad input under ``tests/cases/`` that must make it fail, so that we see the
@@ -295,8 +295,12 @@ options are set in ``tools/``.
    * - ``sim-scan-shift``
      - ``crp_scan_shift_tb``
      - ``crp_face`` from ``build/crp_face/6_final.v`` (``SCAN_NETLIST``)
+   * - ``sim-scan-shift-top``
+     - ``crp_scan_shift_top_tb``
+     - ``crp_top`` from ``build/crp_top/6_final.v`` with the face's final
+       netlist in its four places
 
-``make sims`` runs all three and ``make sims-bad`` runs the bad inputs, which
+``make sims`` runs all four and ``make sims-bad`` runs the bad inputs, which
 pass only when the bench fails on the expected check. The netlists run with
 zero-delay cell models. The kit ships RVT models only, so
 ``tests/cell_models.sh`` writes LVT and SLVT copies under ``build/sims/cells``.
@@ -405,6 +409,42 @@ unchanged.
      - 1,346
      - no
 
+At the top each chain runs from ``scan_in[k]`` through chain k of faces 0 to
+3, with a lockup latch after each face, and then through the top's own flops
+to ``scan_out[k]``. ``chains.py`` traces every chain through both netlists and
+compares it with both stitch reports. The top's lockup latches add no cycle,
+and chain 0 takes one extra cycle in each face, as above. The figures below
+come from the top of run top-22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops (the top's own)
+     - lockup latches
+     - cycles expected and measured
+     - inverted
+   * - 0
+     - 6,736 (1,356)
+     - 16
+     - 6,740
+     - no
+   * - 1, 5
+     - 6,737 (1,357)
+     - 4
+     - 6,737
+     - yes
+   * - 2, 4, 6
+     - 6,736 (1,356)
+     - 4
+     - 6,736
+     - no
+   * - 3, 7
+     - 6,741 (1,357)
+     - 4
+     - 6,741
+     - yes
+
 Bad inputs
 ~~~~~~~~~~
 
@@ -425,6 +465,9 @@ Bad inputs
    * - ``scan_shift_swap.txt``
      - flops 100 and 400 of chain 3 trade scan inputs
      - chain 3 shifts in 1,046 cycles against 1,346
+   * - ``scan_shift_top_cross.txt``
+     - scan inputs 2 and 3 of ``u_face2`` trade nets in the top netlist
+     - chains 2 and 3 do not shift their patterns in 6,736 cycles
 
 The patches are applied to copies under ``build/sims``, and the swap is made
 by ``chains.py`` on a copy of the netlist.
@@ -435,7 +478,7 @@ Not covered
 - The netlist runs have no delays, so they show function and polarity but not
   hold or glitches from the cells' own timing.
 - The reset bench runs on the RTL only.
-- Scan shift of the top, whose chains pass through the four faces, waits for
-  a top netlist.
+- A difference between the traced chains and the stitch reports is printed
+  but fails the scan benches only through the length or polarity it changes.
 - Each bench runs one seed. In the rate-switch bench ``SIM_ARGS=+seed=N``
   draws other images and camera phases.

@@ -64,6 +64,12 @@ check vt_share_refuses_bad_case make vt-share-bad
 check sim_rate_switch_face_netlist make sim-rate-switch RATE_FACE=netlist
 check sim_scan_shift_face make sim-scan-shift
 check sim_scan_shift_refuses_bad_chain make sim-scan-shift-bad
+check sim_scan_shift_top make sim-scan-shift-top
+check sim_scan_shift_top_refuses_bad_chain make sim-scan-shift-top-bad
+check flat_timing make flat-timing
+check flat_timing_refuses_bad_case make flat-timing-bad
+check clock_figures make clock-figures
+check clock_figures_refuse_bad_case make clock-figures-bad
 
 for level in $LEVELS; do
   wait "${function_pid[$level]}"

@@ -62,6 +62,8 @@ check sim_rate_switch_rtl make sim-rate-switch
 check sim_rate_switch_face_netlist make sim-rate-switch RATE_FACE=netlist
 check sim_reset_x make sim-reset-x
 check sim_scan_shift_face make sim-scan-shift
+check sim_scan_shift_top make sim-scan-shift-top
+check flat_timing make flat-timing THREADS="$THREADS"
 check handoff make handoff THREADS="$THREADS"
 
 echo "$passed passed, $failed failed"
