@@ -74,6 +74,10 @@ $(FACE_DIR)/crp_face_%.lib: flow/abstract.tcl $(FACE_DIR)/6_final.odb $(FACE_DIR
 $(FACE_DIR)/crp_face.lef: $(FACE_DIR)/crp_face_SS.lib
 
 # TOP
+# The top's routed database gets an ECO stage of its own before fill.
+$(TOP_DIR)/5_1_eco.odb: flow/top_eco.tcl $(TOP_DIR)/5_route.odb $(call level_sdc,crp_top)
+	$(call run_stage,crp_top,$<,5_1_eco,$(REPAIR_SETTINGS) ECO_SETUP_TARGET=35 ECO_BUFFER_DELAY=12)
+
 # The top's own views, for the chip, come from its routed layout with the face views inside.
 TOP_VIEWS := $(TOP_DIR)/crp_top.lef $(foreach corner,$(FACE_CORNERS),$(TOP_DIR)/crp_top_$(corner).lib)
 TOP_VIEWS_SDC := constraints/crp_top/views.sdc
@@ -114,8 +118,8 @@ $(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.o
 $(BUILD)/$(1)/5_route.odb: flow/$(if $(filter crp_top,$(1)),top_,)route.tcl $(BUILD)/$(1)/4_cts.odb $(call level_sdc,$(1))
 	$$(call run_stage,$(1),$$<,5_route,$(REPAIR_SETTINGS) ROUTE_SETUP_MARGIN=5)
 
-$(BUILD)/$(1)/6_final.odb: flow/final.tcl $(BUILD)/$(1)/5_route.odb
-	$$(call run_stage,$(1),$$<,6_final,,$$@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef)
+$(BUILD)/$(1)/6_final.odb: flow/final.tcl $(BUILD)/$(1)/$(if $(filter crp_top,$(1)),5_1_eco,5_route).odb
+	$$(call run_stage,$(1),$$<,6_final,$(if $(filter crp_top,$(1)),ROUTED_STAGE=5_1_eco),$$@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef)
 
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
 

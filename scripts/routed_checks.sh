@@ -33,7 +33,15 @@ while read -r scene setup_wns setup_tns hold_wns hold_tns; do
   fi
 done <<< "$rows"
 
-count=$(grep -c . "$markers" || true)
+# The top's ECO stage routes again after the route stage, and its markers count too.
+if [ "$level" = crp_top ]; then
+  if [ ! -f "$reports/eco_drc.rpt" ]; then
+    echo "missing $reports/eco_drc.rpt"
+    exit 1
+  fi
+  markers="$markers $reports/eco_drc.rpt"
+fi
+count=$(cat $markers | grep -c . || true)
 echo "router markers: $count"
 if [ "$count" -gt 0 ] && ! listed "router_drc_$level"; then
   echo "  router markers not listed in signoff/pending"

@@ -1,0 +1,114 @@
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 5_route
+set ::clock_tree_built 1
+read_modes [list FUNC_HI $::env(FLOW_SDC) SHIFT $::env(SHIFT_SDC)]
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set block [ord::get_db_block]
+
+# EXTRACTED WIRES
+# Every scene reads the same extraction, as the final report does.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/5_1_eco_start.spef
+read_spef $level_dir/5_1_eco_start.spef
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -format end
+
+# SURPLUS HOLD BUFFERS
+# The hold buffers go in at the tree, on placement wires and with the
+# clocks' spread at that stage. On the routed top some input paths then carry
+# more of them than hold at FF needs, and miss setup at SS by up to 12 ps at
+# sign-off. A hold buffer is taken out where setup through it is short of the
+# target and hold through it keeps the hold margin after losing one buffer's
+# delay at FF (about 12 ps). Slacks are timed again after each removal, so a
+# chain gives up only as many buffers as it can. The target is 35 ps, above
+# the 20 ps of the repair below, because the port budgets here count from a
+# reference register chosen before the wires were extracted, which puts the
+# top's port paths about 13 ps ahead of sign-off.
+set setup_target [expr {$::env(ECO_SETUP_TARGET)}]
+set hold_keep [expr {$::env(HOLD_MARGIN) + $::env(ECO_BUFFER_DELAY)}]
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    set pin [get_pins [$inst getName]/A]
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_target} {
+      lappend candidates [list [$inst getName] $setup]
+    }
+  }
+}
+set removed {}
+set touched {}
+global_route -start_incremental
+foreach candidate [lsort -real -index 1 $candidates] {
+  set name [lindex $candidate 0]
+  set pin [get_pins $name/A]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {$setup >= $setup_target || $hold < $hold_keep} {
+    continue
+  }
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  # An empty or unknown name would strip every buffer, the clock trees too.
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  remove_buffers $name
+  lappend removed $name
+  puts [format "removed %s: setup %.1f ps, hold %.1f ps" $name $setup $hold]
+}
+puts "[llength $removed] of [llength $candidates] hold buffers on short setup paths removed"
+
+# FASTER HOLD BUFFERS
+# Where hold has no room for a whole buffer, a remaining hold buffer on a short
+# setup path takes the SLVT cell of the same size. That gains about a third of
+# its delay at SS and costs less at FF, and the footprint and pins stay, so its
+# wires stay routed. A swap that leaves hold under the margin is undone.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^hold[0-9]+$} [$inst getName]] || ![regexp {^(BUF[^_]*)_ASAP7_75t_[RL]$} $master -> size]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/A]
+  if {[get_property $pin slack_max] >= $setup_target} {
+    continue
+  }
+  replace_cell [$inst getName] ${size}_ASAP7_75t_SL
+  if {[get_property $pin slack_min] < $::env(HOLD_MARGIN)} {
+    replace_cell [$inst getName] $master
+  } else {
+    incr swapped
+  }
+}
+puts "$swapped hold buffers on short setup paths made SLVT"
+
+# ROUTES
+# The nets that a removal merged keep no old wire, so the router takes them
+# again from new global routes.
+if {[llength $removed] > 0} {
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $level_dir/reports/eco_drc.rpt
+} else {
+  global_route -end_incremental
+}
+
+# REPAIR ON EXTRACTED WIRES
+source $::env(TOOL_HOOKS)/routing.tcl
+repair_on_extracted_wires 20 $::env(HOLD_MARGIN) $platform/rcx_patterns.rules
+detailed_route -check_only
+file delete $level_dir/5_1_eco_start.spef
+
+save_stage 5_1_eco
