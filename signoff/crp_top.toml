@@ -47,16 +47,16 @@ reason = "the top's scan flops, chains and lockup latches are added in layout. L
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.u_sync.stage", "u_face*.core_rst_n"]
+to = ["u_core_reset.u_sync.stage"]
 modes = ["FUNC_HI", "FUNC_LO"]
-reason = "outside core reset, synchronized on assertion and release at the top and again in each domain of every face"
+reason = "outside core reset, synchronized on assertion and release for the top's registers"
 
 [[crossing]]
-scheme = "reset"
-from = ["pix*_rst_n"]
-to = ["u_face*.pix_rst_n"]
+scheme = "other"
+from = ["core_rst_n", "pix*_rst_n"]
+to = ["u_face*.core_rst_n", "u_face*.pix_rst_n"]
 modes = ["FUNC_HI", "FUNC_LO"]
-reason = "outside pixel resets, each synchronized on assertion and release inside its face"
+reason = "the raw resets enter each face at its reset pins, and the face synchronizes each on assertion and release in every domain it reaches, which the face's own crossings check verifies"
 
 [[crossing]]
 scheme = "static"
