@@ -255,6 +255,18 @@ We found the preload select of grid 3 unobservable, as given in the table. A
 probe in a copy of the RTL compared ``zero_start`` two stages after every tile
 start in all ten runs and found no difference in 68,362 starts of grid 3.
 
+Known weaknesses
+----------------
+
+- The box output can send a box packet ahead of a read reply that was queued
+  before the packet boundary. While a reply waits at the stream with
+  ``box_tready`` low, the box output loads the next packet's header into its
+  second register, and a reply queued after that still waits for the packet.
+  ``test=mixed`` met it once, with a register stage added to each face's bus
+  (two more cycles an access), as a header sent 123 cycles after the read was
+  taken. With the RTL as it stands no run of the bench meets it, and no run
+  aims at it.
+
 Not covered here
 ----------------
 

@@ -1,8 +1,9 @@
 Layout runs
 ===========
 
-Cell counts of the first synthesis are in :doc:`synthesis`, and the face's
-whole sign-off run, which passes, in :doc:`signoff-face-10`.
+Cell counts of the first synthesis are in :doc:`synthesis`, the face's
+whole sign-off run, which passes, in :doc:`signoff-face-10`, and the top's
+whole sign-off runs in :doc:`top-22`.
 
 Each row is one layout of a level at the slow corner (SS), with the scan
 flops, lockup latches and clock gates in. A placed row is timed with placement
@@ -359,6 +360,67 @@ over the core.
      - 0
      - 186,701
      - 82.8%
+   * - top-22 (:doc:`top-22`)
+     - crp_top
+     - top-21's layout from the tree on, with face views that stop core_clk at
+       the pixel root mux
+     - +17.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 186,463
+     - 82.7%
+   * - top-23 (:doc:`top-22`)
+     - crp_top
+     - as top-22, the last face's chain ends freed from the scan ports
+     - +21.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-24 (:doc:`top-22`)
+     - crp_top
+     - as top-23, M8 at 10.8 um and M9 at 21.6 um
+     - +0.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 186,655
+     - 82.8%
+   * - top-25 (:doc:`top-22`)
+     - crp_top
+     - top-24 with the ECO stage, hold buffers removed only
+     - +4.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - not read
+     - not read
+   * - top-26 (:doc:`top-22`)
+     - crp_top
+     - top-24 with the ECO stage, hold buffers removed and made SLVT
+     - +3.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 186,660
+     - 82.8%
+   * - top-27 (:doc:`top-22`)
+     - crp_top
+     - as top-24, a midway register stage on each face's register bus
+     - stopped in routing
+     -
+     -
+     -
+     -
+     -
+     -
 
 face-02, top-06 and top-18 were tried and dropped. At top-07 and top-08 the report
 gives 0.0 ps, which is lockup latches borrowing time at their D pins (see

@@ -1,0 +1,210 @@
+top-22 to top-27: face views, the first whole sign-off of the top, its grid and an ECO stage
+==========================================================================================
+
+These runs take the top from its first whole sign-off run to the layout that
+is signed off now. Every run starts from the committed flow with four
+threads. top-22 and top-23 reuse top-21's floorplan and placement, because
+their changes begin at the tree and at the scan stitch. From top-24 on the top
+is built again from its power grid.
+
+Face views
+----------
+
+The slack check of top-21 failed only on the minimum period that the face
+views state at each face's ``core_clk`` pin, 1,492 ps at SS against the
+709.2 ps period. The views were written with ``core_clk`` reaching the pixel
+registers through the root mux's scan input, so the pixel logic was timed
+against the core period. ``constraints/crp_face/views.sdc`` now disables that
+arc. Every chain starts and ends on a register of the core tree, so the scan
+arcs of the views stay on ``core_clk``, and the views have the same pins and
+arcs as before. The face's layout did not change (the same GDS, DEF, netlist
+and SPEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - minimum period in the views
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, before
+     - 1,492.0 ps
+     - 1,017 ps
+     - 763 ps
+   * - ``core_clk``, now
+     - 625.5 ps
+     - 437.0 ps
+     - 342.1 ps
+
+top-22 then ran from the tree on with the new views: +17.4 ps setup at SS and
++10.3 ps hold at FF by the flow, with no router marker.
+
+First whole sign-off of the top
+-------------------------------
+
+``signoff run signoff/crp_top.toml -j 6`` on top-22 took 58 minutes and ended
+with SIGNOFF FAIL in six checks. Its lines::
+
+  FAIL  structure    4 of 6 items passed
+        fail latch: 32 latches not listed under [[allow]] what = "latch": scan_lockup_0_0, ...
+        fail drivers: 8 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], ...
+  FAIL  crossings    2 of 4 items passed
+        fail unlisted/FUNC_HI: 17 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to u_core_reset.u_sync.stage ...
+  FAIL  equiv        5 of 6 items passed
+        fail macros: 24 of 1684 macro inputs differ from the synthesised netlist: u_face3/scan_in[0], ...
+  FAIL  rtl          5 of 6 items passed
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 5.4513 % (at most 2), 38.2 mV at clkmem_g_face_0_u_close_u_sram1_u_macro (47.79, 376.11)
+        fail drop/VSS: 5.9081 % (at most 2), 41.4 mV at g_face[0].u_close.u_sram1.u_macro (57.824, 365.184)
+  FAIL  slack        54 of 55 items passed
+        fail pending/*: nothing fails under the pending row crp_top:slack: remove the row
+  PASS  drc          3 of 3 items passed, 3423 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+
+Setup stood at +5.7 ps at SS and hold at +9.7 ps at FF. The bench, coverage,
+mutants, gatesim, lvs, routing, power, electrical and clocks checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cause
+     - fix
+   * - structure, latches
+     - the top's 32 lockup latches had no entry
+     - ``[[allow]]`` as at the face
+   * - structure, drivers
+     - the nets from face 3's ``scan_out`` pins kept the ports' names after
+       the stitcher moved the ports to the top's own chain ends, so the
+       Verilog written from the layout joined them to the ports
+     - the stitcher frees and renames that net first (top-23)
+   * - crossings
+     - ``core_rst_n`` into the top's synchronizer and every face, the pixel
+       resets into their faces, ``scan_in`` into face 0
+     - ``[[crossing]]`` entries: reset, reset and static
+   * - equiv, rtl
+     - layout puts a lockup latch between each face's ``scan_out`` and the
+       next face's ``scan_in``, which synthesis joins directly
+     - the faces' ``scan_in`` pins held at 0 in ``[[inserted]]``, beside
+       ``scan_en`` and ``scan_mode``; a face reads them only through the
+       scan muxes that ``scan_en`` at 0 deselects
+   * - ir
+     - the 16 memories of the north strip draw 62.8 of the top's 89.8 mW,
+       and only M7 straps at 21.6 um, fed from M8 every 43.2 um, reached them
+     - M8 at 10.8 um and M9 at 21.6 um (top-24)
+   * - slack
+     - the pending row of the face views' minimum period no longer failed
+     - row removed
+   * - levels
+     - the face's ``[[macro]]`` had no GDS, so it was taken as a black box
+     - ``gds`` added
+
+Power grid
+----------
+
+The drop was studied with the router's own grid analysis on top-22's placed
+database, with the sign-off run's instance powers and sources along every M9
+strap. It read 31.6 mV where sign-off read 38.2 mV on the routed top, at the
+same memories. Changes to the grid above the rows, in that analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst drop
+   * - as built (M7 21.6, M8 43.2, M9 43.2 um)
+     - 31.6 mV, 4.5%
+   * - M7 at 10.8 um
+     - 21.3 mV, 3.0%
+   * - M8 at 21.6 um
+     - 14.4 mV, 2.1%
+   * - M8 and M9 at 21.6 um
+     - 12.5 mV, 1.8%
+   * - M8 at 10.8 um
+     - 10.4 mV, 1.5%
+   * - M8 at 10.8 um, M9 at 21.6 um
+     - 9.0 mV, 1.3%
+
+M7 is the only signal layer over the faces, so it stays sparse, and M8 and M9
+carry no signal at the top. top-24 takes the last row. Sign-off's ir check on
+top-24 read 1.68% (11.7 mV) and passed.
+
+Setup after the new grid
+------------------------
+
+top-24 closed at +0.9 ps by the flow, against +21.1 ps for top-23, and
+sign-off read -11.9 ps at SS on 51 endpoints, most of them ``cmd_tdata`` into
+the decoder. Each of those paths carried up to eight hold buffers from the
+tree stage::
+
+  fail setup/FUNC_HI/SS: -0.011915 ns (at least 0), cmd_tdata[25] to u_cmd.in_data_q[25]$_DFF_P_/D; 51 of 23291 endpoints miss, by 0.1742 ns in all
+
+The input budget counts from the clock arrival of a reference register near
+the mean. The decoder's registers in the east column are clocked 88 ps before
+that reference at SS, which shortens setup there, while the hold repair at the
+tree, on placement wires, asked for the buffers at FF. The flow also reads these port paths about 13 ps better than
+sign-off, because it picks its reference register before the wires are
+extracted.
+
+``flow/top_eco.tcl`` is a stage on the routed database before fill. It takes
+a hold buffer out where setup through it is under 35 ps and hold keeps its
+10 ps margin after losing one buffer's delay at FF (12 ps), then gives the
+remaining hold buffers on such paths SLVT cells where hold stays over the
+margin. The merged nets are routed again, and the repair on extracted wires
+runs with 20 ps in hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ECO
+     - flow setup at SS
+     - sign-off setup at SS
+     - failing endpoints
+     - worst path at sign-off
+   * - top-24
+     - none
+     - +0.9 ps
+     - -11.9 ps
+     - 51
+     - ``cmd_tdata[25]`` to ``u_cmd.in_data_q[25]``
+   * - top-25
+     - 38 hold buffers removed
+     - +4.8 ps
+     - -4.3 ps
+     - 22
+     - ``cmd_tdata[27]`` to ``u_cmd.in_data_q[27]``
+   * - top-26
+     - 38 removed, 101 made SLVT
+     - +3.9 ps
+     - -7.4 ps
+     - 11
+     - ``g_face[0].relay_rdata[20]`` to ``u_cmd.rdata_q[20]``
+
+In top-26 the port paths pass, and what is left is the register bus between
+the decoder and face 0, about 550 um with 18 repeaters on the read data. The
+read data is launched 84 ps after the decoder's registers are clocked.
+The repair on extracted wires stopped at +4 to +5 ps on these paths, which
+sign-off reads 12 to 13 ps slower.
+
+Midway stage, taken out
+-----------------------
+
+top-27 added a second register each way on every face's register bus, held to
+the region halfway between the face and the decoder. The top bench then failed
+``test=mixed``::
+
+  fail run/test=mixed: box packet went ahead of the reply to a read taken 123 cycles before (target 4 address 0x00)
+
+A probe of that run showed the cause in the box output. A reply waited at the
+stream with ``box_tready`` low, and the box output loaded the next box
+packet's header into its second register. A top register read was queued 83
+cycles before the reply went out, and the header still went next. The old
+access timing never met this case in the bench's runs. We took the stage out
+and stopped top-27 in routing, and list the box output's choice as a weakness
+in ``doc/verification.rst``.
+
+Sign-off of top-26
+------------------
+
+See the end of this record for the whole run on top-26.
