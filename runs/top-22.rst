@@ -207,4 +207,68 @@ in ``doc/verification.rst``.
 Sign-off of top-26
 ------------------
 
-See the end of this record for the whole run on top-26.
+``signoff run signoff/crp_top.toml -j 6 --record`` on top-26 (flow of commit
+b669cca, the face of face-10) took 47 minutes and wrote the top's rows of
+``runs/signoff.csv``. The face's whole run (``runs/signoff-face-10.rst``) is
+on the same face GDS and RTL, so the levels check passed. Lines from its
+report::
+
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  bench        22 of 22 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  power        12 of 12 items passed
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 2.6886 % (at most 2), 18.8 mV at u_face1 (212.544, 169.917)
+        fail drop/VSS: 2.3683 % (at most 2), 16.6 mV at u_face1 (212.544, 169.533)
+  PASS  gatesim      20 of 20 items passed
+  PASS  clocks       15 of 15 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF FAIL crp_top (not signed off): 27 passed; failed: ir; open: slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-22 (first whole run)
+     - top-26
+   * - setup at SS, FUNC_HI and FUNC_LO
+     - +5.7 ps
+     - -7.4 ps, 11 endpoints (pending)
+   * - hold, worst mode and corner
+     - +9.7 ps
+     - +9.0 ps
+   * - IR drop on VDD
+     - 5.45%, faces not counted
+     - 2.69% with the faces' 99 mW each
+   * - power
+     - 89.8 mW, faces not counted
+     - 502.0 mW, 475.1 mW of it in the faces and memories
+   * - coverage, lines and branches
+     - passed
+     - 96.7% and 96.0%
+   * - mutants, all and control
+     - passed
+     - 26 of 30 (86.7%), 19 of 20 (95%)
+   * - router markers, drc
+     - 0, 0
+     - 0, 0
+
+Once the face has a GDS in the top's configuration, the top's ir check draws
+each face's power from its own run through the top's grid. The drop then
+peaks in the middle of face 1, where the face's M6 supply meets the top's M7
+straps, 21.6 um apart. That row was not in ``signoff/pending`` when the run
+started, so the verdict is FAIL rather than OPEN. It is listed now, with a
+denser M7 over the faces as the next fix.
+
+Not run or not judged here: the drc check drew 464 of 2,318 windows, and
+black-box memories are taken as their LEF pins. Flat timing is the project's
+own check (``make flat-timing``), whose two misses are listed in
+``signoff/pending``.
