@@ -357,7 +357,7 @@ The top's own rows get the same M1, M2, M5 and M6 grid as a face. Above it:
    * - M7
      - 0.544
      - 0.128
-     - 21.6
+     - 10.8
      - vertical straps over the whole die, joined to the face M6 pins
    * - M8
      - 1.6
@@ -370,13 +370,14 @@ The top's own rows get the same M1, M2, M5 and M6 grid as a face. Above it:
      - 21.6
      - vertical mesh, the supply pins
 
-M7 is the only signal layer over the faces, so its straps stay sparse: a pair
-takes about 6% of the M7 tracks. M8 and M9 carry no signal at the top. The 16
-memories of the north strip draw about 70% of the top's own power, and with
-M8 and M9 at 43.2 um the drop at them reached 5.5%. M8 at 10.8 um feeds every
-M7 strap every 10.8 um, and the top's own drop is then 1.68% (top-24). With
-the faces' power drawn through the same grid the drop is 2.69%, over the 2.0%
-limit, which is open (``runs/top-22.rst``). The vias from M6 to M7 use a cut pitch of
+M7 is the only signal layer over the faces, and a pair of its straps takes
+about 6% of the M7 tracks at 21.6 um. The faces draw about 400 mW through them,
+and at that pitch the drop in the middle of a face was 2.69% against the 2.0%
+limit, so M7 stands at 10.8 um (about 12% of its tracks). M8 and M9 carry no
+signal at the top. The 16 memories of the north strip draw most of the top's
+own power, and with M8 and M9 at 43.2 um the drop at them reached 5.5%. M8 at
+10.8 um feeds every M7 strap every 10.8 um. The drop is then 1.68% with the
+faces' power (top-28, ``runs/top-22.rst``). The vias from M6 to M7 use a cut pitch of
 0.078 um and those from M8 to M9 one of 0.114 um, because the default arrays
 break the V6 spacing and the M9 wire rules. The kit gives M8 and M9 no
 resistance, so the power analysis step must set them first (8.4e-3 and 8.9e-3,

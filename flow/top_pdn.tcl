@@ -10,17 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and M5 and M6 straps serve the top's own rows, as in the faces. M7
 # straps cross the faces to reach their M6 supply pins, and M8 and M9 carry the
-# supply over the whole die. The M7 straps are kept sparse, because M7 is the
-# only signal layer over the faces. The 16 memories of the north strip draw
-# about 70% of the top's power, so M8 runs at 10.8 um and M9 at 21.6 um: each
-# M7 strap is then fed every 10.8 um, and the static drop at the memories falls
-# from 4.5% to 1.3% by the grid's own analysis at placement.
+# supply over the whole die. The faces draw about 400 mW through the M7
+# straps, so these stand every 10.8 um although M7 is the only signal layer
+# over the faces: at 21.6 um the drop in the middle of a face was 2.7%. The 16
+# memories of the north strip draw most of the top's own power, so M8 runs at
+# 10.8 um and M9 at 21.6 um, and each M7 strap is fed every 10.8 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
