@@ -376,7 +376,7 @@ and at that pitch the drop in the middle of a face was 2.69% against the 2.0%
 limit, so M7 stands at 10.8 um (about 12% of its tracks). M8 and M9 carry no
 signal at the top. The 16 memories of the north strip draw most of the top's
 own power, and with M8 and M9 at 43.2 um the drop at them reached 5.5%. M8 at
-10.8 um feeds every M7 strap every 10.8 um. The drop is then 1.68% with the
+10.8 um feeds every M7 strap every 10.8 um. The drop is then 1.73% with the
 faces' power (top-28, ``runs/top-22.rst``). The vias from M6 to M7 use a cut pitch of
 0.078 um and those from M8 to M9 one of 0.114 um, because the default arrays
 break the V6 spacing and the M9 wire rules. The kit gives M8 and M9 no

@@ -426,7 +426,7 @@ At the top each chain runs from ``scan_in[k]`` through chain k of faces 0 to
 to ``scan_out[k]``. ``chains.py`` traces every chain through both netlists and
 compares it with both stitch reports. The top's lockup latches add no cycle,
 and chain 0 takes one extra cycle in each face, as above. The figures below
-come from the top of run top-22.
+come from the tops of runs top-22 and top-28, which agree.
 
 .. list-table::
    :header-rows: 1

@@ -411,6 +411,16 @@ over the core.
      - 0
      - 186,660
      - 82.8%
+   * - top-28 (:doc:`top-22`)
+     - crp_top
+     - as top-26, M7 straps at 10.8 um
+     - +20.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 186,749
+     - 82.9%
    * - top-27 (:doc:`top-22`)
      - crp_top
      - as top-24, a midway register stage on each face's register bus

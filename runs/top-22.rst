@@ -1,4 +1,4 @@
-top-22 to top-27: face views, the first whole sign-off of the top, its grid and an ECO stage
+top-22 to top-28: face views, the first whole sign-off of the top, its grid and an ECO stage
 ==========================================================================================
 
 These runs take the top from its first whole sign-off run to the layout that
@@ -265,10 +265,87 @@ Once the face has a GDS in the top's configuration, the top's ir check draws
 each face's power from its own run through the top's grid. The drop then
 peaks in the middle of face 1, where the face's M6 supply meets the top's M7
 straps, 21.6 um apart. That row was not in ``signoff/pending`` when the run
-started, so the verdict is FAIL rather than OPEN. It is listed now, with a
-denser M7 over the faces as the next fix.
+started, so the verdict is FAIL rather than OPEN.
 
 Not run or not judged here: the drc check drew 464 of 2,318 windows, and
 black-box memories are taken as their LEF pins. Flat timing is the project's
 own check (``make flat-timing``), whose two misses are listed in
 ``signoff/pending``.
+
+M7 over the faces
+-----------------
+
+top-28 repeats top-26 with the M7 straps every 10.8 um in place of 21.6 um,
+from the power grid on. The faces then meet the top's supply twice as often.
+Placement and routing came out differently, and the register bus to face 0 no
+longer limits: the route stage ended at +20.5 ps by the flow, and the ECO
+stage removed 1 hold buffer and made 5 SLVT. Sign-off's slack and ir checks
+on it, before its whole run::
+
+  figures: setup_slack_ns=0.008969 hold_slack_ns=0.002056 ir_drop_pct=1.6776
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-26
+     - top-28
+   * - M7 strap pitch
+     - 21.6 um
+     - 10.8 um
+   * - flow setup at SS, hold at FF
+     - +3.9 ps, +10.2 ps
+     - +20.4 ps, +10.1 ps
+   * - sign-off setup at SS
+     - -7.4 ps
+     - +9.0 ps
+   * - sign-off hold
+     - +9.0 ps
+     - +2.1 ps
+   * - sign-off IR drop on VDD, with the faces
+     - 2.69%
+     - 1.68%
+   * - design area
+     - 186,660 um2
+     - 186,749 um2
+
+Sign-off of top-28
+------------------
+
+``signoff run signoff/crp_top.toml -j 6 --record`` on top-28 (flow of commit
+c750a55, the face of face-10) took 47 minutes, passed and wrote the top's rows
+of ``runs/signoff.csv``::
+
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        54 of 54 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  bench        22 of 22 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  power        12 of 12 items passed
+  PASS  gatesim      20 of 20 items passed
+  PASS  clocks       15 of 15 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF PASS crp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  figures: ... power_mw=502.11 period_ns=0.7092 setup_slack_ns=0.008969 hold_slack_ns=0.002056
+
+Its IR drop is 1.73% (12.1 mV), its coverage 96.7% of lines and 96.0% of
+branches, and 26 of 30 mutants (19 of 20 in control logic) are killed. The
+drc check drew 464 of 2,318 windows, and the memories are taken as their LEF
+pins there and in lvs.
+
+The project's own checks on top-28: ``make clock-figures`` passes at SS, TT
+and FF (``core_clk`` 594.6 ps insertion and 103.7 ps block skew at SS),
+``make sim-scan-shift-top`` passes on all eight chains, and ``make vt-share``
+gives 15.3% SLVT at the top and 13.3% for the block. ``make flat-timing``
+meets setup in every mode (+11.3 ps at SS) but misses hold by 19.5 ps at FF on
+166 input port paths, ``box_tready`` and ``cmd_tdata`` into the box output and
+the decoder. The flat constraints count the port budgets from the register
+nearest the mean clock arrival of all registers, the faces' included, while
+the top's sign-off counts from its own, and holds these paths with +2.1 ps.
+The miss is listed in ``signoff/pending``; the next fix is to give the flat
+run the top's reference register.
