@@ -58,3 +58,8 @@ modes = ["SHIFT"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
 optional = true
+
+# OUTLINE, fixed at RTL freeze: the routed face at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 40300

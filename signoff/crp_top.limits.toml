@@ -73,3 +73,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_px_per_cycle"
 min = 2.0
+
+# OUTLINE, fixed at RTL freeze: four faces at 63%, channels and strips, about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 218000
