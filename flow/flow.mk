@@ -180,26 +180,39 @@ clock-figures-bad: $(CLOCK_FIGURE_INPUTS)
 # Setup and hold of the routed top with its four faces flat, in every mode at
 # the slow and the fast corner, a session for each. Setup is judged at SS and
 # hold at FF, and a miss passes only where signoff/pending lists it as
-# flat_setup_MODE or flat_hold_MODE. The bad case passes only when the check
-# refuses a tighter core clock.
+# flat_setup_MODE or flat_hold_MODE. Each flat session follows a session of
+# the top alone with the face views, whose port delays, reference registers
+# included, the flat constraints must give again. The bad cases pass only when
+# the check refuses a tighter core clock, a reference register inside a face
+# and port budgets counted from the mean arrival of the flat design.
 FLAT_CORNERS := SS FF
 FLAT_SDC_DIR := $(SDC_DIR)/crp_top/flat
 # The first stage of each reset synchronizer is bounded only from its reset
 # port and has no hold check, so nine endpoints stay unconstrained in a mode.
 FLAT_UNCONSTRAINED := FUNC_HI 9 FUNC_LO 9 SHIFT 9
 FLAT_SUMMARY := $(TOP_DIR)/reports/flat_summary.txt
+FLAT_INPUTS := $(CLOCK_FIGURE_INPUTS) $(TOP_DIR)/6_final.odb $(FACE_VIEWS)
+# $(call port_reference,MODE,CORNER,PORT_DELAYS,PORT_SLACKS) times the top alone in the mode's own constraints.
+port_reference = env $(crp_top_settings) THREADS=$(THREADS) MODE=$(1) CORNER=$(2) \
+    MODE_SDC=$(SDC_DIR)/crp_top/$$(echo $(1) | tr A-Z a-z).sdc PORT_DELAYS=$(3) PORT_SLACKS=$(4) \
+    $(PNR_COMMAND) scripts/port_reference.tcl
 flat_timing = env PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) FACE_DIR=$(FACE_DIR) THREADS=$(THREADS) \
-    MODE=$(1) CORNER=$(2) MODE_SDC=$(3) REPORT=$(4) SUMMARY=$(5) PENDING=$(6) \
+    MODE=$(1) CORNER=$(2) MODE_SDC=$(3) REPORT=$(4) SUMMARY=$(5) PENDING=$(6) PORT_DELAYS=$(7) PORT_SLACKS=$(8) \
     UNCONSTRAINED_LIMITS='$(FLAT_UNCONSTRAINED)' $(PNR_COMMAND) scripts/flat_timing.tcl
 
-flat-timing: $(CLOCK_FIGURE_INPUTS)
+flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@rm -f $(FLAT_SUMMARY)
 	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(MODES); do \
+	    ports=$(TOP_DIR)/reports/top_ports_$${mode}_$$corner; \
 	    report=$(TOP_DIR)/reports/flat_$${mode}_$$corner.txt; \
 	    log=$(TOP_DIR)/logs/flat_$${mode}_$$corner.log; \
-	    rm -f $$report; \
-	    $(call flat_timing,$$mode,$$corner,$(FLAT_SDC_DIR)/$$(echo $$mode | tr A-Z a-z).sdc,$$report,$(FLAT_SUMMARY),signoff/pending) \
+	    rm -f $$ports.sdc $$ports.txt $$report; \
+	    $(call port_reference,$$mode,$$corner,$$ports.sdc,$$ports.txt) \
+	        > $(TOP_DIR)/logs/top_ports_$${mode}_$$corner.log 2>&1 || \
+	        { echo "$$mode $$corner: the top alone was not timed"; tail -n 20 $(TOP_DIR)/logs/top_ports_$${mode}_$$corner.log; \
+	        status=1; continue; }; \
+	    $(call flat_timing,$$mode,$$corner,$(FLAT_SDC_DIR)/$$(echo $$mode | tr A-Z a-z).sdc,$$report,$(FLAT_SUMMARY),signoff/pending,$$ports.sdc,$$ports.txt) \
 	        > $$log 2>&1 || status=1; \
 	    [ -f $$report ] || { echo "$$mode $$corner: no report"; tail -n 20 $$log; status=1; }; \
 	done; done; \
@@ -207,14 +220,27 @@ flat-timing: $(CLOCK_FIGURE_INPUTS)
 	grep -h '^flat_timing:' $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(MODES),$(TOP_DIR)/logs/flat_$(mode)_$(corner).log)); \
 	exit $$status
 
-flat-timing-bad: $(CLOCK_FIGURE_INPUTS)
+FLAT_BAD := $(BUILD)/pnr/flat_timing_bad
+flat-timing-bad: $(FLAT_INPUTS)
 	@mkdir -p $(BUILD)/pnr
-	@rm -f $(BUILD)/pnr/flat_timing_bad.txt
-	@if $(call flat_timing,FUNC_HI,SS,tests/cases/flat_tight_clock.sdc,$(BUILD)/pnr/flat_timing_bad.txt,,/dev/null) \
-	    > $(BUILD)/pnr/flat_timing_bad.log 2>&1; then \
+	@rm -f $(FLAT_BAD)_ports.sdc $(FLAT_BAD)_ports.txt $(FLAT_BAD).txt $(FLAT_BAD)_reference.txt $(FLAT_BAD)_mean.txt
+	@$(call port_reference,FUNC_HI,SS,$(FLAT_BAD)_ports.sdc,$(FLAT_BAD)_ports.txt) > $(FLAT_BAD)_ports.log 2>&1 || \
+	    { tail -n 20 $(FLAT_BAD)_ports.log; exit 1; }
+	@if $(call flat_timing,FUNC_HI,SS,tests/cases/flat_tight_clock.sdc,$(FLAT_BAD).txt,,/dev/null,$(FLAT_BAD)_ports.sdc,$(FLAT_BAD)_ports.txt) \
+	    > $(FLAT_BAD).log 2>&1; then \
 	    echo "flat_timing passed the bad case"; exit 1; \
 	fi
-	@grep -E '^flat_timing: .*setup slack' $(BUILD)/pnr/flat_timing_bad.log
+	@grep -E '^flat_timing: .*setup slack' $(FLAT_BAD).log
+	@if $(call flat_timing,FUNC_HI,SS,$(FLAT_SDC_DIR)/func_hi.sdc,$(FLAT_BAD)_reference.txt,,/dev/null,tests/cases/flat_face_reference.sdc,$(FLAT_BAD)_ports.txt) \
+	    > $(FLAT_BAD)_reference.log 2>&1; then \
+	    echo "flat_timing passed a reference register inside a face"; exit 1; \
+	fi
+	@grep -E '^flat_timing: .*inside a face' $(FLAT_BAD)_reference.log
+	@if $(call flat_timing,FUNC_HI,SS,tests/cases/flat_mean_reference.sdc,$(FLAT_BAD)_mean.txt,,/dev/null,$(FLAT_BAD)_ports.sdc,$(FLAT_BAD)_ports.txt) \
+	    > $(FLAT_BAD)_mean.log 2>&1; then \
+	    echo "flat_timing passed port budgets counted from the flat mean arrival"; exit 1; \
+	fi
+	@grep -E '^flat_timing: .*port delays of the top alone' $(FLAT_BAD)_mean.log
 
 .PHONY: flat-timing flat-timing-bad
 

@@ -55,13 +55,73 @@ foreach face $faces {
   read_spef -path $face $face_dir/6_final.spef
 }
 
-# Parasitics are read before the constraints, so that the port budgets count
-# from clock arrivals on the extracted wires. Note that the mean arrival here
-# takes in the faces' registers as well, so port paths differ from the top's
-# own timing by the shift of that mean.
+# PORT REFERENCE
+# The port budgets count from the register that the top alone counts from in
+# this mode and at this corner, read from the port delays of its own session,
+# because the mean arrival of the flat design takes in the faces' registers.
+# A register inside a face is refused, since the top alone sees the faces as
+# views only.
+proc refuse {text} {
+  puts "flat_timing: $::mode $::corner: $text"
+  exit 1
+}
+
+proc port_delays {path} {
+  set stream [open $path]
+  set lines [lsort [lsearch -all -inline -regexp [split [read $stream] "\n"] {^set_(input|output)_delay }]]
+  close $stream
+  return $lines
+}
+
+set top_delays [port_delays $::env(PORT_DELAYS)]
+set references {}
+foreach line $top_delays {
+  if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set references $clock $pin 1
+  }
+}
+if {![dict size $references]} {
+  refuse "$::env(PORT_DELAYS) names no reference register"
+}
+set port_references {}
+dict for {clock pins} $references {
+  if {[dict size $pins] != 1} {
+    refuse "$::env(PORT_DELAYS) gives $clock [dict size $pins] reference registers"
+  }
+  set pin [lindex [dict keys $pins] 0]
+  if {[llength [get_pins -quiet $pin]] != 1} {
+    refuse "the reference register $pin of $clock is not in the flat design"
+  }
+  if {[regexp {^u_face\d+/} $pin]} {
+    refuse "the reference register $pin of $clock lies inside a face"
+  }
+  dict set port_references $clock $pin
+}
+set ::port_reference $port_references
+
+# Parasitics are read before the constraints, as in the top's own session.
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
+
+# The port delays must come out as the top alone's, line for line.
+set written [file tempfile path]
+close $written
+write_sdc -no_timestamp -digits 6 $path
+set flat_delays [port_delays $path]
+file delete $path
+set missing {}
+foreach line $top_delays {
+  if {$line ni $flat_delays} {
+    lappend missing $line
+  }
+}
+set extra {}
+foreach line $flat_delays {
+  if {$line ni $top_delays} {
+    lappend extra $line
+  }
+}
 
 # PATH GROUPS
 # A path belongs to a face when it starts and ends in it, to the top when it
@@ -171,8 +231,57 @@ if {$unconstrained_text ne ""} {
   }
 }
 
+# PORT PATHS
+# Worst setup and hold of each port group, beside the top alone's
+set top_slacks {}
+set top_arrivals {}
+set stream [open $::env(PORT_SLACKS)]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^slack (\S+) (input|output) (setup|hold) (\S+)$} $line -> group direction check slack]} {
+    dict set top_slacks [list $group $direction $check] $slack
+  } elseif {[regexp {^reference (\S+) \S+ (\S+)$} $line -> clock arrival]} {
+    dict set top_arrivals $clock $arrival
+  } elseif {$line ne ""} {
+    error "can't read $::env(PORT_SLACKS): $line"
+  }
+}
+close $stream
+
+proc arrival_of {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+
+set port_groups {}
+foreach line $flat_delays {
+  if {[regexp {^set_(input|output)_delay .* \[get_ports \{([^\}]+)\}\]$} $line -> direction port]} {
+    dict set port_groups [list [regsub {\[\d+\]$} $port {}] $direction] $port 1
+  }
+}
+set port_rows {}
+set unmatched {}
+dict for {key members} $port_groups {
+  lassign $key group direction
+  foreach {side check} {max setup min hold} {
+    set ends [find_timing_paths [dict get {input -from output -to} $direction] [get_ports [dict keys $members]] \
+      -path_delay $side -group_path_count 1 -sort_by_slack]
+    set flat [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "-"}]
+    if {![dict exists $top_slacks [list $group $direction $check]]} {
+      lappend unmatched "$group $check"
+      continue
+    }
+    lappend port_rows [list $group $direction $check $flat [dict get $top_slacks [list $group $direction $check]]]
+  }
+}
+
 # VERDICT
 set failures {}
+if {[llength $missing] || [llength $extra]} {
+  lappend failures "[llength $missing] port delays of the top alone are missing and [llength $extra] others are set,\
+    such as [expr {[llength $missing] ? [lindex $missing 0] : "-"}] against [expr {[llength $extra] ? [lindex $extra 0] : "-"}]"
+}
+if {[llength $unmatched]} {
+  lappend failures "$::env(PORT_SLACKS) gives no slack for [join $unmatched {, }]"
+}
 set notes {}
 set check_names {max setup min hold}
 foreach side $judged {
@@ -200,6 +309,11 @@ set text "flat timing of crp_top, $mode at $corner\n"
 append text "top:         $top_dir/6_final.v, $top_dir/6_final.spef\n"
 append text "faces:       $face_dir/6_final.v, $face_dir/6_final.spef under [join $faces {, }]\n"
 append text "constraints: $::env(MODE_SDC)\n"
+dict for {clock pin} $port_references {
+  set top_arrival [expr {[dict exists $top_arrivals $clock] ? "[dict get $top_arrivals $clock] ps" : "-"}]
+  append text [format "reference:   %s at %s, %.1f ps here, %s in the top alone\n" $clock $pin \
+    [arrival_of [get_pins $pin]] $top_arrival]
+}
 append text "judged:      [expr {[llength $judged] ? [dict get $check_names $judged] : "nothing"}] at this corner\n\n"
 
 set columns "%-8s %-6s %9s %10s %9s %9s %10s %9s %13s  %s"
@@ -230,6 +344,14 @@ foreach side {max min} {
         [name_of [get_property $path_end startpoint]] [name_of [get_property $path_end endpoint]]]
     }
   }
+}
+
+append text "\nPORT PATHS, FLAT AND TOP ALONE\n"
+append text [format "%-12s %-6s %-5s %9s %9s %10s\n" group port check flat "top alone" difference]
+foreach port_row $port_rows {
+  lassign $port_row group direction check flat top
+  set difference [expr {$flat eq "-" || $top eq "-" ? "-" : [format %+.1f [expr {$flat - $top}]]}]
+  append text [format "%-12s %-6s %-5s %9s %9s %10s\n" $group $direction $check $flat $top $difference]
 }
 
 append text "\nUNCONSTRAINED ENDPOINTS\n"

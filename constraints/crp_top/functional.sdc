@@ -38,7 +38,13 @@ foreach face {0 1 2 3} {
 
 # STREAMS AND SCAN
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
+# The flat timing of the top with its faces sets port_reference to the register that the top alone counts from,
+# because the mean arrival of the flat design takes in the faces' registers as well.
+if {[info exists ::port_reference]} {
+    set core_outside [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference core_clk]]]
+} else {
+    set core_outside [at_mean_arrival core_clk]
+}
 set core_inputs [get_ports {cmd_tdata[*] cmd_tvalid cmd_tlast box_tready scan_in[*]}]
 set core_outputs [get_ports {cmd_tready box_tdata[*] box_tvalid box_tlast scan_out[*]}]
 set_input_delay {*}$core_outside -max 320 $core_inputs

@@ -31,7 +31,12 @@ if {[llength [get_lib_cells -quiet */crp_face]]} {
 
 # PORTS
 source /opt/signoff/sdc.tcl
-set scan_outside [at_mean_arrival scan_clk]
+# As in the functional modes, the flat timing names the register of the top alone in port_reference.
+if {[info exists ::port_reference]} {
+    set scan_outside [list -clock scan_clk -reference_pin [get_pins [dict get $::port_reference scan_clk]]]
+} else {
+    set scan_outside [at_mean_arrival scan_clk]
+}
 set shift_inputs [get_ports {pix*_data[*] pix*_valid pix*_sol pix*_eof cmd_tdata[*] cmd_tvalid cmd_tlast box_tready scan_in[*]}]
 set shift_outputs [all_outputs]
 set_input_delay {*}$scan_outside -max 1500 $shift_inputs
