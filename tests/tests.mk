@@ -30,6 +30,16 @@ RATE_FACE ?= rtl
 RATE_DIR = $(SIMS_DIR)/rate_switch_$(RATE_FACE)
 RATE_FLAGS = $(if $(filter netlist,$(RATE_FACE)),$(SIM_GATE_FLAGS))
 RATE_PATCH := tests/cases/rate_switch_no_cross.patch
+RATE_REVERSE_PATCH := tests/cases/rate_switch_reverse_arm.patch
+
+# $(call rate_bad,DIR,PATCH,PATTERN) runs the RTL bench with PATCH applied to a copy of the mux
+rate_bad = mkdir -p $(1) && cp rtl/crp_clk_mux.sv $(1)/crp_clk_mux.sv && patch -s $(1)/crp_clk_mux.sv $(2) && \
+    $(call sim_list,$(1)/files.f,tests/rate_switch/face_rtl.f tests/rate_switch/top.f,\
+      tests/rate_switch/bench.f,s|^rtl/crp_clk_mux.sv$$|$(1)/crp_clk_mux.sv|) && \
+    { $(call sim_run,$(1)/files.f,crp_rate_switch_tb, $(SIM_ARGS)) > $(1)/sim.log 2>&1; tests/verdict.sh $$? $(1)/sim.log $(3); }
+
+.PHONY: sim-rate-switch-reverse-bad
+sims-bad: sim-rate-switch-reverse-bad
 
 sim-rate-switch: $(VT_MODELS)
 	@mkdir -p $(RATE_DIR)
@@ -38,13 +48,11 @@ sim-rate-switch: $(VT_MODELS)
 	    tests/verdict.sh $$? $(RATE_DIR)/sim.log
 
 sim-rate-switch-bad: $(VT_MODELS)
-	@mkdir -p $(SIMS_DIR)/rate_switch_bad
-	cp rtl/crp_clk_mux.sv $(SIMS_DIR)/rate_switch_bad/crp_clk_mux.sv
-	patch -s $(SIMS_DIR)/rate_switch_bad/crp_clk_mux.sv $(RATE_PATCH)
-	$(call sim_list,$(SIMS_DIR)/rate_switch_bad/files.f,tests/rate_switch/face_rtl.f tests/rate_switch/top.f,\
-	    tests/rate_switch/bench.f,s|^rtl/crp_clk_mux.sv$$|$(SIMS_DIR)/rate_switch_bad/crp_clk_mux.sv|)
-	$(call sim_run,$(SIMS_DIR)/rate_switch_bad/files.f,crp_rate_switch_tb, $(SIM_ARGS)) > $(SIMS_DIR)/rate_switch_bad/sim.log 2>&1; \
-	    tests/verdict.sh $$? $(SIMS_DIR)/rate_switch_bad/sim.log 'pix_clk .* pulse'
+	$(call rate_bad,$(SIMS_DIR)/rate_switch_bad,$(RATE_PATCH),'pix_clk .* pulse')
+
+# Each branch waits for the other's enable alone, which only a select reversed in mid-switch can get past
+sim-rate-switch-reverse-bad: $(VT_MODELS)
+	$(call rate_bad,$(SIMS_DIR)/rate_switch_reverse_bad,$(RATE_REVERSE_PATCH),'pix_clk .* pulse .* in reverse point')
 
 # FOUR-STATE RESET
 RESET_DIR := $(SIMS_DIR)/reset_x

@@ -9,6 +9,7 @@ module crp_rate_switch_tb;
   localparam int LINES = 64;
   localparam real PULSE_MIN_NS = 1.6;
   localparam real PULSE_SLACK_NS = 0.001;
+  localparam real WATCHDOG_US = 600.0;
 
   // The pclk_lo edges of face 2 fall 2.4 ns after a rising pclk_hi edge, in the
   // low phase of pclk_hi. A mux that let both branches through at once would then
@@ -87,6 +88,7 @@ module crp_rate_switch_tb;
       if (drivers_on && core_clk) begin
         monitor.step();
         command.rise();
+        reverse_step();
       end else if (drivers_on) begin
         command.fall();
         cmd_tdata = command.tdata;
@@ -205,10 +207,15 @@ module crp_rate_switch_tb;
 `endif
   bit measuring = 1'b0;
   bit in_switch = 1'b0;
+  bit in_reverse = 1'b0;
+  string pulse_context = "";
   realtime last_edge = 0.0;
   real shortest_high = 1.0e9;
   real shortest_low = 1.0e9;
   real longest_gap = 0.0;        // longest low pulse inside a switch
+  real reverse_high = 1.0e9;
+  real reverse_low = 1.0e9;
+  real reverse_gap = 0.0;
   longint pulse_count = 0;
   longint switch_pulses = 0;
 
@@ -227,18 +234,78 @@ module crp_rate_switch_tb;
           shortest_low = width;
         if (probe === 1'b1 && in_switch && width > longest_gap)
           longest_gap = width;
+        if (in_reverse && probe === 1'b0 && width < reverse_high)
+          reverse_high = width;
+        if (in_reverse && probe === 1'b1 && width < reverse_low)
+          reverse_low = width;
+        if (in_reverse && probe === 1'b1 && width > reverse_gap)
+          reverse_gap = width;
         if (width < PULSE_MIN_NS - PULSE_SLACK_NS)
-          fail($sformatf("face 2 pix_clk %s pulse of %0.3f ns ends at %0.3f ns", (probe === 1'b0) ? "high" : "low",
-                         width, $realtime));
+          fail($sformatf("face 2 pix_clk %s pulse of %0.3f ns ends at %0.3f ns%s", (probe === 1'b0) ? "high" : "low",
+                         width, $realtime, pulse_context));
       end
     end
     last_edge = $realtime;
   end
 
+  // MUX STATE
+  // The select, the arm and on flops and the status of face 2, for the reversed
+  // switch. The netlist keeps only the QN pins of these flops, and its status is
+  // formed from the synchronizer's outputs as in the RTL.
+`ifdef CRP_FACE_NETLIST
+  wire probe_select = !dut.u_face2.\u_regs.rate_select$_DFFE_PP_ .QN;
+  wire [3:0] probe_mux = ~{dut.u_face2.\u_clk_mux.hi_arm$_DFF_P_ .QN, dut.u_face2.\u_clk_mux.hi_on$_DFF_P_ .QN,
+                           dut.u_face2.\u_clk_mux.lo_arm$_DFF_P_ .QN, dut.u_face2.\u_clk_mux.lo_on$_DFF_P_ .QN};
+  wire probe_hi_seen = !dut.u_face2.\u_clk_mux.u_status_sync.q[0]$_DFF_P_ .QN;
+  wire probe_lo_seen = !dut.u_face2.\u_clk_mux.u_status_sync.q[1]$_DFF_P_ .QN;
+  wire probe_switching = probe_select ? (probe_hi_seen | !probe_lo_seen) : (probe_lo_seen | !probe_hi_seen);
+  wire probe_open = !dut.u_face2.\u_ingest.port_open$_DFFE_PP_ .QN;
+`else
+  wire probe_select = dut.u_face2.rate_select;
+  wire [3:0] probe_mux = {dut.u_face2.u_clk_mux.hi_arm, dut.u_face2.u_clk_mux.hi_on, dut.u_face2.u_clk_mux.lo_arm,
+                          dut.u_face2.u_clk_mux.lo_on};
+  wire probe_switching = dut.u_face2.u_clk_mux.switching;
+  wire probe_open = dut.u_face2.port_open;
+`endif
+  bit recording = 1'b0;
+  logic status_mid;              // RATE bit 2 in the middle of the last core cycle
+  realtime select_time [$];
+  logic select_value [$];
+  logic [3:0] select_mux [$];
+  logic select_status [$];
+  realtime mux_change = 0.0;
+
+  always @(negedge core_clk)
+    status_mid = probe_switching;
+
+  always @(probe_select)
+    if (recording) begin
+      select_time.push_back($realtime);
+      select_value.push_back(probe_select);
+      select_mux.push_back(probe_mux);
+      select_status.push_back(status_mid);
+    end
+
+  always @(probe_mux)
+    mux_change = $realtime;
+
+  // Skipped pix_clk pulses with the port already open
+  realtime fall_time = 0.0;
+  logic open_at_fall = 1'b0;
+  bit open_skip = 1'b0;
+
+  always @(probe)
+    if (probe === 1'b0) begin
+      fall_time = $realtime;
+      open_at_fall = probe_open;
+    end else if (probe === 1'b1 && recording && open_at_fall === 1'b1 &&
+                 $realtime - fall_time > (pixel[SWITCH_FACE].use_lo ? 3.2 : 1.6) + PULSE_SLACK_NS)
+      open_skip = 1'b1;
+
   // WATCHDOG
   initial begin : watchdog
-    #(400.0 * 1000.0);
-    fail("watchdog: the run is still busy after 400 us");
+    #(WATCHDOG_US * 1000.0);
+    fail($sformatf("watchdog: the run is still busy after %0.0f us", WATCHDOG_US));
     $display("BENCH FAIL");
     $finish;
   end
@@ -356,6 +423,274 @@ module crp_rate_switch_tb;
     end
   endtask
 
+  // REVERSED SWITCH
+  // A point writes RATE with the new select and, a set number of core cycles
+  // after that write was taken, the old select back. The first write is queued
+  // on one of the ten core edges after a rising pclk_lo edge, and the delay grows
+  // by one cycle until the status has cleared before the second write lands.
+  // One core cycle is shorter than the 0.8 ns between camera edges of face 2.
+  localparam int REVERSE_STARTS = 10;
+  localparam int REVERSE_LINES = 4;
+  localparam real PHASE_STEP_NS = 0.8;
+
+  typedef enum int {PLAN_IDLE, PLAN_START, PLAN_FIRST, PLAN_DELAY, PLAN_BACK, PLAN_BOUND, PLAN_LAST, PLAN_DONE} plan_t;
+  plan_t plan = PLAN_IDLE;
+  int plan_count;
+  int plan_delay;
+  int bound_cycles;              // whole core cycles in SWITCH_NS
+  longint core_edges = 0;
+  longint first_edge;
+  longint back_edge;
+  longint bound_edge;
+  crp_command_packet first_write;
+  crp_command_packet back_write;
+  crp_command_packet bound_read;
+
+  // Stepped on every rising core edge after the command driver, so each packet
+  // of a point is queued on an exact cycle
+  function automatic void reverse_step();
+    core_edges++;
+    if (plan == PLAN_START) begin
+      if (plan_count == 0) begin
+        command.queue.push_back(first_write);
+        plan = PLAN_FIRST;
+      end else
+        plan_count--;
+    end
+    if (plan == PLAN_FIRST && first_write.done) begin
+      first_edge = core_edges;
+      plan_count = plan_delay;
+      plan = PLAN_DELAY;
+    end
+    if (plan == PLAN_DELAY) begin
+      if (plan_count == 0) begin
+        command.queue.push_back(back_write);
+        plan = PLAN_BACK;
+      end else
+        plan_count--;
+    end
+    if (plan == PLAN_BACK && back_write.done) begin
+      back_edge = core_edges;
+      plan_count = bound_cycles - 1;
+      plan = PLAN_BOUND;
+    end
+    if (plan == PLAN_BOUND) begin
+      if (plan_count == 0) begin
+        command.queue.push_back(bound_read);
+        plan = PLAN_LAST;
+      end else
+        plan_count--;
+    end
+    if (plan == PLAN_LAST && bound_read.done) begin
+      bound_edge = core_edges;
+      plan = PLAN_DONE;
+    end
+  endfunction
+
+  function automatic crp_command_packet rate_packet(bit select);
+    crp_command_packet item = new();
+    item.beats = '{command.header(OP_WRITE, SWITCH_FACE, REG_RATE, command.rng.next()), {31'd0, select}};
+    item.lasts = '{1'b0, 1'b1};
+    item.no_gaps = 1;
+    return item;
+  endfunction
+
+  function automatic crp_command_packet rate_read(output crp_reply handle);
+    crp_command_packet item = new();
+    handle = new();
+    handle.target = SWITCH_FACE;
+    handle.address = REG_RATE;
+    handle.tag = command.next_tag;
+    command.next_tag = (command.next_tag + 1) % 256;
+    scoreboard.replies.push_back(handle);
+    item.beats = '{command.header(OP_READ, SWITCH_FACE, REG_RATE, handle.tag)};
+    item.lasts = '{1'b1};
+    item.no_gaps = 1;
+    item.reply = handle;
+    return item;
+  endfunction
+
+  // Step of 0.8 ns within the pclk_lo period, from the rising pclk_hi edge 2.4 ns
+  // ahead of a rising pclk_lo edge
+  function automatic int phase_step(realtime t);
+    real offset = t - hi_phase[SWITCH_FACE];
+    offset -= 6.4 * $floor(offset / 6.4);
+    return int'($floor(offset / PHASE_STEP_NS)) % 8;
+  endfunction
+
+  int first_steps [2][8];
+  int back_steps [2][8];
+  int back_states [2][16][8];    // mux flops and phase step at a second write in a switch
+  int reverse_count [2];
+  int reverse_live [2];
+  int reverse_open_skips [2];
+  longint reverse_sent = 0;
+  longint reverse_taken = 0;
+  real reverse_spacing = 1.0e9;  // shortest time from the first write to the second
+  real reverse_settle = 0.0;     // longest time from the second write to the last flop change
+  real reverse_clear = 0.0;      // longest time from the second write to a clear status
+  real reverse_whole = 0.0;      // longest time from the first write to a clear status
+  realtime status_change = 0.0;
+  logic [31:0] reverse_pixels;
+  crp_expected reverse_frames [$];
+
+  always @(probe_switching)
+    status_change = $realtime;
+
+  task automatic reverse_point(bit from, int start, int delay, output bit live);
+    string where = $sformatf("reverse point %0d (from %s, start %0d, delay %0d)", reverse_count[0] + reverse_count[1],
+                             from ? "pclk_lo" : "pclk_hi", start, delay);
+    logic [3:0] rest = from ? 4'b0011 : 4'b1100;
+    crp_reply bound;
+    crp_expected expected;
+    logic [31:0] rate;
+    logic [31:0] pixels;
+    logic [31:0] frames;
+    longint sent_before;
+    realtime back_time;
+    realtime hub_time;
+
+    first_write = rate_packet(!from);
+    back_write = rate_packet(from);
+    bound_read = rate_read(bound);
+    plan_delay = delay;
+    select_time.delete();
+    select_value.delete();
+    select_mux.delete();
+    select_status.delete();
+    open_skip = 1'b0;
+    recording = 1'b1;
+    in_reverse = 1'b1;
+    pulse_context = {" in ", where};
+    @(posedge pclk_lo[SWITCH_FACE]);
+    plan_count = start;
+    plan = PLAN_START;
+    while (plan != PLAN_DONE)
+      @(posedge core_clk);
+    plan = PLAN_IDLE;
+    command.read_wait(bound);
+
+    // Both writes at the select, the first one with the mux at rest
+    live = 1'b0;
+    if (select_time.size() != 2 || select_value[0] !== !from || select_value[1] !== from) begin
+      fail($sformatf("bench: the select of face 2 changed %0d times in %s, against 2", select_time.size(), where));
+      back_time = $realtime;
+    end else begin
+      back_time = select_time[1];
+      live = select_status[1];
+      if (select_mux[0] !== rest)
+        fail($sformatf("bench: the mux flops of face 2 were %b at the first write of %s, against %b", select_mux[0],
+                       where, rest));
+      first_steps[from][phase_step(select_time[0])]++;
+      if (back_time - select_time[0] < reverse_spacing)
+        reverse_spacing = back_time - select_time[0];
+      if (live) begin
+        back_steps[from][phase_step(back_time)]++;
+        back_states[from][select_mux[1]][phase_step(back_time)]++;
+      end
+    end
+
+    // Status clear within SWITCH_NS of the second write
+    if (bound_edge - back_edge != bound_cycles)
+      fail($sformatf("bench: the RATE read of %s was taken %0d cycles after the second write, against %0d", where,
+                     bound_edge - back_edge, bound_cycles));
+    if (bound.value[2] !== 1'b0 || bound.value[0] !== from)
+      fail($sformatf("face 2 RATE reads 0x%0h %0d core cycles after the second write of %s", bound.value,
+                     bound_cycles, where));
+
+    // The hub's wait, then the port must be open on the old clock
+    hub_time = back_time + SWITCH_NS + 48 * core_period;
+    if (hub_time > $realtime)
+      #(hub_time - $realtime);
+    recording = 1'b0;
+    if (open_skip)
+      reverse_open_skips[from]++;
+    command.read(SWITCH_FACE, REG_RATE, rate);
+    if (rate !== (32'h2 | from))
+      fail($sformatf("face 2 RATE reads 0x%0h after %s, against 0x%0h", rate, where, 32'h2 | from));
+    if (probe_mux !== rest)
+      fail($sformatf("face 2 mux flops are %b after %s, against %b", probe_mux, where, rest));
+    if (mux_change > back_time && mux_change - back_time > reverse_settle)
+      reverse_settle = mux_change - back_time;
+    if (status_change > back_time && status_change - back_time > reverse_clear)
+      reverse_clear = status_change - back_time;
+    if (select_time.size() > 0 && status_change - select_time[0] > reverse_whole)
+      reverse_whole = status_change - select_time[0];
+
+    // Frame on the old clock
+    sent_before = pixel[SWITCH_FACE].words_sent;
+    send_frame(SWITCH_FACE, make_scene(face_rng[SWITCH_FACE], 64, REVERSE_LINES, 1), 0, expected);
+    cycles(40);
+    command.read(SWITCH_FACE, REG_PIXELS, pixels);
+    command.read(SWITCH_FACE, REG_FRAMES, frames);
+    reverse_sent += pixel[SWITCH_FACE].words_sent - sent_before;
+    reverse_taken += (pixels - reverse_pixels) / 8;
+    if (pixels - reverse_pixels != 8 * (pixel[SWITCH_FACE].words_sent - sent_before))
+      fail($sformatf("face 2 took %0d pixels after %s, against %0d sent", pixels - reverse_pixels, where,
+                     8 * (pixel[SWITCH_FACE].words_sent - sent_before)));
+    reverse_pixels = pixels;
+    if (frames != frame_count[SWITCH_FACE])
+      fail($sformatf("face 2 FRAMES is %0d after %s, against %0d", frames, where, frame_count[SWITCH_FACE]));
+    if (expected == null)
+      fail($sformatf("bench: the frame after %s was not modelled", where));
+    else
+      reverse_frames.push_back(expected);
+    in_reverse = 1'b0;
+    pulse_context = "";
+    reverse_count[from]++;
+    if (live)
+      reverse_live[from]++;
+  endtask
+
+  task automatic reverse_sweep(bit from);
+    string clock = from ? "pclk_lo" : "pclk_hi";
+    for (int start = 0; start < REVERSE_STARTS; start++) begin
+      bit live = 1'b1;
+      int delay = 0;
+      while (live) begin
+        reverse_point(from, start, delay, live);
+        if (delay == 0 && !live)
+          fail($sformatf("bench: the switch from %s had ended at the earliest second write (start %0d)", clock, start));
+        delay++;
+        if (live && delay > bound_cycles) begin
+          fail($sformatf("bench: the switch from %s was in progress for %0d cycles (start %0d)", clock, delay, start));
+          live = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  // Every phase step must see a first write and a second write in a switch, and
+  // some second write must find the new branch armed but not yet on
+  function automatic void reverse_coverage();
+    for (int from = 0; from < 2; from++) begin
+      string clock = from ? "pclk_lo" : "pclk_hi";
+      logic [3:0] armed = from ? 4'b1000 : 4'b0010;
+      int armed_points = 0;
+      for (int step = 0; step < 8; step++)
+        armed_points += back_states[from][armed][step];
+      if (armed_points == 0)
+        fail($sformatf("bench: no second write from %s found flops %4b", clock, armed));
+      for (int step = 0; step < 8; step++) begin
+        if (first_steps[from][step] == 0)
+          fail($sformatf("bench: no first write from %s landed in phase step %0d", clock, step));
+        if (back_steps[from][step] == 0)
+          fail($sformatf("bench: no second write from %s landed in a switch in phase step %0d", clock, step));
+      end
+      for (int state = 0; state < 16; state++) begin
+        string counts = "";
+        int total = 0;
+        for (int step = 0; step < 8; step++) begin
+          counts = {counts, $sformatf(" %2d", back_states[from][state][step])};
+          total += back_states[from][state][step];
+        end
+        if (total > 0)
+          $display("reverse from %s, flops %4b at the second write, points in phase steps 0 to 7:%s", clock,
+                   4'(state), counts);
+      end
+    end
+  endfunction
+
   // FINAL CHECKS
   task automatic drain();
     realtime deadline = $realtime + 60000.0;
@@ -450,6 +785,20 @@ module crp_rate_switch_tb;
     switch_in_frame(0, 0.3);
     frame_after_switch("pclk_hi");
 
+    note("face 2 reverses RATE in mid-switch from pclk_hi, with 64x4 frames");
+    bound_cycles = int'($floor(SWITCH_NS / core_period));
+    command.write(SWITCH_FACE, REG_WIDTH, 0);
+    command.read(SWITCH_FACE, REG_PIXELS, reverse_pixels);
+    reverse_sweep(0);
+
+    note("face 2 switches to pclk_lo between frames and reverses RATE in mid-switch from there");
+    command.write(SWITCH_FACE, REG_RATE, 1);
+    #(SWITCH_NS + 48 * core_period);
+    pixel[SWITCH_FACE].use_lo = 1'b1;
+    command.read_check(SWITCH_FACE, REG_RATE, 32'h3);
+    reverse_sweep(1);
+    reverse_coverage();
+
     for (int f = 0; f < 4; f++)
       stream_on[f] = 1'b0;
     for (int f = 0; f < 4; f++)
@@ -461,6 +810,10 @@ module crp_rate_switch_tb;
     foreach (after_switch[n])
       if (!after_switch[n].matched)
         fail($sformatf("the box packet of face 2 frame %0d after a switch did not match", after_switch[n].number));
+    foreach (reverse_frames[n])
+      if (!reverse_frames[n].matched)
+        fail($sformatf("the box packet of face 2 frame %0d after a reversed switch did not match",
+                       reverse_frames[n].number));
 
     // FIGURES
     $display("FIGURE shortest_pulse_ns %0.3f (high %0.3f, low %0.3f, %0d pulses, %0d in switches)",
@@ -468,6 +821,17 @@ module crp_rate_switch_tb;
              pulse_count, switch_pulses);
     $display("FIGURE switch_gap_ns %0.3f", longest_gap);
     $display("FIGURE words_after_switch sent %0d taken %0d", words_after, words_taken);
+    $display("FIGURE reverse_points from pclk_hi %0d (%0d in a switch), from pclk_lo %0d (%0d in a switch)",
+             reverse_count[0], reverse_live[0], reverse_count[1], reverse_live[1]);
+    $display("FIGURE reverse_pulse_ns %0.3f (high %0.3f, low %0.3f)", (reverse_high < reverse_low) ? reverse_high :
+             reverse_low, reverse_high, reverse_low);
+    $display("FIGURE reverse_gap_ns %0.3f", reverse_gap);
+    $display("FIGURE reverse_spacing_ns %0.3f", reverse_spacing);
+    $display("FIGURE reverse_settle_ns %0.3f (status clear %0.3f after the second write, %0.3f after the first)",
+             reverse_settle, reverse_clear, reverse_whole);
+    $display("FIGURE reverse_words sent %0d taken %0d", reverse_sent, reverse_taken);
+    $display("FIGURE reverse_open_skips from pclk_hi %0d, from pclk_lo %0d", reverse_open_skips[0],
+             reverse_open_skips[1]);
     for (int f = 0; f < 4; f++)
       $display("FIGURE boxes face %0d: %0d packets, %0d boxes checked", f, scoreboard.packets[f], scoreboard.boxes[f]);
     if (pulse_count == 0)
