@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 # OUTLINE
 # The core stands 1.08 um (four rows) inside the die, so that supply straps end
 # short of the pins on the die edge.
-set die_width 132.192
-set die_height 322.38
+set die_width 128.088
+set die_height 312.12
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -37,12 +37,16 @@ lappend column_x [format %.3f [expr {[lindex $column_x 1] + $ram_width}]]
 lappend column_x [on_site [expr {$core_x1 - $ram_width}]]
 set column_orient {MY R0 MY R0}
 
-set linebuf_y 19.44
-set hist_low_y 114.48
+set south_strip 16.2
+set gradient_strip 10.56
+set linebuf_y [on_step [expr {$core_y0 + $south_strip}] 0.048]
+set hist_low_y [on_step [expr {$linebuf_y + $ram_height + $gradient_strip}] 0.048]
 # The two histogram bands stand 0.48 um apart. Abutted, the M4 pin shapes of
 # the macros meet at their corners and break the M4 spacing rule.
 set band_gap 0.48
 set hist_high_y [expr {$hist_low_y + $ram_height + $band_gap}]
+set north_strip [expr {$core_y1 - $hist_high_y - $ram_height}]
+puts [format "bands at y %.3f, %.3f and %.3f um, north strip %.3f um" $linebuf_y $hist_low_y $hist_high_y $north_strip]
 
 proc place_band {names y} {
   if {[llength $names] != 4} {

@@ -4,10 +4,17 @@
 # global placement pulls them north to the register slave that drives the
 # select, and both camera clocks then cross the face twice before they reach
 # the pixel capture in the south strip.
+# The region fills the south strip up to the row cut below the lowest macro.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set lowest [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set lowest [expr {min($lowest, [[$inst getBBox] yMin])}]
+  }
+}
 set box [list [$core xMin] [$core yMin] \
-  [expr {[$core xMin] + [ord::microns_to_dbu 14.0]}] [expr {[$core yMin] + [ord::microns_to_dbu 16.0]}]]
+  [expr {[$core xMin] + [ord::microns_to_dbu 14.0]}] [expr {min([$core yMin] + [ord::microns_to_dbu 16.0], $lowest - [ord::microns_to_dbu 1.08])}]]
 
 set region [odb::dbRegion_create $block region_clock_mux]
 $region setRegionType INCLUSIVE

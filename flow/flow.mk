@@ -261,13 +261,14 @@ flow-final: $(BUILD)/$(LEVEL)/6_final.odb $(BUILD)/$(LEVEL)/6_final.gds $(BUILD)
     $(BUILD)/$(LEVEL)/6_final.png \
     $(if $(filter crp_face,$(LEVEL)),$(FACE_VIEWS))
 
-# The floorplan and scan targets, held on the placed DEF of a level.
+# The floorplan, utilization and scan targets, held on the routed DEF of a level.
 CHECK_FLOORPLAN = $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
-flow-check: $(BUILD)/$(LEVEL)/3_place.odb
-	env $($(LEVEL)_settings) DEF=$(BUILD)/$(LEVEL)/3_place.def $(CHECK_FLOORPLAN)
+flow-check: $(BUILD)/$(LEVEL)/6_final.odb
+	env $($(LEVEL)_settings) DEF=$(BUILD)/$(LEVEL)/6_final.def $(CHECK_FLOORPLAN)
 
-# The check must refuse the bad case, so this target passes only when it fails.
+# The check must refuse each bad case, so this target passes only when it fails on both. The second is a face whose
+# utilization lies under the window and must be refused for that.
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/pnr
 	@if env $(crp_face_settings) DEF=tests/cases/floorplan_bad/crp_face.def $(CHECK_FLOORPLAN) \
@@ -275,6 +276,11 @@ check-floorplan-bad:
 	    echo "check_floorplan passed the bad case"; exit 1; \
 	fi
 	@grep -E '^(MISS|check_floorplan)' $(BUILD)/pnr/check_floorplan_bad.log
+	@if env $(crp_face_settings) DEF=tests/cases/floorplan_low_util/crp_face.def $(CHECK_FLOORPLAN) \
+	    > $(BUILD)/pnr/check_floorplan_low.log 2>&1; then \
+	    echo "check_floorplan passed the face under the utilization window"; exit 1; \
+	fi
+	@grep -E '^MISS utilization: .*, under ' $(BUILD)/pnr/check_floorplan_low.log
 
 # THRESHOLD VOLTAGE SHARE
 # SLVT share of logic cells in each routed level and in the whole block. The bad case passes only when the check

@@ -5,22 +5,6 @@ read_verilog $::env(NETLIST)
 link_design crp_top
 set block [ord::get_db_block]
 
-# OUTLINE
-# About 1.6:1, long edge south, with the core four rows inside the die as in
-# the faces.
-set die_width 602.64
-set die_height 377.46
-set margin 1.08
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-source $platform/openRoad/make_tracks.tcl
-set_layers
-
-set core [$block getCoreArea]
-set core_x1 [ord::dbu_to_microns [$core xMax]]
-set core_y1 [ord::dbu_to_microns [$core yMax]]
-
 # FACES
 # The four faces stand in a row on the south margin, u_face0 in the west. Face
 # origins lie on multiples of 0.432 um in x (sites and M5 tracks) and of 2.16 um
@@ -38,10 +22,31 @@ if {[llength $faces] != 4} {
 set face_master [[$block findInst [lindex $faces 0]] getMaster]
 set face_width [ord::dbu_to_microns [$face_master getWidth]]
 set face_height [ord::dbu_to_microns [$face_master getHeight]]
+set pitch [format %.3f [expr {round(($face_width + 10.0) / 0.432) * 0.432}]]
 
+# OUTLINE
+# The die is the west margin, four faces and three channels, and the east
+# column in width, and the south margin, a face and the north strip in height,
+# in whole sites and rows. The core stands 1.08 um (four rows) inside the die.
+set margin 1.08
 set west_margin 4.32
 set south_margin 8.64
-set pitch [format %.3f [expr {round(($face_width + 10.0) / 0.432) * 0.432}]]
+set east_column 38.664
+set north_strip 45.36
+set die_width [expr {ceil(($west_margin + 3 * $pitch + $face_width + $east_column + $margin) / 0.054 - 1e-6) * 0.054}]
+set die_height [expr {ceil(($south_margin + $face_height + $north_strip + $margin) / 0.27 - 1e-6) * 0.27}]
+set die_width [format %.3f $die_width]
+set die_height [format %.3f $die_height]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_layers
+
+set core [$block getCoreArea]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+
 set index 0
 foreach name $faces {
   set x [format %.3f [expr {$west_margin + $index * $pitch}]]
@@ -50,8 +55,8 @@ foreach name $faces {
   incr index
 }
 set faces_east [expr {$face_x(3) + $face_width}]
-puts [format "faces at %.3f um pitch, channels %.3f um, east column %.3f um" \
-        $pitch [expr {$pitch - $face_width}] [expr {$core_x1 - $faces_east}]]
+puts [format "die %.3f x %.3f um, faces at %.3f um pitch, channels %.3f um, east column %.3f um" \
+        $die_width $die_height $pitch [expr {$pitch - $face_width}] [expr {$core_x1 - $faces_east}]]
 
 # NORTH STRIP MACROS
 # Each face's three close memories and its region memory stand flush with the

@@ -16,11 +16,10 @@ proc um {dbu} {
 }
 
 # LIMITS
-# Spec limits: face utilization at most 63%, channels between faces at most
-# 12 um, an outline of about 1.6:1, signal layers up to M6 in faces and M7 at
-# the top, supply up to M6 in faces and M9 at the top.
-set limits(crp_face) {utilization 63.0 signal_layer M6 supply_layer M6}
-set limits(crp_top) {utilization 100.0 signal_layer M7 supply_layer M9 channel 12.0 aspect_low 1.5 aspect_high 1.7}
+# The face is sized to stand at 62.0 to 63.0% once routed. Channels between
+# faces are at most 12 um, and the top is 1.55 to 1.65 times as wide as high.
+set limits(crp_face) {utilization_low 62.0 utilization 63.0 signal_layer M6 supply_layer M6}
+set limits(crp_top) {utilization_low 0.0 utilization 100.0 signal_layer M7 supply_layer M9 channel 12.0 aspect_low 1.55 aspect_high 1.65}
 array set limit $limits($level)
 set keep_out 1.0
 set chains 8
@@ -63,10 +62,12 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
+# Fill and decap cells of the final stage are left out, taps are counted.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} { continue }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[is_macro $inst]} {
     set macro_area [expr {$macro_area + $area}]
@@ -83,6 +84,8 @@ if {$core_area <= 0} {
               $utilization $cell_area $macro_area $core_area]
   if {$utilization > $limit(utilization)} {
     miss utilization "$text, over $limit(utilization)%"
+  } elseif {$utilization < $limit(utilization_low)} {
+    miss utilization "$text, under $limit(utilization_low)%"
   } else {
     pass utilization $text
   }
@@ -361,7 +364,7 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set op [$decoder next]] != 7} {
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
       set layer [$decoder getLayer]
       if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
         miss layers "[$net getName] is routed on [$layer getName], above $limit(${kind}_layer)"

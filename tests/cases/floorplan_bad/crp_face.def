@@ -29,6 +29,7 @@ NETS 4 ;
 - scan_in[0] ( PIN scan_in[0] ) ( stray A ) ;
 - scan_out[0] ( PIN scan_out[0] ) ( stray Y ) ;
 - pix_data[0] ( PIN pix_data[0] ) ;
-- res_valid ( PIN res_valid ) ;
+- res_valid ( PIN res_valid )
+  + ROUTED M7 ( 30000 12 ) ( 30000 5000 ) ;
 END NETS
 END DESIGN
