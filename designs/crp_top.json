@@ -129,7 +129,9 @@
    "+test=commands",
    "+test=drops",
    "+test=rate",
-   "+test=mixed"
+   "+test=mixed",
+   "+test=box_order",
+   "+test=same_end"
   ]
  },
  "spec": "doc/plan.rst",

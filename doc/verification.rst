@@ -204,12 +204,27 @@ top, or outside the functional modes.
    * - ``crp_clk_mux.sv:28``, ``lo_arm`` without ``hi_on``
      - ``lo_on`` rises one ``pclk_lo`` period after ``lo_arm``, when ``hi_on``
        has already fallen, so both branches are never enabled. A select that
-       reverses in the 3.2 ns window only lengthens the switch, which stays
-       within 64 ns with the port closed.
+       reverses after ``lo_arm`` has risen still lets one ``pclk_lo`` cycle
+       through ``pix_clk`` while the hub sends nothing. ``test=rate_reverse``
+       reverses the select on every face 3 to 36 cycles after the first
+       write, from both clocks and with ``pclk_lo`` at four phases against
+       ``pclk_hi``, and meets the mutant's condition (a rising ``pclk_lo``
+       edge with the select at 1, ``hi_arm`` low and ``hi_on`` high) 78 times
+       on face 0. The mutant passes the run, on face 0 alone and on all four
+       faces. A probe in a copy found the switch status of face 0 set for at
+       most 30.5 ns with it, against 32.6 ns with the RTL, and the plan bounds
+       a switch only by 64 ns.
    * - ``crp_clock_gate.sv:9``, SE stuck at 0
-     - ``scan_en`` acts only with ``scan_mode`` at 1. Raised alone, it opens
-       both camera ICGs, for which the plan gives no behaviour, and the
-       sign-off holds it at 0 for the scan logic added in layout.
+     - The pin belongs to the ICG of a camera branch, in front of the face's
+       root mux (``u_root_mux``). In SHIFT ``scan_mode`` is 1, and the root
+       mux then passes the face's ``core_clk`` pin and blocks both camera
+       branches, so no flop sees the gated clock. In the functional modes
+       ``scan_en`` is 0, where the mutant changes nothing. It differs only
+       with ``scan_en`` at 1 and ``scan_mode`` at 0, which is no mode of the
+       plan. There the RTL's gate opens and ``pix_clk`` carries both camera
+       clocks, so a run has no result to expect. The RTL has no scan chains
+       and drives ``scan_out`` with 0, so no port-level run of the RTL can
+       tell the mutant apart.
    * - ``crp_region.sv:182``, class of a request stuck at set
      - A cell set only by the close then starts an entry with its raw angle.
        The combine ignores an operand without kind bits, and every region
@@ -264,8 +279,16 @@ Known weaknesses
   second register, and a reply queued after that still waits for the packet.
   ``test=mixed`` met it once, with a register stage added to each face's bus
   (two more cycles an access), as a header sent 123 cycles after the read was
-  taken. With the RTL as it stands no run of the bench meets it, and no run
-  aims at it.
+  taken. ``test=box_order`` aims at it. It holds a reply at the port while a
+  header becomes ready, queues three more reads and releases ``box_tready``
+  from 4 cycles before to 40 cycles after that cycle. A reply must come ahead
+  of every header that reaches the port as many cycles after its read as the
+  reply takes to reach an idle port (7 cycles for the first read), or later.
+  With the RTL as it stands 14 of the 90 trials fail, the first at 21.7 us,
+  each with the reply queued in or after the cycle the header was ready.
+  ``test=rate_reverse`` met it as well under stalls of up to 300 cycles, with
+  replies 98 to 235 cycles late, so that run takes the stream without long
+  stalls.
 
 Not covered here
 ----------------
@@ -274,8 +297,9 @@ Not covered here
   inner signals. The RTL asserts it on every pair in every run.
 - The 1.6 ns minimum pulse of the pixel clock mux, which the rate-switch bench
   probes inside a face.
-- Two faces ending frames in the same core cycle. The camera clocks keep their
-  own phases, so the bench can't place two ends in one cycle.
+- Frames of different sizes ending in one core cycle. ``test=same_end`` places
+  the ends of frames of one size only, in one cycle and one or two cycles
+  apart.
 - Scan shift, which has its own simulation.
 
 Focused simulations
@@ -337,9 +361,100 @@ resets on.
 
 For each frame after a switch, PIXELS must grow by exactly eight times the
 words sent and FRAMES by one, and its box packet must equal the model's. The
-model must give that frame at least one box. At the end FRAMES, DISCARDS,
-ERRORS, OVERRUNS, PACKETS_N and DROPS_N of every face are read, and PIXELS of
-faces 0, 1 and 3 must equal eight times their words.
+model must give that frame at least one box.
+
+Face 2 then runs the reversed switch with ``WIDTH`` 0, first from ``pclk_hi``
+and then, after a switch between frames, from ``pclk_lo``. Each point writes
+RATE with the other select and then the old select back. The first write is
+queued on one of the ten core edges after a rising ``pclk_lo`` edge. The second
+is queued a number of core cycles after the first was taken, and that number
+grows by one from 0 until RATE bit 2 has cleared before the second write lands.
+One core cycle (0.709 ns) is shorter than the 0.8 ns between the camera edges of
+face 2, so the second write meets every state of ``hi_arm``, ``hi_on``,
+``lo_arm`` and ``lo_on`` that the port can reach, in every phase of both camera
+clocks.
+
+The status at the second write is taken from ``u_clk_mux.switching`` in the
+middle of the core cycle before it (in a netlist, from the select flop and the
+flops of the status synchronizer). A RATE read between the two writes would
+hold the second one back. The command decoder carries out one request at a
+time, so the second write lands 9 core cycles (6.38 ns) after the first at the
+earliest. By then a switch from ``pclk_hi`` has always dropped ``hi_arm``, and
+a switch from ``pclk_lo`` has always dropped ``lo_arm``. These first states
+can't be reached from the port.
+
+Each point is checked as follows.
+
+- No ``pix_clk`` pulse is shorter than 1.6 ns.
+- A RATE read taken 90 core cycles (63.8 ns) after the second write shows bit
+  2 clear and the old select. A read and a write pass the decoder in the same
+  number of cycles, so the switch must end within the 64 ns of the plan.
+- After the hub's wait of 64 ns and 48 core cycles from the second write, RATE
+  reads the old select with the port open, and the four flops are at rest.
+- A 64x4 frame follows on the old clock. PIXELS must grow by exactly eight
+  times the words sent and FRAMES by one, and the box packet must equal the
+  model's.
+
+The run fails unless, in each direction, first and second writes have landed in
+each of the eight 0.8 ns steps of the ``pclk_lo`` period, counted from the
+rising ``pclk_hi`` edge 2.4 ns ahead of a rising ``pclk_lo`` edge. Some second
+write must also find the new branch armed but not yet enabled. The log lists
+the flops found at each second write by phase step. The table counts the points
+whose second write came with the status set, which are the same on RTL and
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - ``hi_arm``, ``hi_on``, ``lo_arm``, ``lo_on``
+     - points
+     - phase steps
+   * - ``pclk_hi``
+     - 0100
+     - 1
+     - 3
+   * - ``pclk_hi``
+     - 0000
+     - 96
+     - 0 to 2, 4 to 7
+   * - ``pclk_hi``
+     - 0010
+     - 100
+     - 0 to 7
+   * - ``pclk_hi``
+     - 0011
+     - 22
+     - 3, 4
+   * - ``pclk_lo``
+     - 0001
+     - 116
+     - 0 to 7
+   * - ``pclk_lo``
+     - 0000
+     - 12
+     - 3
+   * - ``pclk_lo``
+     - 1000
+     - 41
+     - 4 to 7
+   * - ``pclk_lo``
+     - 1100
+     - 18
+     - 0, 1
+
+A second write that finds the old branch enabled but no longer armed (0100 or
+0001) clears the status at once, and the port opens. The old branch's on flop
+then drops for one period, so ``pix_clk`` skips one pulse with the port open,
+and the status is set again for a few cycles. The bench counts these points.
+No word is lost, because the hub sends nothing for 64 ns and 48 core cycles
+after a RATE write. The port opens a few nanoseconds before the skipped edge,
+so a hub must keep to that wait after a reversed write and not start on RATE
+bit 1 alone.
+
+At the end FRAMES, DISCARDS, ERRORS, OVERRUNS, PACKETS_N and DROPS_N of every
+face are read, and PIXELS of faces 0, 1 and 3 must equal eight times their
+words.
 
 .. list-table::
    :header-rows: 1
@@ -350,15 +465,49 @@ faces 0, 1 and 3 must equal eight times their words.
    * - shortest ``pix_clk`` pulse of face 2
      - 1.600 ns
      - 1.600 ns
-   * - longest gap inside a switch
+   * - longest gap inside a switch in mid-frame
      - 16.8 ns
      - 16.8 ns
-   * - words sent and taken after the switches
+   * - words sent and taken after the switches in mid-frame
      - 8,192 and 8,192
      - 8,192 and 8,192
+   * - reversed points from ``pclk_hi`` and from ``pclk_lo`` (status set at
+       the second write)
+     - 229 (219) and 197 (187)
+     - 229 (219) and 197 (187)
+   * - shortest pulse and longest gap in the reversed points
+     - 1.600 and 16.8 ns
+     - 1.600 and 16.8 ns
+   * - longest time to a clear status, from the second and from the first write
+     - 19.1 and 36.2 ns
+     - 19.1 and 36.2 ns
+   * - words sent and taken in the reversed points
+     - 13,632 and 13,632
+     - 13,632 and 13,632
+   * - pulses skipped with the port open, from ``pclk_hi`` and from ``pclk_lo``
+     - 1 and 116
+     - 1 and 116
    * - box packets checked, faces 0 to 3
-     - 6, 6, 3, 6
-     - 6, 6, 3, 6
+     - 17, 17, 429, 17
+     - 17, 17, 429, 17
+
+``tests/cases/rate_switch_reverse_arm.patch`` takes the other branch's arm
+flop out of each branch's condition, so that each branch waits for the other's
+on flop alone (``make sim-rate-switch-reverse-bad``). The switches in mid-frame
+still pass with it. From ``pclk_hi``, 64 reversed points give 0.8 ns low
+pulses, because a second write that finds ``lo_arm`` set raises ``hi_arm`` one
+``pclk_lo`` edge before ``lo_on`` rises. From ``pclk_lo`` no point can fail,
+since ``hi_arm`` rises 0.8 ns after a rising ``pclk_lo`` edge and ``hi_on``
+follows before the next one.
+
+The mutant of ``crp_clk_mux.sv:28`` listed above, with ``lo_arm`` armed without
+``hi_on``, passes the reversed switch as well, with no short pulse and no word
+lost. ``lo_arm`` may then rise while ``hi_on`` is still high, but ``hi_arm`` is
+low at that edge and stays low while ``lo_arm`` is set. So ``hi_on`` falls at
+the next rising ``pclk_hi`` edge, within 3.2 ns, and ``lo_on`` rises only a
+whole ``pclk_lo`` period (6.4 ns) later, whatever the select does in between.
+The mutant only ends a switch to ``pclk_lo`` one period sooner (a gap of
+10.4 ns against 16.8 ns in mid-frame), and no check bounds a switch from below.
 
 Reset
 ~~~~~

@@ -11,7 +11,11 @@ module crp_tb;
   logic pclk_hi [4];
   logic pclk_lo [4];
   real hi_phase [4];
-  real hi_period [4];            // pclk_hi, faster than specified only to fill a FIFO
+  real hi_period [4];            // pclk_hi, changed only to fill a FIFO or to move a phase
+  real camera_shift [4];         // added to hi_phase by stretched cycles
+  bit lo_own [4];                // pclk_lo runs from a phase of its own, not from pclk_hi edges
+  real lo_phase [4];
+  real lo_period [4];            // changed only to move a phase
   bit cameras_on = 1'b0;
   bit drivers_on = 1'b0;
 
@@ -136,10 +140,12 @@ module crp_tb;
       job.expected = expect_lines(f, job.image, job.model_first, job.last, job.classify);
   endfunction
 
-  // Camera clocks keep exact periods and differ in phase from face to face. The
-  // pclk_lo edges of even faces fall on rising pclk_hi edges, those of odd faces
-  // on falling ones. The data changes on the rising edge of the selected clock,
-  // half a period before the face samples it, so driving it adds no time step.
+  // Camera clocks differ in phase from face to face and keep exact periods,
+  // apart from single long cycles that move a phase. Unless a run gives pclk_lo
+  // a phase of its own, the pclk_lo edges of even faces fall on rising pclk_hi
+  // edges, those of odd faces on falling ones. The data changes on the rising
+  // edge of the selected clock, half a period before the face samples it, so
+  // driving it adds no time step.
   for (genvar f = 0; f < 4; f++) begin : g_face
     initial begin : camera
       real edge_time;
@@ -154,18 +160,35 @@ module crp_tb;
       forever begin
         #(edge_time - $realtime);
         pclk_hi[f] = 1'b1;
-        if (f % 2 == 0)
+        if (f % 2 == 0 && !lo_own[f])
           pclk_lo[f] = ~pclk_lo[f];
-        if (!pixel[f].use_lo || (f % 2 == 0 && pclk_lo[f]))
+        if (!pixel[f].use_lo || (f % 2 == 0 && !lo_own[f] && pclk_lo[f]))
           drive_pixels(f);
         #(edge_time + hi_period[f] / 2.0 - $realtime);
         pclk_hi[f] = 1'b0;
-        if (f % 2 == 1) begin
+        if (f % 2 == 1 && !lo_own[f]) begin
           pclk_lo[f] = ~pclk_lo[f];
           if (pixel[f].use_lo && pclk_lo[f])
             drive_pixels(f);
         end
         edge_time += hi_period[f];
+      end
+    end
+
+    initial begin : camera_lo
+      real edge_time;
+      wait (cameras_on);
+      if (lo_own[f]) begin
+        edge_time = lo_phase[f];
+        forever begin
+          #(edge_time - $realtime);
+          pclk_lo[f] = 1'b1;
+          if (pixel[f].use_lo)
+            drive_pixels(f);
+          #(edge_time + lo_period[f] / 2.0 - $realtime);
+          pclk_lo[f] = 1'b0;
+          edge_time += lo_period[f];
+        end
       end
     end
   end
@@ -393,10 +416,7 @@ module crp_tb;
     return expected;
   endfunction
 
-  // The frame is modelled at its last word, unless a reset came since it started.
-  // Back to back, the task returns before the end, so the next frame follows at once.
-  task automatic send_frame_get(int f, crp_image image, bit back_to_back, bit expect_packet,
-                                output crp_expected expected);
+  function automatic crp_pixel_job queue_frame(int f, crp_image image, bit expect_packet = 1);
     crp_pixel_job job = pixel[f].lines_job(image, 0, image.height - 1, 1);
     job.expect_packet = expect_packet;
     job.classify = classify_reg[f];
@@ -404,6 +424,23 @@ module crp_tb;
     if (image.width != 64 * (width_reg[f] + 1))
       fail($sformatf("bench: face %0d image of %0d pixels against WIDTH %0d", f, image.width, width_reg[f]));
     pixel[f].submit(job);
+    return job;
+  endfunction
+
+  function automatic void queue_idle(int f, int words);
+    crp_pixel_job job = new();
+    if (words <= 0)
+      return;
+    job.kind = 1;
+    job.count = words;
+    pixel[f].submit(job);
+  endfunction
+
+  // The frame is modelled at its last word, unless a reset came since it started.
+  // Back to back, the task returns before the end, so the next frame follows at once.
+  task automatic send_frame_get(int f, crp_image image, bit back_to_back, bit expect_packet,
+                                output crp_expected expected);
+    crp_pixel_job job = queue_frame(f, image, expect_packet);
     if (back_to_back) begin
       pixel[f].wait_job(job, 16);
       expected = null;
@@ -1505,6 +1542,10 @@ module crp_tb;
     join
     drain();
 
+    note("every select reversed in mid-switch");
+    test_rate_reverse();
+    configure(1, 1, CLASSIFY_RESET);
+
     // A FIFO fills only with a camera faster than specified. Face 1 then drops
     // words while it waits for SOL, and the next frame must come through.
     note("face 1 on a 2.0 ns pclk_hi fills its FIFO");
@@ -1628,6 +1669,361 @@ module crp_tb;
     check_boxes_seen(4'hf);
   endtask
 
+  // BOX ORDER
+  // Queued together, so they are taken in consecutive cycles
+  task automatic order_reads(int count, output crp_reply handles[$]);
+    crp_command_packet items [$];
+    handles.delete();
+    for (int n = 0; n < count; n++) begin
+      items.push_back(command.read_packet(TARGET_TOP, (n % 2) ? REG_CMD_ERRORS : REG_ID, 1, (n % 2) ? 0 : BLOCK_ID, 1));
+      handles.push_back(items[n].reply);
+    end
+    foreach (items[n])
+      command.wait_done(items[n]);
+  endtask
+
+  task automatic wait_cycle(longint target);
+    while (core.cycle < target)
+      @(posedge core_clk);
+  endtask
+
+  // Each face sends the same 64x64 frame back to back, a quarter frame after the
+  // face before it, so the headers reach the box output one at a time. For each
+  // frame a read reply is held at the port with box_tready low while the header
+  // becomes ready. Three more reads are queued and box_tready is released at
+  // offsets around that cycle.
+  task automatic test_box_order();
+    localparam int WINDOW = 4;
+    localparam int LONG_HOLD = 40;
+    localparam int HELD_CYCLES = 30;
+    crp_image images [4];
+    crp_pixel_job jobs [4][$];
+    crp_reply handles [$];
+    int latency [3];
+    int spacing [3];
+    int delay [4];
+    int releases [$];
+    int trials;
+    int replies_first = 0;
+    int header_first = 0;
+    watchdog_us = 200.0;
+    monitor.ready_percent = 100;
+    monitor.stall_max = 0;
+    command.gap_percent = 0;
+    setup_all(0, CLASSIFY_RESET);
+
+    note("three reads back to back with the port idle");
+    order_reads(3, handles);
+    foreach (handles[n])
+      command.read_wait(handles[n]);
+    foreach (handles[n]) begin
+      latency[n] = handles[n].taken_cycle - handles[n].accept_cycle;
+      spacing[n] = handles[n].accept_cycle - handles[0].accept_cycle;
+    end
+    $display("the replies reach the idle port %0d, %0d and %0d cycles after their reads", latency[0], latency[1],
+             latency[2]);
+
+    for (int j = -WINDOW; j <= WINDOW; j++)
+      releases.push_back(j);
+    releases.push_back(LONG_HOLD);
+    trials = (2 * WINDOW + 1) * releases.size();
+    for (int f = 0; f < 4; f++) begin
+      images[f] = make_scene(face_rng[f], 64, 64, 2);
+      queue_idle(f, 128 * f + 1);
+      for (int n = 0; n <= (trials + 3 - f) / 4; n++)
+        jobs[f].push_back(queue_frame(f, images[f]));
+    end
+
+    note("the first frame of each face gives the cycles from its EOF word to its header");
+    for (int f = 0; f < 4; f++) begin
+      while (!jobs[f][0].done || !jobs[f][0].expected.matched)
+        @(posedge core_clk);
+      delay[f] = monitor.header_cycle[f] - jobs[f][0].expected.end_cycle;
+      $display("face %0d: header at the idle port %0d cycles after the EOF word", f, delay[f]);
+    end
+
+    note("reads and release around the cycle in which the header is ready");
+    for (int t = 0; t < trials; t++) begin
+      int f = t % 4;
+      int read_offset = t / releases.size() - WINDOW;
+      int release_offset = releases[t % releases.size()];
+      crp_pixel_job job = jobs[f][t / 4 + 1];
+      crp_reply held;
+      longint ready_cycle;
+      while (!job.done)
+        @(posedge core_clk);
+      ready_cycle = job.expected.end_cycle + delay[f] - 1;
+      if (core.cycle > ready_cycle - HELD_CYCLES - latency[0])
+        fail($sformatf("bench: trial %0d starts %0d cycles late", t, core.cycle - ready_cycle + HELD_CYCLES + latency[0]));
+      wait_cycle(ready_cycle - HELD_CYCLES - latency[0]);
+      monitor.hold = 1'b1;
+      command.read_start(TARGET_TOP, REG_ID, held, 1, BLOCK_ID, 1);
+      fork
+        begin
+          wait_cycle(ready_cycle + read_offset - latency[0]);
+          order_reads(3, handles);
+          foreach (handles[n]) begin
+            handles[n].latency = latency[n];
+            if (handles[n].accept_cycle - handles[0].accept_cycle != spacing[n])
+              fail($sformatf("bench: read %0d of trial %0d taken %0d cycles after the first, against %0d", n, t,
+                             handles[n].accept_cycle - handles[0].accept_cycle, spacing[n]));
+          end
+        end
+        begin
+          wait_cycle(ready_cycle - WINDOW - 3);
+          if (box_tvalid !== 1'b1 || box_tready !== 1'b0 || box_tdata[127:124] !== 4'd3)
+            fail($sformatf("bench: no reply held at the port before the header of face %0d is ready", f));
+          wait_cycle(ready_cycle + release_offset - 2);
+          monitor.hold = 1'b0;
+        end
+      join
+      foreach (handles[n])
+        command.read_wait(handles[n]);
+      while (!job.expected.matched && core.cycle < ready_cycle + 400)
+        @(posedge core_clk);
+      if (handles[0].taken_cycle < monitor.header_cycle[f])
+        replies_first++;
+      else
+        header_first++;
+      $display("face %0d frame %0d: reply queued at %0d, released at %0d, %s", f, job.expected.number,
+               handles[0].accept_cycle + latency[0] - 1 - ready_cycle, held.taken_cycle - ready_cycle,
+               (handles[0].taken_cycle < monitor.header_cycle[f]) ? "replies first" : "header first");
+    end
+    $display("%0d trials: the replies went first in %0d, the header in %0d", trials, replies_first, header_first);
+    for (int f = 0; f < 4; f++)
+      pixel[f].wait_job(jobs[f][$]);
+    command.gap_percent = 20;
+    drain();
+    check_all_counters(1);
+    check_boxes_seen(4'hf);
+  endtask
+
+  // FRAME ENDS IN ONE CORE CYCLE
+  // Every camera starts with the same phase. One long low phase of pclk_hi
+  // then moves a face by a whole number of core periods, so that its EOF word
+  // crosses into the core exactly that many cycles after another face's.
+  function automatic real wrap(real value, real period);
+    return value - period * $floor(value / period);
+  endfunction
+
+  task automatic stretch_camera(int f, real delay_ns);
+    @(posedge pclk_hi[f]);
+    hi_period[f] = 3.2 + delay_ns;
+    @(negedge pclk_hi[f]);
+    hi_period[f] = 3.2;
+    camera_shift[f] += delay_ns;
+  endtask
+
+  // Core cycle of an instant, and its distance from the nearest rising core edge
+  function automatic longint core_cycle_at(real t);
+    return longint'($floor((t - core_period / 2.0) / core_period));
+  endfunction
+
+  function automatic real core_edge_distance(real t);
+    real d = wrap(t - core_period / 2.0, core_period);
+    return (d < core_period - d) ? d : core_period - d;
+  endfunction
+
+  function automatic string face_list(int faces[$]);
+    string text = "";
+    foreach (faces[n])
+      text = {text, (n == 0) ? "" : " ", $sformatf("%0d", faces[n])};
+    return text;
+  endfunction
+
+  // Offsets are in core cycles after the earliest EOF word, and a face with an
+  // offset below zero sends nothing. Ends that fall together are served lower
+  // face first, the others in the order of their ends.
+  task automatic end_together(int offsets[4], crp_image images[4], string what);
+    int used [$];
+    int order [$];
+    crp_pixel_job jobs [4];
+    real first_word [4];
+    real eof_time [4];
+    real start;
+    int words = images[0].width * images[0].height / 8;
+    int extra;
+    string ends = "";
+    foreach (offsets[f])
+      if (offsets[f] >= 0)
+        used.push_back(f);
+
+    foreach (used[n]) begin
+      int f = used[n];
+      real want = wrap(hi_phase[0] + offsets[f] * core_period, 3.2);
+      real shift = wrap(want - hi_phase[f] - camera_shift[f], 3.2);
+      if (shift > 0.002 && shift < 3.198)
+        stretch_camera(f, shift);
+    end
+
+    // The EOF word and the edge after it keep 50 ps from every rising core edge,
+    // so that rounding to the picosecond can't split faces meant to end together
+    start = hi_phase[0] + 3.2 * $ceil(($realtime + 1.0 - hi_phase[0]) / 3.2);
+    for (extra = 0; extra < 16; extra++) begin
+      real eof = start + 3.2 * (1 + extra + words - 1);
+      if (core_edge_distance(eof + 1.6) > 0.05 && core_edge_distance(eof + 3.2) > 0.05)
+        break;
+    end
+    if (extra == 16)
+      fail($sformatf("bench: %s: no start keeps the EOF word clear of the core edges", what));
+    #(start + 0.01 - $realtime);
+    foreach (used[n]) begin
+      int f = used[n];
+      real next_edge = start + wrap(offsets[f] * core_period, 3.2);
+      if (next_edge < $realtime)
+        next_edge += 3.2;
+      first_word[f] = start + 3.2 * (1 + extra) + offsets[f] * core_period;
+      eof_time[f] = first_word[f] + 3.2 * (words - 1);
+      queue_idle(f, int'((first_word[f] - next_edge) / 3.2));
+      jobs[f] = queue_frame(f, images[f]);
+    end
+
+    foreach (used[n]) begin
+      int f = used[n];
+      pixel[f].wait_job(jobs[f]);
+      if (jobs[f].end_time - eof_time[f] > 0.002 || eof_time[f] - jobs[f].end_time > 0.002)
+        fail($sformatf("bench: face %0d sent its EOF word at %0.3f ns, against %0.3f", f, jobs[f].end_time, eof_time[f]));
+    end
+    foreach (used[n]) begin
+      int f = used[n];
+      longint cycle = core_cycle_at(jobs[f].end_time + 3.2) - core_cycle_at(start + 3.2 * (1 + extra + words));
+      if (cycle != offsets[f])
+        fail($sformatf("bench: the EOF word of face %0d crosses %0d cycles after the earliest, against %0d", f, cycle,
+                       offsets[f]));
+      ends = {ends, $sformatf(" %0d", cycle)};
+    end
+    for (int offset = 0; offset <= 8; offset++)
+      foreach (used[n])
+        if (offsets[used[n]] == offset)
+          order.push_back(used[n]);
+    scoreboard.served.delete();
+    drain();
+    note($sformatf("%s: faces %s end in cycles%s and are served in the order %s", what, face_list(used), ends,
+                   face_list(scoreboard.served)));
+    if (scoreboard.served != order)
+      fail($sformatf("%s: packets served in face order %s, against %s", what, face_list(scoreboard.served),
+                     face_list(order)));
+  endtask
+
+  task automatic test_same_end();
+    crp_image same [4];
+    crp_image mixed [4];
+    watchdog_us = 150.0;
+    monitor.ready_percent = 100;
+    monitor.stall_max = 0;
+    setup_all(0, CLASSIFY_RESET);
+    same[0] = make_scene(face_rng[0], 64, 64, 2);
+    for (int f = 0; f < 4; f++) begin
+      same[f] = same[0];
+      mixed[f] = make_scene(face_rng[f], 64, 64, 2);
+    end
+    end_together('{0, 0, 0, 0}, same, "all four in one cycle");
+    end_together('{-1, 0, 0, -1}, same, "faces 1 and 2 in one cycle");
+    end_together('{0, -1, -1, 0}, same, "faces 0 and 3 in one cycle");
+    end_together('{0, 1, 0, 1}, same, "faces 0 and 2, then 1 and 3, one cycle later");
+    end_together('{1, -1, -1, 0}, same, "face 3 one cycle before face 0");
+    end_together('{3, 2, 1, 0}, same, "one cycle apart, face 3 first");
+    end_together('{0, 1, 2, 3}, same, "one cycle apart, face 0 first");
+    end_together('{2, 0, -1, -1}, same, "face 1 two cycles before face 0");
+    end_together('{-1, -1, 0, 2}, same, "face 2 two cycles before face 3");
+    end_together('{6, 4, 2, 0}, same, "two cycles apart, face 3 first");
+    end_together('{0, 2, 2, 0}, same, "faces 0 and 3, then 1 and 2, two cycles later");
+    end_together('{0, 0, 0, 0}, mixed, "four scenes of one size in one cycle");
+    end_together('{2, 0, 2, 0}, mixed, "faces 1 and 3, then 0 and 2 two cycles later, four scenes");
+    check_all_counters(1);
+    check_boxes_seen(4'hf);
+  endtask
+
+  // RATE REVERSED DURING A SWITCH
+  // A RATE write with a new select is followed by one that restores the old
+  // select, queued 0 to REVERSE_DELAYS - 1 cycles after the first was taken, from
+  // pclk_hi and from pclk_lo. Between passes every pclk_lo moves 0.8 ns against
+  // its pclk_hi.
+  localparam int REVERSE_DELAYS = 18;
+  localparam int REVERSE_PASSES = 4;
+  int reverse_spacing [4][$];    // cycles between the two writes as taken
+
+  task automatic stretch_lo(int f, real delay_ns);
+    @(posedge pclk_lo[f]);
+    lo_period[f] = 6.4 + delay_ns;
+    @(negedge pclk_lo[f]);
+    lo_period[f] = 6.4;
+  endtask
+
+  task automatic reverse_switch(int f, int delay_cycles);
+    bit lo = lo_reg[f];
+    crp_command_packet first = command.write_packet(f, REG_RATE, !lo, 1);
+    crp_command_packet second;
+    command.wait_done(first);
+    cycles(delay_cycles);
+    second = command.write_packet(f, REG_RATE, lo, 1);
+    command.wait_done(second);
+    reverse_spacing[f].push_back(int'(second.taken_cycle - first.taken_cycle));
+    wait_switch();
+    reg_check(f, REG_RATE, 32'h2 | lo);
+  endtask
+
+  // PIXELS must grow by exactly the frame's pixels, once the FIFO has drained
+  task automatic counted_frame(int f, crp_image image);
+    logic [31:0] pixels_before;
+    logic [31:0] pixels_after;
+    reg_read(f, REG_PIXELS, pixels_before);
+    send_frame(f, image);
+    #(40.0);
+    reg_read(f, REG_PIXELS, pixels_after);
+    if (pixels_after - pixels_before != image.width * image.height)
+      fail($sformatf("face %0d: PIXELS grew by %0d for a frame of %0d pixels after a reversed switch", f,
+                     pixels_after - pixels_before, image.width * image.height));
+  endtask
+
+  task automatic reverse_face(int f);
+    for (int d = 0; d < REVERSE_DELAYS; d++)
+      for (int lo = 0; lo <= 1; lo++) begin
+        if (lo_reg[f] != lo)
+          open_ports(4'(1 << f), 4'(lo << f));
+        reverse_switch(f, d);
+        counted_frame(f, make_scene(face_rng[f], 64, (d == 0) ? 64 : 8, (d == 0) ? 2 : 1));
+      end
+    open_ports(4'(1 << f), 4'h0);
+  endtask
+
+  // Long stalls of the box stream are left out, since the reply ordering of the
+  // box output has its own run
+  task automatic test_rate_reverse();
+    watchdog_us = 600.0;
+    monitor.stall_max = 0;
+    setup_all(0, CLASSIFY_RESET);
+    for (int pass = 0; pass < REVERSE_PASSES; pass++) begin
+      note($sformatf("pass %0d, pclk_lo %0.1f ns after pclk_hi on face 0", pass, 0.5 + 0.8 * pass));
+      fork
+        begin
+          for (int f = 0; f < 4; f++) begin
+            automatic int face = f;
+            fork
+              reverse_face(face);
+            join_none
+          end
+          wait fork;
+        end
+      join
+      for (int f = 0; f < 4; f++)
+        stretch_lo(f, 0.8);
+    end
+    for (int f = 0; f < 4; f++) begin
+      int low = 1000;
+      int high = 0;
+      foreach (reverse_spacing[f][n]) begin
+        low = (reverse_spacing[f][n] < low) ? reverse_spacing[f][n] : low;
+        high = (reverse_spacing[f][n] > high) ? reverse_spacing[f][n] : high;
+      end
+      $display("face %0d: %0d reversed switches, the second write %0d to %0d cycles after the first", f,
+               reverse_spacing[f].size(), low, high);
+    end
+    drain();
+    check_all_counters(1);
+    check_boxes_seen(4'hf);
+  endtask
+
   // MAIN
   initial begin : main
     int unsigned seed;
@@ -1662,7 +2058,21 @@ module crp_tb;
       face_rng[f] = new(rng.next());
       hi_phase[f] = (f % 2 == 0) ? 0.05 + 0.4 * f + 0.001 * rng.range(0, 700) : hi_phase[f - 1] + 1.6;
       hi_period[f] = 3.2;
+      camera_shift[f] = 0.0;
+      lo_own[f] = 1'b0;
+      lo_phase[f] = 0.0;
+      lo_period[f] = 6.4;
     end
+    // Each pclk_lo starts its own fraction of a pclk_hi period after a rising pclk_hi edge
+    if (test_name inside {"rate", "rate_reverse"})
+      for (int f = 0; f < 4; f++) begin
+        lo_own[f] = 1'b1;
+        lo_phase[f] = hi_phase[f] + 0.5 + 0.8 * f;
+      end
+    // One phase for every camera
+    if (test_name == "same_end")
+      for (int f = 1; f < 4; f++)
+        hi_phase[f] = hi_phase[0];
     for (int f = 0; f < 4; f++) begin
       pix_rst_n[f] = 1'b0;
       pixel[f] = new(face_rng[f]);
@@ -1707,6 +2117,9 @@ module crp_tb;
       "drops": test_drops();
       "rate": test_rate();
       "mixed": test_mixed();
+      "box_order": test_box_order();
+      "same_end": test_same_end();
+      "rate_reverse": test_rate_reverse();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -283,6 +283,8 @@ package crp_tb_pkg;
     logic [31:0] data;
     bit check_data;
     longint accept_cycle = -1;
+    longint taken_cycle = -1;
+    int latency = -1;            // cycles from acceptance to an idle port, where measured
     bit done;
     bit lost;
     logic [31:0] value;
@@ -304,6 +306,7 @@ package crp_tb_pkg;
     int boxes[4];
     int reply_margin = 64;       // core cycles a queued reply may wait for a packet boundary
     int order_margin = 400;      // core cycles between frame ends that must keep their order
+    int served[$];               // faces of the box packets, in stream order
 
     function new();
       allow_drops = 0;
@@ -391,10 +394,11 @@ package crp_tb_pkg;
         return;
       end
       expected.matched = 1;
+      served.push_back(face);
       boxes[face] += beats.size() - 1;
     endfunction
 
-    function void reply(logic [127:0] beat);
+    function void reply(logic [127:0] beat, longint cycle);
       crp_reply pending_reply;
       logic [127:0] expected;
       if (replies.size() == 0) begin
@@ -408,12 +412,21 @@ package crp_tb_pkg;
         fail($sformatf("read reply differs: expected %s (%s), received %s (%s)", hex128(expected),
                        describe_beat(expected), hex128(beat), describe_beat(beat)));
       pending_reply.value = beat[31:0];
+      pending_reply.taken_cycle = cycle;
       pending_reply.done = 1;
     endfunction
 
-    // A box packet may start only when no reply has been queued for long
-    function void box_start(longint cycle);
+    // A box packet may start only when no reply has been queued for long. A read
+    // whose latency was measured is queued once that many cycles have passed.
+    function void box_start(longint cycle, int face);
       crp_reply oldest;
+      foreach (replies[n])
+        if (replies[n].latency >= 0 && replies[n].accept_cycle >= 0
+            && cycle - replies[n].accept_cycle >= replies[n].latency) begin
+          fail($sformatf("header of face %0d at the port %0d cycles after a read was taken (tag %0d), whose reply reaches an idle port in %0d cycles",
+                         face, cycle - replies[n].accept_cycle, replies[n].tag, replies[n].latency));
+          return;
+        end
       if (replies.size() == 0)
         return;
       oldest = replies[0];
@@ -442,6 +455,7 @@ package crp_tb_pkg;
     int stall_left;
     int reset_edges;             // rising edges seen with core_rst_n low
     bit ready;                   // box_tready for the next cycle
+    longint header_cycle[4];     // first cycle at the port of each face's latest header
 
     function new(virtual crp_core_if vif, crp_scoreboard scoreboard, crp_random rng);
       this.vif = vif;
@@ -452,6 +466,8 @@ package crp_tb_pkg;
       stall_left = 0;
       reset_edges = 0;
       ready = 0;
+      foreach (header_cycle[f])
+        header_cycle[f] = -1;
       flush();
     endfunction
 
@@ -511,8 +527,10 @@ package crp_tb_pkg;
         else if (data !== last_data || last !== last_last)
           fail($sformatf("box beat changed while box_tready was low: %s became %s", hex128(last_data), hex128(data)));
       end
-      if (valid && !(last_valid && !last_ready) && packet.size() == 0 && data[127:124] == 4'd1)
-        scoreboard.box_start(vif.cycle);
+      if (valid && !(last_valid && !last_ready) && packet.size() == 0 && data[127:124] == 4'd1) begin
+        header_cycle[data[123:122]] = vif.cycle;
+        scoreboard.box_start(vif.cycle, data[123:122]);
+      end
       if (valid && ready)
         take(data, last);
       last_valid = valid;
@@ -527,7 +545,7 @@ package crp_tb_pkg;
         if (kind == 3) begin
           if (!last)
             fail("read reply without box_tlast");
-          scoreboard.reply(data);
+          scoreboard.reply(data, vif.cycle);
           return;
         end
         if (kind != 1) begin
@@ -579,6 +597,7 @@ package crp_tb_pkg;
     int beat;
     bit done;
     bit complete;
+    longint taken_cycle = -1;    // cycle in which the last beat was taken
 
     function new();
       no_gaps = 0;
@@ -646,8 +665,11 @@ package crp_tb_pkg;
       packet = queue[0];
       if (vif.cmd_tvalid === 1'b1 && vif.cmd_tready === 1'b1 && vif.rst_n === 1'b1) begin
         presented = 0;
-        if (packet.beat == packet.beats.size() - 1 && packet.reply != null)
-          packet.reply.accept_cycle = vif.cycle;
+        if (packet.beat == packet.beats.size() - 1) begin
+          packet.taken_cycle = vif.cycle;
+          if (packet.reply != null)
+            packet.reply.accept_cycle = vif.cycle;
+        end
         packet.beat++;
         if (packet.beat == packet.beats.size())
           finish(packet, 1);
@@ -695,19 +717,24 @@ package crp_tb_pkg;
       wait_done(item);
     endtask
 
+    function crp_command_packet write_packet(int target, int address, logic [31:0] data, bit no_gaps);
+      crp_command_packet item = new();
+      item.beats = '{header(OP_WRITE, target, address, rng.next()), data};
+      item.lasts = '{1'b0, 1'b1};
+      item.no_gaps = no_gaps;
+      queue.push_back(item);
+      return item;
+    endfunction
+
     task write(int target, int address, logic [31:0] data, input bit no_gaps = 0);
-      logic [31:0] beats[$];
-      bit lasts[$];
-      beats = '{header(OP_WRITE, target, address, rng.next()), data};
-      lasts = '{1'b0, 1'b1};
-      packet(beats, lasts, no_gaps);
+      crp_command_packet item = write_packet(target, address, data, no_gaps);
+      wait_done(item);
     endtask
 
-    // Queues a read and returns once it is taken. The reply lands in the handle.
-    task read_start(int target, int address, output crp_reply handle, input bit check_data = 0,
-                    input logic [31:0] data = 0, input bit no_gaps = 0);
+    function crp_command_packet read_packet(int target, int address, bit check_data, logic [31:0] data,
+                                            bit no_gaps);
       crp_command_packet item = new();
-      handle = new();
+      crp_reply handle = new();
       handle.target = target;
       handle.address = address;
       handle.tag = next_tag;
@@ -720,6 +747,14 @@ package crp_tb_pkg;
       item.no_gaps = no_gaps;
       item.reply = handle;
       queue.push_back(item);
+      return item;
+    endfunction
+
+    // Queues a read and returns once it is taken. The reply lands in the handle.
+    task read_start(int target, int address, output crp_reply handle, input bit check_data = 0,
+                    input logic [31:0] data = 0, input bit no_gaps = 0);
+      crp_command_packet item = read_packet(target, address, check_data, data, no_gaps);
+      handle = item.reply;
       wait_done(item);
     endtask
 
