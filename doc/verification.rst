@@ -82,7 +82,7 @@ ends since the last core reset, dropped frames included.
 Runs
 ----
 
-All runs take about 1,890,000 core cycles together, 1,200,000 of them in
+All runs take about 2,130,000 core cycles together, 1,200,000 of them in
 ``test=wide``, because more than 256 regions need about 263,000 words on one
 face (at most one new region per eight lattice cells).
 
@@ -166,6 +166,40 @@ face (at most one new region per eight lattice cells).
        content in the first tile of every grid on face 1. Three one-line
        frames of 64 pixels follow on face 0 during the close's end pass.
      -
+   * - ``test=box_order``
+     - Each face sends the same 64x64 frame back to back, a quarter frame
+       after the face before it. For each frame a reply is held at the port
+       with ``box_tready`` low while the next header becomes ready, three
+       reads are queued from 4 cycles before to 4 cycles after that cycle,
+       and ``box_tready`` is released from 4 cycles before to 4 after, or 40
+       after (90 trials). The bench first measures how many cycles each read
+       takes to reach an idle port, and a header may not reach the port that
+       many cycles or more after a read whose reply is still outstanding.
+     -
+   * - ``test=same_end``
+     - Every camera starts in the phase of face 0, and one long low phase of
+       ``pclk_hi`` moves a face by a whole number of core periods. 64x64
+       frames end in one core cycle on two faces and on all four, and one and
+       two cycles apart, with one image on every face and with four scenes of
+       one size (13 cases). Frames that end in one cycle are served lower
+       face first, the others in the order of their ends.
+     -
+
+The end of ``test=rate`` reverses every face's switch. Each ``pclk_lo`` has a
+phase of its own, 0.5 + 0.8 N ns after a rising ``pclk_hi`` edge of face N.
+Every face writes RATE with the other select and then the old select back, 3
+to 36 cycles after the first write was taken, from ``pclk_hi`` and from
+``pclk_lo``, in four passes with each ``pclk_lo`` moved 0.8 ns between them. A
+64x8 frame follows each point, and PIXELS must grow by exactly its pixels.
+
+The box output once loaded a box header into its second register while a reply
+waited at the port with ``box_tready`` low, so that a reply queued after that
+came only after the whole box packet. ``test=box_order`` failed on it in 14 of
+its 90 trials, each with the reply queued in or after the cycle the header was
+ready. A box packet now starts only into an empty output register, and the run
+passes. Three bad copies of the RTL (``make bench-bad``) put that box output
+back, serve tied frame ends to the higher face, and ignore RATE writes during a
+switch, and each fails its run.
 
 Running
 -------
@@ -205,13 +239,13 @@ top, or outside the functional modes.
      - ``lo_on`` rises one ``pclk_lo`` period after ``lo_arm``, when ``hi_on``
        has already fallen, so both branches are never enabled. A select that
        reverses after ``lo_arm`` has risen still lets one ``pclk_lo`` cycle
-       through ``pix_clk`` while the hub sends nothing. ``test=rate_reverse``
-       reverses the select on every face 3 to 36 cycles after the first
-       write, from both clocks and with ``pclk_lo`` at four phases against
-       ``pclk_hi``, and meets the mutant's condition (a rising ``pclk_lo``
-       edge with the select at 1, ``hi_arm`` low and ``hi_on`` high) 78 times
-       on face 0. The mutant passes the run, on face 0 alone and on all four
-       faces. A probe in a copy found the switch status of face 0 set for at
+       through ``pix_clk`` while the hub sends nothing. The reversed
+       switches at the end of ``test=rate``, run alone as
+       ``test=rate_reverse``, meet the mutant's condition (a rising
+       ``pclk_lo`` edge with the select at 1, ``hi_arm`` low and ``hi_on``
+       high) 78 times on face 0. The mutant passes that run, on face 0 alone
+       and on all four faces, and the rate-switch bench's 426 reversed
+       points. A probe in a copy found the switch status of face 0 set for at
        most 30.5 ns with it, against 32.6 ns with the RTL, and the plan bounds
        a switch only by 64 ns.
    * - ``crp_clock_gate.sv:9``, SE stuck at 0
@@ -273,22 +307,13 @@ start in all ten runs and found no difference in 68,362 starts of grid 3.
 Known weaknesses
 ----------------
 
-- The box output can send a box packet ahead of a read reply that was queued
-  before the packet boundary. While a reply waits at the stream with
-  ``box_tready`` low, the box output loads the next packet's header into its
-  second register, and a reply queued after that still waits for the packet.
-  ``test=mixed`` met it once, with a register stage added to each face's bus
-  (two more cycles an access), as a header sent 123 cycles after the read was
-  taken. ``test=box_order`` aims at it. It holds a reply at the port while a
-  header becomes ready, queues three more reads and releases ``box_tready``
-  from 4 cycles before to 40 cycles after that cycle. A reply must come ahead
-  of every header that reaches the port as many cycles after its read as the
-  reply takes to reach an idle port (7 cycles for the first read), or later.
-  With the RTL as it stands 14 of the 90 trials fail, the first at 21.7 us,
-  each with the reply queued in or after the cycle the header was ready.
-  ``test=rate_reverse`` met it as well under stalls of up to 300 cycles, with
-  replies 98 to 235 cycles late, so that run takes the stream without long
-  stalls.
+- A RATE write that reverses a switch can find the old branch enabled but no
+  longer armed. The status then clears and the port opens a few nanoseconds
+  before ``pix_clk`` skips one pulse, and the status is set again for a few
+  cycles. No word is lost while the hub keeps its wait of 64 ns and 48 core
+  cycles after every RATE write, but a hub that starts on RATE bit 1 alone can
+  lose one. The rate-switch bench counts these points (``FIGURE
+  reverse_open_skips``).
 
 Not covered here
 ----------------

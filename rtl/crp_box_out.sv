@@ -31,8 +31,10 @@ module crp_box_out
   localparam logic [3:0] TYPE_REPLY = 4'd3;
 
   // PACKET CHOICE
-  // A reply is only picked between packets, so a box packet once started runs to its end.
+  // A reply is only picked between packets, so a box packet once started runs to its end. A box packet starts only
+  // into an empty output register, so that a reply queued while the last beat before it waits at the port goes first.
   logic         in_box;
+  logic         out_valid;
   logic         skid_valid;
   logic         use_reply;
   logic         push;
@@ -40,7 +42,7 @@ module crp_box_out
   logic         push_last;
 
   assign use_reply = !in_box && reply_valid;
-  assign push = !skid_valid && (use_reply || box_valid);
+  assign push = !skid_valid && (use_reply || (box_valid && (in_box || !out_valid)));
   assign reply_pop = push && use_reply;
   assign box_take = push && !use_reply;
   assign push_data = use_reply
@@ -57,7 +59,6 @@ module crp_box_out
   end
 
   // OUTPUT AND SKID REGISTERS
-  logic         out_valid;
   logic         out_fire;
   logic [127:0] skid_data;
   logic         skid_last;

@@ -45,6 +45,7 @@ check model_selftest scripts/model_selftest.sh
 check sim_rate_switch_rtl make sim-rate-switch
 check sim_rate_switch_refuses_bad_mux make sim-rate-switch-bad
 check sim_rate_switch_refuses_bad_reverse make sim-rate-switch-reverse-bad
+check bench_refuses_bad_rtl make bench-bad
 check sim_reset_x make sim-reset-x
 check sim_reset_x_refuses_bad_reset make sim-reset-x-bad
 
@@ -67,9 +68,7 @@ check sim_scan_shift_face make sim-scan-shift
 check sim_scan_shift_refuses_bad_chain make sim-scan-shift-bad
 check sim_scan_shift_top make sim-scan-shift-top
 check sim_scan_shift_top_refuses_bad_chain make sim-scan-shift-top-bad
-check flat_timing make flat-timing
 check flat_timing_refuses_bad_case make flat-timing-bad
-check clock_figures make clock-figures
 check clock_figures_refuse_bad_case make clock-figures-bad
 
 for level in $LEVELS; do

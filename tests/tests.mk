@@ -125,3 +125,23 @@ sim-scan-shift-top-bad: $(VT_MODELS)
 	@mkdir -p $(SCAN_TOP_DIR)_bad
 	tests/scan_shift/chains.py cross $(SCAN_TOP_NETLIST) $(SCAN_TOP_DIR)_bad/crp_top_crossed.v $(SCAN_TOP_CASE)
 	$(call scan_shift_top,$(SCAN_TOP_DIR)_bad,$(SCAN_TOP_DIR)_bad/crp_top_crossed.v,'chain [23] does not shift')
+
+# BENCH BAD CASES
+# $(call bench_bad,NAME,PATCH,TEST,PATTERN) runs one test of crp_tb on a copy of the RTL with PATCH applied, and
+# passes only when the test fails on a check whose message holds PATTERN.
+BENCH_BAD_DIR = $(SIMS_DIR)/bench_bad
+bench_bad = rm -rf $(BENCH_BAD_DIR)/$(1) && mkdir -p $(BENCH_BAD_DIR)/$(1)/rtl && cp rtl/*.sv $(BENCH_BAD_DIR)/$(1)/rtl/ && \
+    patch -s -p1 -d $(BENCH_BAD_DIR)/$(1)/rtl < $(2) && \
+    $(call sim_list,$(BENCH_BAD_DIR)/$(1)/files.f,rtl/crp_top.f,tb/crp_tb.f,s|^rtl/|$(BENCH_BAD_DIR)/$(1)/rtl/|) && \
+    { $(call sim_run,$(BENCH_BAD_DIR)/$(1)/files.f,crp_tb,+test=$(3) $(SIM_ARGS)) > $(BENCH_BAD_DIR)/$(1)/sim.log 2>&1; \
+      tests/verdict.sh $$? $(BENCH_BAD_DIR)/$(1)/sim.log $(4); }
+
+.PHONY: bench-bad
+sims-bad: bench-bad
+
+# The box output loads a packet's header behind a waiting reply, ties between frame ends go to the higher face, and
+# RATE writes during a switch are ignored.
+bench-bad: $(VT_MODELS)
+	$(call bench_bad,box_order,tests/cases/box_order_header_in_skid.patch,box_order,'header of face .* after a read was taken')
+	$(call bench_bad,same_end,tests/cases/same_end_tie_high.patch,same_end,'served in face order')
+	$(call bench_bad,rate_reverse,tests/cases/rate_reverse_ignored.patch,rate,'read reply differs.* address 0x00 ')
