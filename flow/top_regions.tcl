@@ -15,6 +15,9 @@ proc region_of {name} {
   if {[regexp {^g_face\[?([0-9]+)\]?\.relay_entry_} $name -> n]} {
     return $::relay_region($n)
   }
+  if {[regexp {^g_face\[?([0-9]+)\]?\.midway_} $name -> n]} {
+    return $::midway_region($n)
+  }
   if {[regexp {^g_face\[?([0-9]+)\]?\.} $name -> n]} {
     return $n
   }
@@ -57,7 +60,7 @@ set boxes(stream) [list [lindex $boxes(3) 2] [$core yMin] [$core xMax] $stream_t
 set boxes(east) [list [lindex $boxes(3) 2] $stream_top [$core xMax] [$core yMax]]
 
 
-# TABLE READ RELAY
+# RELAYS
 # A face's relay of the table read stays out of that face's region and goes to
 # the region that holds the midpoint of the way from its region memory, along
 # the north strip and down the east column, to the middle of the column. The
@@ -70,6 +73,20 @@ proc box_holding {x y} {
     }
   }
   error "no region holds ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+}
+
+# The region that holds the midpoint of the way from a point in the north
+# strip, east along the strip and down the east column, to a point in it.
+proc midway_box {source_x source_y sink_x sink_y} {
+  set half [expr {(abs($sink_x - $source_x) + abs($source_y - $sink_y)) / 2}]
+  if {$half <= $sink_x - $source_x} {
+    set mid_x [expr {$source_x + $half}]
+    set mid_y $source_y
+  } else {
+    set mid_x $sink_x
+    set mid_y [expr {$source_y - ($half - ($sink_x - $source_x))}]
+  }
+  return [list [box_holding $mid_x $mid_y] $mid_x $mid_y]
 }
 
 lassign $boxes(east) x0 y0 x1 y1
@@ -85,17 +102,24 @@ for {set n 0} {$n < [llength $faces]} {incr n} {
   }
   set source_x [[$memory getBBox] xMin]
   set source_y [expr {([lindex $boxes($n) 1] + [lindex $boxes($n) 3]) / 2}]
-  set half [expr {(abs($sink_x - $source_x) + abs($source_y - $sink_y)) / 2}]
-  if {$half <= $sink_x - $source_x} {
-    set mid_x [expr {$source_x + $half}]
-    set mid_y $source_y
-  } else {
-    set mid_x $sink_x
-    set mid_y [expr {$source_y - ($half - ($sink_x - $source_x))}]
-  }
-  set relay_region($n) [box_holding $mid_x $mid_y]
+  lassign [midway_box $source_x $source_y $sink_x $sink_y] relay_region($n) mid_x mid_y
   puts [format "relay of face %d: midpoint (%.1f, %.1f) um in region_%s" $n \
     [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y] $relay_region($n)]
+}
+
+# REGISTER BUS RELAY
+# The midway stage of a face's register bus goes to the region that holds the
+# midpoint of the way from the middle of the face's region to the middle of
+# the stream region, which holds the decoder.
+lassign $boxes(stream) x0 y0 x1 y1
+set decoder_x [expr {($x0 + $x1) / 2}]
+set decoder_y [expr {($y0 + $y1) / 2}]
+for {set n 0} {$n < [llength $faces]} {incr n} {
+  lassign $boxes($n) x0 y0 x1 y1
+  lassign [midway_box [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $decoder_x $decoder_y] \
+    midway_region($n) mid_x mid_y
+  puts [format "register bus of face %d: midpoint (%.1f, %.1f) um in region_%s" $n \
+    [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y] $midway_region($n)]
 }
 
 # LOGIC AFTER THE EAST COLUMN

@@ -248,9 +248,16 @@ module crp_top
     end
 
     // REGISTER BUS RELAY
-    // One register each way above the face, because the decoder sits in the
-    // east column, up to 550 um away. The decoder waits for the ack, so the
-    // extra cycles need no other change.
+    // Two registers each way between the decoder in the east column and the
+    // face, up to 550 um away: one midway, placed with the table-read relay,
+    // and one above the face. The decoder waits for the ack, so the extra
+    // cycles need no other change.
+    logic                     midway_valid;
+    logic                     midway_write;
+    logic [REG_ADDR_BITS-1:0] midway_addr;
+    logic [REG_DATA_BITS-1:0] midway_wdata;
+    logic                     midway_ack;
+    logic [REG_DATA_BITS-1:0] midway_rdata;
     logic                     relay_valid;
     logic                     relay_write;
     logic [REG_ADDR_BITS-1:0] relay_addr;
@@ -260,18 +267,26 @@ module crp_top
 
     always_ff @(posedge clk) begin
       if (rst_q) begin
+        midway_valid <= 1'b0;
+        midway_ack <= 1'b0;
         relay_valid <= 1'b0;
         relay_ack <= 1'b0;
       end else begin
-        relay_valid <= bus_valid[f];
+        midway_valid <= bus_valid[f];
+        midway_ack <= relay_ack;
+        relay_valid <= midway_valid;
         relay_ack <= reg_ack[f];
       end
     end
 
     always_ff @(posedge clk) begin
-      relay_write <= bus_write;
-      relay_addr <= bus_addr;
-      relay_wdata <= bus_wdata;
+      midway_write <= bus_write;
+      midway_addr <= bus_addr;
+      midway_wdata <= bus_wdata;
+      midway_rdata <= relay_rdata;
+      relay_write <= midway_write;
+      relay_addr <= midway_addr;
+      relay_wdata <= midway_wdata;
       relay_rdata <= reg_rdata[f];
     end
 
@@ -279,8 +294,8 @@ module crp_top
     assign reg_write[f] = relay_write;
     assign reg_addr[f] = relay_addr;
     assign reg_wdata[f] = relay_wdata;
-    assign bus_ack[f] = relay_ack;
-    assign bus_rdata[f] = relay_rdata;
+    assign bus_ack[f] = midway_ack;
+    assign bus_rdata[f] = midway_rdata;
 
     always_ff @(posedge clk) begin
       if (rst_q) begin
