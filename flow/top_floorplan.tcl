@@ -28,11 +28,14 @@ set pitch [format %.3f [expr {round(($face_width + 10.0) / 0.432) * 0.432}]]
 # The die is the west margin, four faces and three channels, and the east
 # column in width, and the south margin, a face and the north strip in height,
 # in whole sites and rows. The core stands 1.08 um (four rows) inside the die.
+# The north strip's memories stand flush with its top, and the rest of it is
+# the only east-west corridor, since faces block M1 to M6. At 45.36 um that
+# corridor did not route with the register bus's midway stage.
 set margin 1.08
 set west_margin 4.32
 set south_margin 8.64
 set east_column 38.664
-set north_strip 45.36
+set north_strip 48.6
 set die_width [expr {ceil(($west_margin + 3 * $pitch + $face_width + $east_column + $margin) / 0.054 - 1e-6) * 0.054}]
 set die_height [expr {ceil(($south_margin + $face_height + $north_strip + $margin) / 0.27 - 1e-6) * 0.27}]
 set die_width [format %.3f $die_width]
