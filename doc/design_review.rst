@@ -127,3 +127,44 @@ of the plan added rows R2-1 and R2-2.
        that would start a region is left out and counted in OVERFLOW_N, and
        the packet header flags it.
      - bench run ``test=wide`` (257 regions in one frame)
+
+Box output order
+----------------
+
+The box output was changed so that a box packet starts only into an empty
+output register, after ``test=box_order`` showed a header overtaking a queued
+reply. The change was reviewed against the interface description by a reviewer
+who had no part in it. The review worked the cases through cycle by cycle
+(reply and header in one cycle and one cycle apart, ``box_tready`` low at each
+step, back-to-back replies, packets of 0 and 32 boxes, resets in mid-packet,
+the second register holding a reply or a box beat). It proved on the module
+alone, by k-induction to depth 20, that beats hold while ``box_tready`` is low,
+that no beat is lost, doubled or reordered, that no reply enters a box packet,
+and that no header goes ahead of a reply queued before the boundary, where the
+RTL before the change fails at step 5. A harness with the decoder, sorter and
+register file gave no error in 160 random runs. The ten reads taken while
+``box_tready`` is held low, the packet count and the paths from
+``box_tready`` are as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - BO-1
+     - The README still listed the mended ordering fault as a known weakness.
+     - minor
+     - The entry is removed.
+     - README
+   * - BO-2
+     - A header that becomes ready while the output register holds a beat
+       waits one cycle more, at most one idle cycle a box packet. No stated
+       rate of the box stream changes.
+     - none
+     - None needed. Starting on the cycle the last beat leaves would remove
+       the idle cycle but would put ``box_tready`` on the packet choice.
+     - bench runs ``test=workload`` and ``test=drops``

@@ -22,12 +22,14 @@ Outline
 The first cut, 130.032 x 315.9, followed the estimate of 55,000 cells at about
 0.13 um2 and twelve 1,404.5 um2 macros, about 24,000 um2 in all, sized for about
 58% with 5 to 8 points left for taps, scan, hold buffers, the clock tree and
-repair. The first synthesis gave fewer cells but about the same area, and
-after the scan swap, taps and placement repair that outline stood at 59.9% of
-the core. The clock tree, the hold buffers at the memory inputs and timing
-repair are expected to add 2 to 3 points, which left too little under the
-specification's 63% after routing. We therefore grew the face by 1.7% in width
-and 2.0% in height, keeping the top near 1.6:1.
+repair. It was then grown by 1.7% in width and 2.0% in height to 132.192 x
+322.38, and the routed face stood at 58.6% there (face-10). The clock trees,
+about 1,700 hold buffers and repair after routing had added only 0.4 point,
+because the memories are clocked early and need almost no hold buffers.
+
+The face is now sized to stand at 62.0 to 63.0% once routed, as the plan
+derives (``doc/plan.rst``, Floorplan). All three strips and both channels give
+up room, since their logic was placed at 18 to 25% density.
 
 .. list-table::
    :header-rows: 1
@@ -35,26 +37,21 @@ and 2.0% in height, keeping the top near 1.6:1.
    * - item
      - value
    * - die
-     - 132.192 x 322.38 (2,448 sites by 1,194 rows), 42,616 um2
+     - 128.088 x 312.12 (2,372 sites by 1,156 rows), 39,979 um2
    * - core
-     - 130.032 x 320.22, 41,639 um2
+     - 125.928 x 309.96, 39,033 um2
    * - macros
      - 12 x 16.72 x 84, 16,854 um2
-   * - first synthesis
-     - 40,265 cells, 22,480 um2 with the macros
-   * - after scan swap, taps and electrical repair
-     - 24,030 um2, 57.7% of the core
-   * - after timing repair at placement
-     - 24,233 um2, 58.2% of the core
-   * - after the clock trees, routing and repair
-     - 24,403 um2, 58.6% of the core
+   * - synthesis
+     - 41,706 cells, 22,654 um2 with the macros
+   * - after timing repair at placement (face-11)
+     - 24,207 um2, 62.0% of the core
+   * - after the clock trees, routing and repair (face-11)
+     - 24,427 um2, 62.6% of the core
 
 The swap to scan flops adds about 0.07 um2 a flop (about 780 um2 for 10,750
-flops). Setup repair at placement took only 0.5 point, because most of its
-changes swap thresholds in place. The clock trees, about 1,700 hold buffers
-and repair after routing added only 0.4 point more, because the memories are
-clocked early and need almost no hold buffers. The routed face stands at
-58.6%, under the specification's 63%. We keep the outline.
+flops). Setup repair at placement takes little area, because most of its
+changes swap thresholds in place.
 
 Bands
 ~~~~~
@@ -73,34 +70,36 @@ two sides.
      - contents
    * - south strip
      - 1.08
-     - 19.44
+     - 17.28
      - ingest, clock mux, reset synchronizers, beside the pixel pins
    * - line buffer
-     - 19.44
-     - 103.44
+     - 17.28
+     - 101.28
      - four line buffer macros, line buffer logic in the channels
    * - gradient strip
-     - 103.44
-     - 114.48
+     - 101.28
+     - 111.84
      - gradient lanes and the transport to the grids
    * - histogram, low
-     - 114.48
-     - 198.48
+     - 111.84
+     - 195.84
      - grid 0 in the west channel, grid 1 in the east channel
    * - histogram, high
-     - 198.96
-     - 282.96
+     - 196.32
+     - 280.32
      - grid 2 in the west channel, grid 3 in the east channel
    * - north strip
-     - 282.96
-     - 321.3
+     - 280.32
+     - 311.04
      - classifier and register slave, beside the north pins
 
-The four macro widths take 66.88 of the 130.032 um core, which leaves two
-channels of 31.6 um. Columns start at x = 1.08 (FN), 49.356 (N), 66.076 (FN)
-and 114.372 (N), on the site grid, so the west channel is 31.556 um and the
-east one 31.576 um wide. Band bottoms are multiples of 0.048 um, which puts
-every macro pin on an M4 track. The two histogram bands stand 0.48 um apart,
+The four macro widths take 66.88 of the 125.928 um core, which leaves two
+channels of 29.5 um. Columns start at x = 1.08 (FN), 47.304 (N), 64.024 (FN)
+and 110.268 (N), on the site grid, so the west channel is 29.504 um and the
+east one 29.524 um wide. The script places the line buffer band on top of the
+south strip (16.2 um) and the low histogram band on top of the gradient strip
+(10.56 um), each rounded down to a multiple of 0.048 um, which puts every
+macro pin on an M4 track. The north strip takes what is left. The two histogram bands stand 0.48 um apart,
 so a grid's channel runs almost unbroken from the gradient strip to the
 classifier. Where they abutted, the pin shapes of the stacked macros met at
 their corners and broke the M4 spacing rule.
@@ -127,8 +126,9 @@ Clock mux region
 ~~~~~~~~~~~~~~~~
 
 The glitch-free mux (``u_clk_mux``: its clock gates, OR, root mux, enable
-flops and status synchronizer) is held for global placement to a region of
-14 x 16 um at the west end of the south strip, beside the camera clock pins.
+flops and status synchronizer) is held for global placement to a region 14 um
+wide at the west end of the south strip, beside the camera clock pins. It
+reaches up to the row cut under the lowest macro, 15.12 um on this outline.
 Left free, the placer put it at the north edge next to the register slave that
 drives its select, and both camera clocks then crossed the face twice on their
 way to the pixel capture. Like the regions of the top, this one is removed
@@ -147,19 +147,19 @@ Pins
    * - south
      - M5
      - the pixel port in hub order, ``core_clk`` in the middle
-     - x 2.08 to 130.112
+     - x 2.08 to 126.008
    * - north
      - M5
      - results, then ``core_rst_n``, ``scan_mode``, ``scan_en``, then the register bus
-     - x 2.08 to 130.112
+     - x 2.08 to 126.008
    * - west
      - M4
      - ``scan_in[3:0]`` and ``scan_in[7:4]``
-     - y 3.08 to 16.44 and 286.96 to 319.3
+     - y 3.08 to 14.28 and 284.32 to 309.04
    * - east
      - M4
      - ``scan_out[3:0]`` and ``scan_out[7:4]``
-     - y 3.08 to 16.44 and 286.96 to 319.3
+     - y 3.08 to 14.28 and 284.32 to 309.04
 
 The south order is the face 0 group of the hub pin list with the face index
 dropped, so each top pixel pin can stand exactly below its face pin. The
@@ -214,17 +214,17 @@ Outline
    * - item
      - value
    * - die
-     - 602.64 x 377.46 (11,160 sites by 1,398 rows), aspect 1.597
+     - 586.872 x 370.44 (10,868 sites by 1,372 rows), 217,402 um2, aspect 1.584
    * - faces
-     - x = 4.32 + 142.128 n, y = 8.64, for ``u_face0`` to ``u_face3``
+     - x = 4.32 + 138.24 n, y = 8.64, for ``u_face0`` to ``u_face3``
    * - channels between faces
-     - 9.936
+     - 10.152
    * - south margin
      - 8.64 to the die edge, 7.56 of it inside the core
    * - north strip
-     - 331.02 to 376.38 (45.36)
+     - 320.76 to 369.36 (48.6)
    * - east column
-     - 562.896 to 601.56 (38.664)
+     - 547.128 to 585.792 (38.664)
 
 The face pitch is the face width plus 10 um, rounded to a multiple of 0.432 um,
 which is both a site and an M5 track step. Face origins in y are multiples of
@@ -232,29 +232,32 @@ which is both a site and an M5 track step. Face origins in y are multiples of
 exactly. The width then follows as the west margin (4.32 um, enough for the
 router to reach the west scan pins of face 0), four faces, three channels and
 the east column. The height is the south margin, the face and the north strip.
+The script derives both from the face view. The north strip was 45.36 um at
+first, and on the smaller face the east-west corridor under its memories did
+not route (top-30, ``runs/top-29.rst``), so it is 48.6 um.
 
 The south margin carries the core clock trunk westward from the root mux at the
 ``core_clk`` pin, and the short vertical runs of the pixel nets. Row pieces
 under 14 um wide, in the face channels and west of face 0, are dropped, because
 they would get no taps. The channels carry wires only.
 
-The outline stays as it was. Its use of the core follows from the blocks:
+Its use of the core follows from the blocks:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - core, 600.48 x 375.3
-     - 225,360
-   * - four faces, 132.192 x 322.38 each
-     - 170,466
+   * - core, 584.712 x 368.28
+     - 215,339
+   * - four faces, 128.088 x 312.12 each
+     - 159,917
    * - 12 ``fakeram7_128x64`` (16.72 x 21.6) and 4 ``fakeram_256x64`` (16.72 x 42)
      - 7,143
-   * - standard cells after timing repair at placement
-     - 8,044
+   * - standard cells after timing repair at placement (top-31)
+     - 8,396
    * - in all
-     - 185,653, 82.4% of the core
+     - 175,456, 81.5% of the core
 
 The standard cells take about 17% of the core area that the faces and memories
 leave, so the top's outline is set by the faces and its pins, not by its own
@@ -267,10 +270,10 @@ Each face's three ``fakeram7_128x64`` (close) and one ``fakeram_256x64``
 (region) stand flush with the north edge of the core, inside the span of their
 face, in two pairs that face each other across a 20 um channel: close 0 (FN)
 and close 1 (N), then close 2 (FN) and region (N). The gaps around the pairs
-split the rest of the face width equally (8.4 um). Below the close memories
-24 um of rows remain for the close and region logic and for the east-west
+split the rest of the face width equally (7.07 um). Below the close memories
+27 um of rows remain for the close and region logic and for the east-west
 wiring, which has to pass here because only M7 crosses the faces. Under the
-region memory only four rows remain, so the register bus and the box wiring
+region memory 6.6 um remain, so the register bus and the box wiring
 cross those spans on M5 to M7.
 
 The script finds these memories by ``face[n].u_close`` and
@@ -316,16 +319,40 @@ which is up to 450 um long, into two halves.
      - midpoint (um)
      - region
    * - face 0
-     - 410.8, 354.2
+     - 399.0, 345.6
      - ``region_2``
    * - face 1
-     - 481.8, 354.2
+     - 468.1, 345.6
      - ``region_3``
    * - face 2
-     - 552.9, 354.2
+     - 537.2, 345.6
      - ``region_3``
    * - face 3
-     - 584.7, 315.0
+     - 569.0, 308.3
+     - ``region_east``
+
+Each face's register bus has a second register each way
+(``g_face[n].midway_*``) beside the relay above the face. It goes to the
+region that holds the midpoint of the way from the middle of the face's region
+to the middle of the stream region, which holds the decoder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register bus
+     - midpoint (um)
+     - region
+   * - face 0
+     - 471.4, 345.6
+     - ``region_3``
+   * - face 1
+     - 540.1, 345.6
+     - ``region_3``
+   * - face 2
+     - 569.0, 305.4
+     - ``region_east``
+   * - face 3
+     - 569.0, 236.3
      - ``region_east``
 
 The regions guide global placement only. Placement and legalization keep all

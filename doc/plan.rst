@@ -526,27 +526,39 @@ beside the pins fix:
    * - band
      - height
    * - south strip (ingest, clock mux, reset synchronizers)
-     - 18.36
+     - 16.2
    * - line buffer macros
      - 84.0
    * - gradient strip
-     - 11.04
+     - 10.56
    * - histogram macros, two bands with 0.48 between them
      - 168.48
    * - north strip (classifier, register slave)
-     - 38.34
+     - 30.72
    * - core height
-     - 320.22
+     - 309.96
 
-The routed face holds 24,403 um2 of standard cells and macros. At the limit
-of 63% that needs a core of at least 38,735 um2, which at a height of 320.22
-is a width of at least 120.96. The macros take 66.88 of the width in four
-columns, and the rest forms the two channels that hold the logic of the
-grids. We take a core width of 130.032 (channels of 31.6), which puts the
-routed face at 58.6% and leaves 4.4 points for later repair and ECOs.
+The face is sized to stand at 62.0 to 63.0% of its core once routed. On the
+first outline (face-10, a core of 130.032 x 320.22) the routed face held 24,403
+um2 of standard cells and macros, which asks for a core of 38,735 to 39,360
+um2. The macros take 66.88 of the core width in four columns and 252.48 of its
+height in three bands, so the rest comes out of the two channels and the
+strips. Their logic was placed at 18 to 25% density on the first outline, so
+every strip and channel can give up room.
 
-- face core: 130.032 x 320.22, 41,639 um2
-- face die: 132.192 x 322.38, 42,616 um2
+The top ties the face's width to its height. A face die of w x h gives a top
+die of about 4 w + 74 by h + 55.1 (margins, channels of about 10, east
+column and a north strip of 45.36, below), and 1.6:1 then asks for
+w = 0.4 h + 3.5. We take a face core of
+125.928 x 309.96, 39,033 um2 (2,332 sites by 1,148 rows), which puts 24,403 um2
+at 62.5% and leaves 0.5 points for later repair. The channels between the
+macro columns are 29.5 wide, and the strips are cut as in the table.
+
+- face core: 125.928 x 309.96, 39,033 um2
+- face die: 128.088 x 312.12, 39,979 um2, under the outline goal of 40,300 um2
+
+The first routed face on this outline (face-11) holds 24,427 um2, 62.6% of
+the core.
 
 Top
 ~~~
@@ -568,25 +580,29 @@ the south margin, a face and the north strip:
      - 3.24
      - 7.56
    * - four faces
-     - 4 x 132.192
-     - 322.38
+     - 4 x 128.088
+     - 312.12
    * - three channels
-     - 3 x 9.936
+     - 3 x 10.152
      -
    * - east column, north strip
      - 38.664
-     - 45.36
+     - 48.6
    * - core edge to die edge
      - 1.08
      - 1.08
    * - die
-     - 602.64
-     - 377.46
+     - 586.872
+     - 370.44
 
-- top core: 600.48 x 375.3, 225,360 um2
-- top die: 602.64 x 377.46, 227,472 um2 (0.2275 mm2), aspect 1.597 with the
-  long edge south
+- top core: 584.712 x 368.28, 215,339 um2
+- top die: 586.872 x 370.44, 217,402 um2 (0.2174 mm2), aspect 1.584 with the
+  long edge south, under the outline goal of 218,000 um2
 
-The channels (9.936) stay under the limit of 12, and the aspect is the plan's
-1.6:1 within 0.2%. This outline is held as the block's goal from the RTL
+The face pitch is the face width and 10 um, rounded to the 0.432 um of the
+sites and M5 tracks, which gives channels of 10.152, under the limit of 12.
+The floorplan script derives the die from the face view in the same way, in
+whole sites and rows. The north strip was first 45.36 high, and with it the
+east-west corridor under the strip's memories did not route on this face
+(top-30), so it stands 3.24 higher, and the top ends at 1.58:1. This outline is held as the block's goal from the RTL
 freeze on.
