@@ -302,6 +302,16 @@ vt-share-bad:
 
 .PHONY: vt-share vt-share-bad
 
+# CELL COUNTS
+# Cells of each routed level and of the whole block by origin, as a table for the documents.
+cell-counts: $(FACE_DIR)/6_final.def $(TOP_DIR)/6_final.def $(FACE_DIR)/synth_counts.txt $(TOP_DIR)/synth_counts.txt
+	@mkdir -p $(TOP_DIR)/reports
+	@python3 scripts/cell_counts.py --face $(FACE_DIR)/6_final.def --top $(TOP_DIR)/6_final.def \
+	    --face-synth $(FACE_DIR)/synth_counts.txt --top-synth $(TOP_DIR)/synth_counts.txt > $(TOP_DIR)/reports/cell_counts.rst; \
+	    status=$$?; cat $(TOP_DIR)/reports/cell_counts.rst; exit $$status
+
+.PHONY: cell-counts
+
 # HAND-OFF
 # The views that the chip is built from: for each level its GDS, abstract LEF, Liberty for each corner, routed
 # netlist, extracted parasitics and resolved constraints for each mode, with a list of their checksums.

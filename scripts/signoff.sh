@@ -57,8 +57,10 @@ for level in crp_face crp_top; do
   check "routed_checks_$level" scripts/routed_checks.sh "$level"
 done
 check vt_share make vt-share
+check cell_counts make cell-counts
 check clock_figures make clock-figures THREADS="$THREADS"
 check sim_rate_switch_rtl make sim-rate-switch
+check sim_rate_switch_refuses_bad_reverse make sim-rate-switch-reverse-bad
 check sim_rate_switch_face_netlist make sim-rate-switch RATE_FACE=netlist
 check sim_reset_x make sim-reset-x
 check sim_scan_shift_face make sim-scan-shift
