@@ -16,7 +16,9 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-detailed_route -check_only
+# The route stage's own report is written after its first pass, which its
+# repair on extracted wires routes again, so the markers are counted here.
+detailed_route -check_only -output_drc $level_dir/reports/final_drc.rpt
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -4,7 +4,7 @@ set -eu
 level="$1"
 reports="${2:-build/$level/reports}"
 report="$reports/6_final_timing.txt"
-markers="$reports/route_drc.rpt"
+markers="$reports/final_drc.rpt"
 status=0
 
 listed() {
@@ -33,14 +33,6 @@ while read -r scene setup_wns setup_tns hold_wns hold_tns; do
   fi
 done <<< "$rows"
 
-# The top's ECO stage routes again after the route stage, and its markers count too.
-if [ "$level" = crp_top ]; then
-  if [ ! -f "$reports/eco_drc.rpt" ]; then
-    echo "missing $reports/eco_drc.rpt"
-    exit 1
-  fi
-  markers="$markers $reports/eco_drc.rpt"
-fi
 count=$(cat $markers | grep -c . || true)
 echo "router markers: $count"
 if [ "$count" -gt 0 ] && ! listed "router_drc_$level"; then
