@@ -74,9 +74,20 @@ $(FACE_DIR)/crp_face_%.lib: flow/abstract.tcl $(FACE_DIR)/6_final.odb $(FACE_DIR
 $(FACE_DIR)/crp_face.lef: $(FACE_DIR)/crp_face_SS.lib
 
 # TOP
-# The top's routed database gets an ECO stage of its own before fill.
-$(TOP_DIR)/5_1_eco.odb: flow/top_eco.tcl $(TOP_DIR)/5_route.odb $(call level_sdc,crp_top)
-	$(call run_stage,crp_top,$<,5_1_eco,$(REPAIR_SETTINGS) ECO_SETUP_TARGET=35 ECO_BUFFER_DELAY=12)
+# The top's routed database gets an ECO stage of its own before fill. Its port budgets count from the reference
+# registers that the routed top, timed on its extracted wires at SS, gives in each mode.
+ECO_PORTS := $(foreach mode,FUNC_HI SHIFT,$(TOP_DIR)/reports/eco_ports_$(mode).sdc)
+
+$(TOP_DIR)/5_route.spef: flow/extract.tcl $(TOP_DIR)/5_route.odb
+	$(call run_stage,crp_top,$<,extract_5_route,STAGE=5_route,$@)
+
+$(TOP_DIR)/reports/eco_ports_%.sdc: scripts/port_reference.tcl $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef \
+    $(call level_sdc,crp_top) $(FACE_VIEWS)
+	$(call run_stage,crp_top,$<,eco_ports_$*,STAGE=5_route MODE=$* CORNER=SS MODE_SDC=$(call mode_sdc,crp_top,$*) \
+	    PORT_DELAYS=$@ PORT_SLACKS=$(TOP_DIR)/reports/eco_ports_$*.txt,$@ $(TOP_DIR)/reports/eco_ports_$*.txt)
+
+$(TOP_DIR)/5_1_eco.odb: flow/top_eco.tcl $(TOP_DIR)/5_route.odb $(call level_sdc,crp_top) $(ECO_PORTS)
+	$(call run_stage,crp_top,$<,5_1_eco,$(REPAIR_SETTINGS) ECO_SETUP_TARGET=35 ECO_BUFFER_DELAY=12 ECO_PORTS='$(ECO_PORTS)')
 
 # The top's own views, for the chip, come from its routed layout with the face views inside.
 TOP_VIEWS := $(TOP_DIR)/crp_top.lef $(foreach corner,$(FACE_CORNERS),$(TOP_DIR)/crp_top_$(corner).lib)

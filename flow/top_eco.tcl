@@ -1,8 +1,36 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 5_route
 set ::clock_tree_built 1
+
+# PORT REFERENCE
+# The port budgets count from the register that a session of the routed top
+# with its extracted wires read first, as sign-off reads them, chooses at SS.
+# Chosen here, before extraction, it put the stream inputs 26 ps ahead of that
+# timing on top-31.
+set ::port_reference {}
+foreach path $::env(ECO_PORTS) {
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set ::port_reference $clock $pin
+    }
+  }
+  close $stream
+}
+foreach clock {core_clk scan_clk} {
+  if {![dict exists $::port_reference $clock]} {
+    error "no reference register for $clock in $::env(ECO_PORTS)"
+  }
+  puts "port reference of $clock: [dict get $::port_reference $clock]"
+}
 read_modes [list FUNC_HI $::env(FLOW_SDC) SHIFT $::env(SHIFT_SDC)]
-set_propagated_clock [all_clocks]
+
+# With the reference given, the constraints no longer propagate the clocks of
+# their mode as they measure the mean arrival, so every mode is set here.
+foreach mode {FUNC_HI SHIFT} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set block [ord::get_db_block]
 
@@ -23,9 +51,7 @@ report_checks -path_delay min -group_path_count 5 -format end
 # target and hold through it keeps the hold margin after losing one buffer's
 # delay at FF (about 12 ps). Slacks are timed again after each removal, so a
 # chain gives up only as many buffers as it can. The target is 35 ps, above
-# the 20 ps of the repair below, because the port budgets here count from a
-# reference register chosen before the wires were extracted, which puts the
-# top's port paths about 13 ps ahead of sign-off.
+# the 20 ps of the repair below.
 set setup_target [expr {$::env(ECO_SETUP_TARGET)}]
 set hold_keep [expr {$::env(HOLD_MARGIN) + $::env(ECO_BUFFER_DELAY)}]
 set candidates {}

@@ -6,8 +6,9 @@ set mode $::env(MODE)
 # budgets count from takes in the top's own registers only. The parasitics
 # come before the constraints, as in sign-off, so that the reference register
 # is chosen on the extracted wires.
-load_stage 6_final
-read_spef $level_dir/6_final.spef
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+load_stage $stage
+read_spef $level_dir/$stage.spef
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
