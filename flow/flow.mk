@@ -86,8 +86,22 @@ $(TOP_DIR)/reports/eco_ports_%.sdc: scripts/port_reference.tcl $(TOP_DIR)/5_rout
 	$(call run_stage,crp_top,$<,eco_ports_$*,STAGE=5_route MODE=$* CORNER=SS MODE_SDC=$(call mode_sdc,crp_top,$*) \
 	    PORT_DELAYS=$@ PORT_SLACKS=$(TOP_DIR)/reports/eco_ports_$*.txt,$@ $(TOP_DIR)/reports/eco_ports_$*.txt)
 
-$(TOP_DIR)/5_1_eco.odb: flow/top_eco.tcl $(TOP_DIR)/5_route.odb $(call level_sdc,crp_top) $(ECO_PORTS)
+$(TOP_DIR)/5_1_eco.odb: flow/top_eco.tcl flow/ports.tcl $(TOP_DIR)/5_route.odb $(call level_sdc,crp_top) $(ECO_PORTS)
 	$(call run_stage,crp_top,$<,5_1_eco,$(REPAIR_SETTINGS) ECO_SETUP_TARGET=35 ECO_BUFFER_DELAY=12 ECO_PORTS='$(ECO_PORTS)')
+
+# The routed top's report counts its port budgets from the registers that its extracted wires give at SS in each
+# mode, as the ECO stage does.
+FINAL_PORTS := $(foreach mode,$(MODES),$(TOP_DIR)/reports/final_ports_$(mode).sdc)
+
+$(TOP_DIR)/reports/final_ports_%.sdc: scripts/port_reference.tcl $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef \
+    $(call level_sdc,crp_top) $(FACE_VIEWS)
+	$(call run_stage,crp_top,$<,final_ports_$*,STAGE=6_final MODE=$* CORNER=SS MODE_SDC=$(call mode_sdc,crp_top,$*) \
+	    PORT_DELAYS=$@ PORT_SLACKS=$(TOP_DIR)/reports/final_ports_$*.txt,$@ $(TOP_DIR)/reports/final_ports_$*.txt)
+
+$(TOP_DIR)/reports/6_final_timing.txt: flow/report_timing.tcl flow/ports.tcl $(TOP_DIR)/6_final.odb \
+    $(call level_sdc,crp_top) $(FINAL_PORTS)
+	$(call run_stage,crp_top,$<,report_6_final,$(REPAIR_SETTINGS) STAGE=6_final PARASITICS=extracted \
+	    FUNC_LO_SDC=$(call mode_sdc,crp_top,FUNC_LO) PORTS='$(FINAL_PORTS)')
 
 # The top's own views, for the chip, come from its routed layout with the face views inside.
 TOP_VIEWS := $(TOP_DIR)/crp_top.lef $(foreach corner,$(FACE_CORNERS),$(TOP_DIR)/crp_top_$(corner).lib)

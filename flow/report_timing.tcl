@@ -2,8 +2,17 @@ source $::env(FLOW_DIR)/setup.tcl
 set stage $::env(STAGE)
 load_stage $stage
 set ::clock_tree_built 1
+# The routed top's port budgets count from the registers that its extracted
+# wires give, as in sign-off, and every mode's clocks are then set here.
+if {[info exists ::env(PORTS)]} {
+  source $::env(FLOW_DIR)/ports.tcl
+  read_port_references $::env(PORTS)
+}
 read_modes [list FUNC_HI $::env(FLOW_SDC) FUNC_LO $::env(FUNC_LO_SDC) SHIFT $::env(SHIFT_SDC)]
-set_propagated_clock [all_clocks]
+foreach mode {FUNC_HI FUNC_LO SHIFT} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
 switch $::env(PARASITICS) {
   placement { set_wire_rc -clock -layer M5; estimate_parasitics -placement }
   extracted { read_spef $level_dir/$stage.spef }

@@ -7,22 +7,8 @@ set ::clock_tree_built 1
 # with its extracted wires read first, as sign-off reads them, chooses at SS.
 # Chosen here, before extraction, it put the stream inputs 26 ps ahead of that
 # timing on top-31.
-set ::port_reference {}
-foreach path $::env(ECO_PORTS) {
-  set stream [open $path]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-      dict set ::port_reference $clock $pin
-    }
-  }
-  close $stream
-}
-foreach clock {core_clk scan_clk} {
-  if {![dict exists $::port_reference $clock]} {
-    error "no reference register for $clock in $::env(ECO_PORTS)"
-  }
-  puts "port reference of $clock: [dict get $::port_reference $clock]"
-}
+source $::env(FLOW_DIR)/ports.tcl
+read_port_references $::env(ECO_PORTS)
 read_modes [list FUNC_HI $::env(FLOW_SDC) SHIFT $::env(SHIFT_SDC)]
 
 # With the reference given, the constraints no longer propagate the clocks of
