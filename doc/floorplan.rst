@@ -365,8 +365,8 @@ Pins
 
 Every top pin is on the south edge on M5, in the order of the hub pin list. A
 face's pixel pins stand at the x of the face's own pins. The 187 command, box
-and system pins share the south end of the east column, x 564.896 to 600.56,
-at about 0.19 um.
+and system pins share the south end of the east column, x 549.228 to 584.700
+(pin centres), at about 0.19 um.
 
 Power grid
 ~~~~~~~~~~
@@ -572,7 +572,7 @@ settings or its command change (``scripts/stage.sh``), not for a newer date
 alone.
 
 ``make clock-figures`` times the routed top flat, with each face's final
-netlist and parasitics under its instance, at SS and FF. It prints the
+netlist and parasitics under its instance, at SS, TT and FF. It prints the
 ``core_clk`` insertion from the top pin and the skew over the block, within
 each face and over the top's own registers, and for each face the insertion
 and skew of the selected camera clock from its pin through the pixel root mux,
@@ -580,10 +580,12 @@ in FUNC_HI and FUNC_LO. The limits are read from ``scripts/clock_limits.txt``,
 and the target fails when a row misses one. ``make clock-figures-bad`` shows
 that it refuses a tighter limit (``tests/cases/clock_limits_tight.txt``).
 
-``make flow-check LEVEL=...`` holds a placed level to these notes and the
-specification's limits: utilization (63% in a face), macro orientation, a 1 um
+``make flow-check LEVEL=...`` holds a routed level to these notes and the
+specification's limits: utilization (62.0 to 63.0% in a face, fill left out),
+macro orientation, a 1 um
 keep-out around macros, pin edges and hub order, the pixel pins under the faces,
 channels of at most 12 um, the outline's aspect, routing layers (M6 in a face,
 M7 for top signals, M9 for top supply) and the eight chains.
 ``make check-floorplan-bad`` shows that it refuses a faulty case
-(``tests/cases/floorplan_bad``).
+(``tests/cases/floorplan_bad``) and a face under the utilization window
+(``tests/cases/floorplan_low_util``).

@@ -2,8 +2,10 @@ Layout runs
 ===========
 
 Cell counts of the first synthesis are in :doc:`synthesis`, the face's
-whole sign-off run, which passes, in :doc:`signoff-face-10`, and the top's
-whole sign-off runs in :doc:`top-22`.
+whole sign-off run on face-10 in :doc:`signoff-face-10`, the top's whole
+sign-off runs on top-22 to top-28 in :doc:`top-22`, the flat timing of top-28
+in :doc:`flat-28`, and the clean rebuild and sign-off of both levels on face-11
+and top-32 in :doc:`signoff-1`.
 
 Each row is one layout of a level at the slow corner (SS), with the scan
 flops, lockup latches and clock gates in. A placed row is timed with placement
@@ -431,6 +433,56 @@ over the core.
      -
      -
      -
+   * - face-11 (:doc:`face-11`)
+     - crp_face
+     - face-10 on the outline for 62 to 63%, 128.088 x 312.12
+     - +34.9
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 24,427
+     - 62.6%
+   * - top-29 (:doc:`top-29`)
+     - crp_top
+     - top-28 on the outline of face-11, box output starting packets only into an empty register
+     - -80.5
+     - -3,038
+     - +10.6
+     - not read
+     - 0
+     - 175,858
+     - 81.7%
+   * - top-30 (:doc:`top-29`)
+     - crp_top
+     - as top-29, midway register stage on each face's register bus
+     - stopped in routing
+     -
+     -
+     - not read
+     -
+     -
+     -
+   * - top-31 (:doc:`top-29`)
+     - crp_top
+     - as top-30, north strip 48.6 um
+     - +6.2
+     - 0
+     - +4.5
+     - not read
+     - 0
+     - 176,207
+     - 81.8%
+   * - top-32 (:doc:`top-29`)
+     - crp_top
+     - as top-31, ECO and report on the port reference of the extracted top
+     - +19.0
+     - 0
+     - +10.0
+     - not read
+     - 0
+     - 176,197
+     - 81.8%
 
 face-02, top-06 and top-18 were tried and dropped. At top-07 and top-08 the report
 gives 0.0 ps, which is lockup latches borrowing time at their D pins (see

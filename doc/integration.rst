@@ -1,0 +1,752 @@
+Chip integration notes
+======================
+
+``crp_top`` is the code-region proposal engine as one hard block. It takes
+pixels from four line-scan cameras, is configured through command packets on a
+32-bit stream and returns boxes on a 128-bit stream, at a 1.41 GHz core clock
+in ASAP7. Inside it stand four instances of the hardened face partition
+``crp_face`` (``u_face0`` to ``u_face3``, west to east) and 64 SRAM macros.
+Each face holds 12 ``fakeram_256x128``, and the top holds 12
+``fakeram7_128x64`` and 4 ``fakeram_256x64`` (``doc/plan.rst``). Ports,
+registers and packets are described in ``doc/interface.rst``.
+
+We hand over both levels as the files that ``make handoff`` collects under
+``build/handoff``. These are the GDS, abstract LEF, Liberty at SS, TT and FF,
+routed netlist, parasitics and the resolved constraints of each mode, listed
+under Hand-off views below. The layout described here is the face of run
+face-11 in the top of run top-32 (``runs/face-11.rst``, ``runs/top-29.rst``).
+
+Placing the block
+-----------------
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (um)
+     - from
+   * - die
+     - 586.872 x 370.44 (10,868 sites by 1,372 rows), 217,402 um2, aspect
+       1.584 with the long edge south
+     - ``doc/plan.rst`` (Floorplan), ``doc/floorplan.rst`` (Top)
+   * - core
+     - 584.712 x 368.28, 1.08 (four rows) inside the die on every side
+     - ``doc/plan.rst`` (Floorplan)
+   * - faces
+     - 128.088 x 312.12 each, orientation R0, origin at x = 4.32 + 138.24 n
+       and y = 8.64 for ``u_faceN``
+     - ``doc/floorplan.rst`` (Top), ``flow/top_floorplan.tcl``
+   * - channels between faces
+     - 10.152
+     - ``doc/floorplan.rst`` (Top)
+   * - north strip
+     - y 320.76 to 369.36
+     - ``doc/floorplan.rst`` (Top)
+   * - east column
+     - x 547.128 to 585.792
+     - ``doc/floorplan.rst`` (Top)
+
+The die stays under the outline goal of 218,000 um2
+(``signoff/crp_top.limits.toml``). The core stands four rows inside the die so
+that the supply straps end short of the pins on the die edge.
+
+Pins
+~~~~
+
+The 467 signal pins all lie on the south edge, on M5, in the order of the hub
+pin list (``constraints/hub_pins.txt``) from west to east. The floorplan script
+places them and stops on a port that the list does not hold
+(``flow/top_floorplan.tcl``). Each pixel pin of the top stands directly below
+the matching pin of its face, and the remaining pins are spread evenly from
+2 um east of face 3 to 1 um inside the east core edge. The positions below are
+pin centres in the routed DEF of top-32 (``build/crp_top/6_final.def``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - x (um)
+   * - face 0 pixel port (``pclk_hi0``, ``pclk_lo0``, ``pix0_rst_n``,
+       ``pix0_valid``, ``pix0_sol``, ``pix0_eof``, ``pix0_data[0]`` to
+       ``pix0_data[63]``)
+     - 70
+     - 7.260 to 129.468
+   * - face 1 pixel port, in the same order
+     - 70
+     - 145.500 to 267.708
+   * - face 2 pixel port
+     - 70
+     - 283.740 to 405.948
+   * - face 3 pixel port
+     - 70
+     - 421.980 to 544.188
+   * - command stream, box stream, ``core_clk``, ``core_rst_n``,
+       ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 187
+     - 549.228 to 584.700, about 0.19 apart
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps (see below).
+
+Layers
+~~~~~~
+
+Signals use M1 to M7. The router takes signal nets on M2 to M7 and clock nets
+on M4 to M7 (``flow/setup.tcl``, ``MAX_ROUTING_LAYER`` in ``flow/flow.mk``).
+A face uses nothing above M6, so M7 is the only signal layer over the faces.
+M8 and M9 carry the supply alone. The abstract LEF is written with its
+occupied layers bloated (``flow/abstract.tcl``), so each layer that the block
+uses is blocked over the whole outline and the SoC routes nothing across it.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid is built by ``flow/top_pdn.tcl`` and the face's by
+``flow/face_pdn.tcl``. The derivation of the pitches is in
+``doc/floorplan.rst`` (Power grid, for both levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - spacing
+     - pitch
+     - where
+   * - M1, M2
+     - rails
+     - 0.018
+     -
+     - 0.54
+     - every row of the top and the faces
+   * - M5
+     - vertical straps
+     - 0.12
+     - 0.072
+     - 5.4
+     - the top's rows and each face
+   * - M5
+     - vertical straps on the macro's M4 rails
+     - 0.12
+     - 0.072
+     - 2.7
+     - over each memory
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 0.096
+     - 5.4
+     - the top's rows, and each face, where they are the face's supply pins
+   * - M7
+     - vertical straps
+     - 0.544
+     - 0.128
+     - 10.8
+     - the whole die, over the faces included
+   * - M8
+     - horizontal mesh
+     - 1.6
+     - 1.0
+     - 10.8
+     - the whole die
+   * - M9
+     - vertical mesh, the block's supply pins
+     - 1.6
+     - 1.0
+     - 21.6
+     - the whole die
+
+The SoC grid meets the block on its M9 straps. From there M8 joins every M9
+strap, and M8 feeds each M7 strap every 10.8 um. The M7 straps join the top's
+M6 straps and, over each face, the face's M6 supply pins. Below M6 the rails
+on M1 and M2 reach the straps through M5, and each memory brings its supply on
+M4 rails, which the 2.7 um M5 straps join to M6. The vias from M6 to M7 use a
+cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, because the
+default arrays break the V6 spacing and the M9 wire rules.
+
+The kit gives M8 and M9 no resistance. A power analysis of the SoC must set
+them first (8.4e-3 and 8.9e-3, as in the extraction rules), as the block's own
+analysis did (``doc/floorplan.rst``).
+
+Clocks and modes
+----------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - uncertainty, setup and hold
+     - reaches
+   * - ``core_clk``
+     - 0.7092 ns (1.41 GHz)
+     - port ``core_clk``
+     - 21.3 ps, 8 ps
+     - the top and every face's core logic, through ``u_core_root``
+   * - ``pclk_hiN``
+     - 3.2 ns (312.5 MHz)
+     - port
+     - 96 ps, 8 ps
+     - face N's pixel clock mux
+   * - ``pclk_loN``
+     - 6.4 ns (156.25 MHz)
+     - port
+     - 192 ps, 8 ps
+     - face N's pixel clock mux
+   * - ``pix_clk`` of face N
+     - 3.2 or 6.4 ns, 5.0 ns in SHIFT
+     - output of face N's pixel root mux (``u_clk_mux.u_root_mux``)
+     - those of the clock it passes
+     - the 617 pixel capture and FIFO write registers of face N
+   * - ``scan_clk``
+     - 5.0 ns (200 MHz)
+     - port ``scan_clk``
+     - 150 ps, 8 ps
+     - every clock root in SHIFT
+
+The periods are given in ``doc/plan.rst`` and the uncertainties in
+``constraints/crp_top/functional.sdc``, ``shift.sdc`` and ``cameras.sdc``.
+Cell and net delays take a derate of 5% early and late, and the memory arcs
+10%, because the memories have a typical view only
+(``constraints/crp_top/environment.sdc``).
+
+The camera clocks are asynchronous to the core and to each other. The hub
+keeps both camera clocks of each face running at all times
+(``doc/plan.rst``). ``scan_clk`` may run in the functional modes, as it does
+in every bench run (``doc/verification.rst``, Stimulus).
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - pixel ports timed against
+     - camera branch held off in each face
+   * - FUNC_HI
+     - 0
+     - 0
+     - ``pclk_hiN``
+     - the ``pclk_lo`` input (B) of ``u_clk_mux.u_pix_or``
+   * - FUNC_LO
+     - 0
+     - 0
+     - ``pclk_loN``
+     - the ``pclk_hi`` input (A) of ``u_clk_mux.u_pix_or``
+   * - SHIFT
+     - 1
+     - 1
+     - ``scan_clk``
+     - both, as the pixel root mux passes the face's ``core_clk`` pin
+
+The case values are set in ``constraints/crp_top/functional.sdc`` (read by
+``func_hi.sdc`` and ``func_lo.sdc``) and ``constraints/crp_top/shift.sdc``. In
+operation the RATE register of each face selects its camera clock. The faces
+are independent, so FUNC_HI and FUNC_LO together cover any mix
+(``doc/plan.rst``).
+
+The top's constraints time the faces through their views. One set of views
+serves every mode, so in each mode the constraints remove the view's checks
+on the pixel pins from the clock pins that the mode does not use (the other
+camera clock and ``core_clk`` in FUNC_HI and FUNC_LO, both camera clocks in
+SHIFT). The face's own constraints and the flat constraints of the top hold
+the other camera's input of the OR at 0 instead, and define ``pix_clk`` at
+the root mux (``constraints/crp_face/functional.sdc``,
+``constraints/crp_top/flat``).
+
+Scan clock path
+~~~~~~~~~~~~~~~
+
+The core root mux ``u_core_root`` stands at the ``core_clk`` pin at the east
+end of the block. With ``scan_mode`` at 1 it drives ``scan_clk`` onto the core
+trunk, a line of ``INVx11`` cells along the south margin with a tap at each
+face's ``core_clk`` pin and a second line up the east column to the tap that
+takes every register of the top (``doc/floorplan.rst``, Clock trees). In each
+face the scan clock reaches the core tree from the ``core_clk`` pin, and the
+pixel tree through the scan input of the pixel root mux
+(``u_clk_mux.u_root_mux``), which passes the ``core_clk`` pin while
+``scan_mode`` is 1. One clock therefore drives every scanned register in
+SHIFT.
+
+Pixel clock mux
+~~~~~~~~~~~~~~~
+
+Each face's glitch-free mux (``u_clk_mux``) gates each camera clock through a
+clock gate on its own clock and joins the two in an OR (``u_pix_or``), which
+feeds the root mux. A branch is enabled only after both flops of the other
+branch (``hi_arm`` and ``hi_on``, or ``lo_arm`` and ``lo_on``) have been seen
+low on the new branch's clock, so a select that reverses in mid-switch cannot
+enable both. ``pix_clk`` has no pulse shorter than 1.6 ns, high or low, and a
+switch leaves it without an edge for at most 3 cycles of each camera clock
+(28.8 ns). The branch status is synchronized into ``core_clk`` and read as
+RATE bit 2. After a core reset the mux runs on the reset select
+(``pclk_hi``). These rules are in ``doc/plan.rst`` (Rate switch, Resets) and
+``rtl/crp_clk_mux.sv``.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+``make clock-figures`` times the routed top flat, with each face's final
+netlist and parasitics under its instance, at SS, TT and FF. The figures
+below come from the routed top of run top-32 and its faces
+(``build/crp_top/reports/clock_figures_SS.txt``, ``_TT.txt`` and
+``_FF.txt``). Insertion is the latest arrival at a register clock pin from the
+clock's pin, and skew is the latest less the earliest within the group. The
+memories are left out, because they are clocked one stage early on purpose.
+The ``core_clk`` figures are the same in FUNC_HI and FUNC_LO, and the
+``pix_clk`` figures of each face are taken from its camera pin through the
+root mux, ``pclk_hi`` in FUNC_HI and ``pclk_lo`` in FUNC_LO. Every row meets
+its limits (``scripts/clock_limits.txt``), which are 650 ps of ``core_clk``
+insertion, 120 ps of skew across the block and 60 ps within a face, and 750 ps
+of ``pix_clk`` insertion with 60 ps of skew.
+
+All values are in ps. A face counts 10,179 ``core_clk`` registers and 617
+pixel registers. The rows top and block count the top's own 11,155 registers
+and the block's 51,871.
+
+====== =========== ========= ======== ========= ======= ========= =======
+corner group       core_clk  core_clk pclk_hi   pclk_hi pclk_lo   pclk_lo
+                   insertion skew     insertion skew    insertion skew
+====== =========== ========= ======== ========= ======= ========= =======
+SS     ``u_face0`` 524.8     29.5     245.7     24.9    243.9     25.3
+SS     ``u_face1`` 529.3     29.5     245.3     24.9    244.4     25.3
+SS     ``u_face2`` 551.7     29.5     245.4     24.9    244.0     25.3
+SS     ``u_face3`` 569.0     29.5     245.2     24.9    243.9     25.3
+SS     top         530.4     60.3     \-        \-      \-        \-
+SS     block       569.0     98.9     \-        \-      \-        \-
+TT     ``u_face0`` 414.6     20.8     172.9     14.2    171.7     14.6
+TT     ``u_face1`` 412.4     20.8     172.6     14.2    172.0     14.6
+TT     ``u_face2`` 422.5     20.8     172.6     14.2    171.7     14.6
+TT     ``u_face3`` 429.1     20.8     172.5     14.2    171.7     14.6
+TT     top         430.0     58.4     \-        \-      \-        \-
+TT     block       430.0     58.4     \-        \-      \-        \-
+FF     ``u_face0`` 361.5     21.7     134.1     10.4    133.3     10.9
+FF     ``u_face1`` 354.5     21.7     133.9     10.4    133.5     10.9
+FF     ``u_face2`` 356.9     21.7     133.9     10.4    133.3     10.9
+FF     ``u_face3`` 357.2     21.7     133.9     10.4    133.3     10.9
+FF     top         381.1     58.0     \-        \-      \-        \-
+FF     block       381.1     58.0     \-        \-      \-        \-
+====== =========== ========= ======== ========= ======= ========= =======
+
+The pixel insertion of about 134 to 246 ps lies well inside the 0 to about
+1.5 ns of mux and tree latency for which the falling-edge capture keeps the
+sample inside the data eye (``doc/plan.rst``, Timing budgets).
+
+Resets
+------
+
+Each clock domain has its own reset, and every reset is asynchronous at its
+pin. Assertion and release are both synchronized into each domain that a
+reset enters, through a 2-flop synchronizer and one more register. That
+register drives the logic's synchronous reset and the gating of the ready and
+valid outputs, so no port takes or offers a transfer while the logic behind it
+is in reset (``doc/plan.rst``, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``core_rst_n``
+     - the top, every face's core side and registers, every face's FIFO
+       (both sides)
+     - nothing of the core side. The faces' muxes keep running on the reset
+       select (``pclk_hi``)
+   * - ``pixN_rst_n``
+     - face N's pixel side and FIFO (both sides), and face N's frame in
+       progress, which is discarded
+     - face N's registers and counters, the top and the other faces
+
+Every reset must be held for at least 16 cycles of ``pclk_lo`` (102.4 ns),
+alone or together with the others. This covers the mux's dead time in a
+switch, the synchronizer and register in the slowest domain, and the pixel
+side's acknowledgement back to the core. The rest of the reset behaviour is
+as follows.
+
+- During a core reset ``cmd_tready`` and ``box_tvalid`` are low from the
+  fourth core edge after ``core_rst_n`` falls until its release
+  (``doc/verification.rst``, Checks), and no command is accepted.
+  ``cmd_tready`` rises at most 8 core cycles after the release.
+- A pixel reset alone drops face N's frame in progress, while the other faces
+  and the box stream go on. A RATE write that arrives during the pixel reset
+  still opens the port after it.
+- All resets may be asserted together. The bench starts every run that way,
+  holding them from time zero for 102.4 ns, and then writes WIDTH, CLASSIFY
+  and RATE of each face and waits 64 ns and 48 core cycles before the first
+  SOL (``doc/verification.rst``, Stimulus). ``test=core_reset`` also asserts
+  all resets together in mid-traffic.
+- After any reset a face's pixel port stays closed until its RATE register is
+  written, even where the camera already runs on ``pclk_hi``, because the reset
+  value of the select cannot know which camera is attached.
+
+Inside the block, ``core_rst_n`` is bounded to two core periods (1,418.4 ps)
+from its pin to the synchronizers, and each ``pixN_rst_n`` to one (709.2 ps).
+Both have no hold check (``constraints/crp_top/functional.sdc``).
+
+Rate switch
+-----------
+
+A RATE write (face register 0x00, bit 0 at 0 for ``pclk_hi`` and 1 for
+``pclk_lo``) whose select differs from the current one switches the face's mux
+at once. From the write the port accepts no word, the frame in progress is
+discarded and the words in the FIFO are dropped. The switch completes within
+64 ns of the write reaching the face (``doc/plan.rst``, Rate switch). The hub
+changes the rate between frames in four steps.
+
+#. It ends the frame and holds ``pixN_valid`` low for about 30 ns, so that the
+   FIFO drains before the write. Words still in the FIFO at the write belong
+   to the discarded frame.
+#. It writes RATE with the new select.
+#. It sends nothing to that face for 64 ns and 48 core cycles after the write.
+   The same wait applies after every RATE write, a write that reverses a
+   switch in progress included (``doc/verification.rst``, Rate switch and
+   Known weaknesses).
+#. It starts the next frame with a SOL word on the new clock.
+
+A hub must not start on RATE bit 1 (port open) alone. After a reversing write
+the port can open a few nanoseconds before ``pix_clk`` skips one pulse, and a
+word sent then can be lost. A RATE write with the current select and the port
+open changes nothing, and a RATE write while the port is closed opens it,
+after a switch if the select differs (``doc/plan.rst``).
+
+The rate-switch bench gives the same figures on the RTL and on the face's
+final netlist (``doc/verification.rst``, Rate switch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - shortest ``pix_clk`` pulse of the switching face
+     - 1.600 ns
+   * - longest gap inside a switch in mid-frame
+     - 16.8 ns
+   * - longest time to a clear status, from the second and from the first
+       write of a reversed switch
+     - 19.1 ns and 36.2 ns
+   * - words sent and taken after the switches in mid-frame
+     - 8,192 and 8,192
+   * - words sent and taken in the reversed points
+     - 13,632 and 13,632
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - clock and reference
+     - input delay, min and max
+     - output delay, min and max
+   * - ``pixN_data``, ``pixN_valid``, ``pixN_sol``, ``pixN_eof``
+     - FUNC_HI
+     - ``pclk_hiN`` edge at the pin
+     - 100 ps, 1,280 ps
+     -
+   * - ``pixN_data``, ``pixN_valid``, ``pixN_sol``, ``pixN_eof``
+     - FUNC_LO
+     - ``pclk_loN`` edge at the pin
+     - 100 ps, 2,560 ps
+     -
+   * - ``cmd_tdata``, ``cmd_tvalid``, ``cmd_tlast``, ``box_tready`` in,
+       ``cmd_tready``, ``box_tdata``, ``box_tvalid``, ``box_tlast`` out
+     - FUNC_HI, FUNC_LO
+     - ``core_clk`` at the reference register
+     - 0, 320 ps
+     - 0, 320 ps
+   * - ``scan_in``, ``scan_out``
+     - FUNC_HI, FUNC_LO
+     - ``core_clk`` at the reference register, hold only
+     - 0, 320 ps
+     - 0, 320 ps
+   * - every data input and output
+     - SHIFT
+     - ``scan_clk`` at the reference register
+     - 0, 1,500 ps
+     - 0, 1,500 ps
+
+The pixel data is valid at the pin by 40% of the camera clock period after its
+rising edge and held for 100 ps, and the face samples it on the falling edge
+of ``pix_clk`` (``doc/interface.rst``, Pixel port). The budget stands at the
+block's pins, so any skew that the SoC adds between a camera clock and its
+data must come out of it. There is no backpressure on the pixel port.
+
+The stream and scan budgets count from the register nearest the mean
+``core_clk`` arrival of the top's own registers, with the faces taken as their
+views (``constraints/crp_top/functional.sdc``). The register is chosen on the
+extracted wires of the routed top, as sign-off chooses it
+(``runs/flat-28.rst``, ``runs/top-29.rst``). For top-32 it is
+``g_face[2].u_close.u_sram1.read_data[63]`` at SS, at 460.4 ps in FUNC_HI and
+FUNC_LO and 484.8 ps for ``scan_clk`` in SHIFT
+(``build/crp_top/reports/final_ports_MODE.txt``), and
+``g_face[3].midway_wdata[19]`` at FF, at 321.3 ps in FUNC_HI
+(``build/crp_top/reports/top_ports_FUNC_HI_FF.txt``). A hub register that
+launches into the command port or captures from the box port must therefore
+be clocked at about the block's mean arrival, or the difference comes out of
+the 320 ps.
+
+Hold is the thinner side. The stream inputs keep +5.8 ps (``cmd_tdata``) and
++6.6 ps (``box_tready``) at FF, in the top alone and flat alike
+(``runs/top-29.rst``, Hold on the top), so the SoC must not deliver these
+inputs earlier than the minimum delay of 0 after the reference.
+
+In the functional modes ``scan_en`` is 0, so setup from ``scan_in`` and to
+``scan_out`` is removed and hold stays checked. The resets are bounded as
+given under Resets. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every
+output drives 5 fF in the block's timing (``constraints/crp_top/environment.sdc``,
+``signoff/crp_top.limits.toml``).
+
+Power
+-----
+
+The static drop on each supply net is split between the levels. The top's
+limit counts from the block's M9 pins and the face's from its own M6 supply
+pins, so the SoC's drop up to the M9 pins comes on top of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - limit
+     - from
+   * - inside a face, from its M6 supply pins
+     - 1.0%
+     - ``signoff/crp_face.limits.toml``
+   * - at the top, from the M9 pins, with the faces' power drawn through its
+       grid
+     - 2.0%
+     - ``signoff/crp_top.limits.toml``
+   * - the block in all, on each of VDD and VSS
+     - 3%
+     - the sum of both
+
+The top's grid was last measured at 1.73% (12.1 mV) with the faces' power, on
+top-28 (``runs/top-22.rst``). The study that set the grid's pitches fed the
+block at sources along every M9 strap (``runs/top-22.rst``, Power grid), so
+these figures hold for a SoC grid that feeds each M9 strap.
+
+The power figures take a fixed power for each memory macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - where
+     - power assumed
+     - from
+   * - ``fakeram_256x128``
+     - 12 in each face
+     - 2.0 mW
+     - ``signoff/crp_face.limits.toml``
+   * - ``fakeram7_128x64``
+     - 12 in the top
+     - 1.0 mW
+     - ``signoff/crp_top.limits.toml``
+   * - ``fakeram_256x64``
+     - 4 in the top
+     - 1.0 mW
+     - ``signoff/crp_top.limits.toml``
+
+The sign-off run gives the workload power. It is recorded for the earlier
+outline, 99.075 mW for a face of face-10 and 502.107 mW for the block of
+top-28 with those faces (``runs/signoff.csv``, ``runs/signoff-face-10.rst``,
+``runs/top-22.rst``). The figure of face-11 and top-32 comes from their own
+sign-off run.
+
+Scan
+----
+
+The block has eight chains, shifted at 200 MHz (``scan_clk`` at 5.0 ns) with
+``scan_mode`` and ``scan_en`` at 1. Each chain ``k`` runs from ``scan_in[k]``
+through chain ``k`` of ``u_face0``, ``u_face1``, ``u_face2`` and ``u_face3``,
+with a ``DLLx1`` lockup latch after each face clocked by that face's
+``core_clk`` pin, and then through the top's own flops to ``scan_out[k]``
+(``doc/floorplan.rst``, Scan, and ``flow/scan_stitch.tcl``).
+
+Within a face the tree of the scan clock port comes first, and within a tree
+the rising-edge flops come before the falling-edge ones. A lockup latch,
+clocked by the launching flop, goes at every step from one tree to another
+and at every step from a rising to a falling edge. Only chain 0 of a face
+needs them (three latches), because it holds the falling-edge flops of the
+pixel port. A face's chains 0 to 3 enter and leave in its south strip and
+chains 4 to 7 in its north strip, on M4 at its west and east edges. The top's
+own flops hang from one tap of the trunk, so their part of each chain needs no
+latch. ``scan_en`` is wired to every SE pin and gets its buffer tree in
+placement.
+
+The stitch reports of top-32 and its face give these chains
+(``build/crp_top/reports/scan_stitch.txt``,
+``build/crp_face/reports/scan_stitch.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops in each face
+     - the top's own flops
+     - flops in all
+     - lockup latches
+   * - 0
+     - 1,345
+     - 1,394
+     - 6,774
+     - 16 (3 in each face, 4 at the top)
+   * - 1, 2, 4, 5, 6
+     - 1,345
+     - 1,394
+     - 6,774
+     - 4
+   * - 3, 7
+     - 1,346
+     - 1,394
+     - 6,778
+     - 4
+
+Flops stay off the chains where the scan clock does not reach them (the
+camera-side enable flops of the pixel clock mux) and inside the synchronizers,
+38 in a face and 3 in the top (``build/crp_face/reports/scan_swap.txt``,
+``build/crp_top/reports/scan_swap.txt``).
+
+The scan shift simulation of the top traces each chain through both netlists
+and shifts a random pattern through all eight (``make sim-scan-shift-top``).
+Its recorded figures come from the tops of top-22 and top-28, with 1,356 and
+1,357 flops of the top's own in each chain (``doc/verification.rst``, Scan
+shift). In SHIFT every data port is timed at 1,500 ps against ``scan_clk``
+(``constraints/crp_top/shift.sdc``). ``scan_mode`` and ``scan_en`` are held
+constant in every mode, so a change of ``scan_en`` between shift and capture
+is not timed by the block's constraints.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both levels into
+``build/handoff/crp_face`` and ``build/handoff/crp_top`` and writes their
+checksums to ``build/handoff/SHA256SUMS`` (``flow/flow.mk``, HAND-OFF). Each
+level gives the files below, where ``LEVEL`` is ``crp_face`` or ``crp_top``.
+The face's files serve all four instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner
+     - mode
+     - made from
+     - estimate
+   * - ``LEVEL.gds``
+     - all
+     - all
+     - the routed DEF with the kit's cell layouts, and at the top the face's
+       GDS
+     - The memories are empty cells, because the fakeram macros have
+       abstracts only (``flow/merge_gds.py``).
+   * - ``LEVEL.lef``
+     - all, written in the SS session
+     - all
+     - the routed level, occupied layers blocked (``flow/abstract.tcl``)
+     -
+   * - ``LEVEL_SS.lib``
+     - SS
+     - every mode, from the port clocks alone
+     - the routed level and its parasitics, timed with
+       ``constraints/LEVEL/views.sdc``
+     - Yes. The memory arcs are those of the typical-only SRAM view, with no
+       derate. At the top they also rest on the face's SS view.
+   * - ``LEVEL_TT.lib``
+     - TT
+     - every mode, from the port clocks alone
+     - as above
+     - At the top it rests on the face's TT view.
+   * - ``LEVEL_FF.lib``
+     - FF
+     - every mode, from the port clocks alone
+     - as above
+     - Yes. The memory arcs are those of the typical-only SRAM view, with no
+       derate. At the top they also rest on the face's FF view.
+   * - ``LEVEL.v``
+     - all
+     - all
+     - the routed netlist (``6_final.v``). The top's holds each face as a
+       ``crp_face`` cell.
+     -
+   * - ``LEVEL.spef``
+     - one extraction with the platform's rules, used at every corner
+     - all
+     - the routed level (``flow/final.tcl``). The top's covers its own wires.
+     -
+   * - ``LEVEL_func_hi.sdc``
+     - all
+     - FUNC_HI
+     - the mode's constraints, resolved against the routed netlist
+       (``flow/handoff_sdc.tcl``)
+     - At the top they are resolved with the face views.
+   * - ``LEVEL_func_lo.sdc``
+     - all
+     - FUNC_LO
+     - as above
+     - At the top they are resolved with the face views.
+   * - ``LEVEL_shift.sdc``
+     - all
+     - SHIFT
+     - as above
+     - At the top they are resolved with the face views.
+
+The views are timed with ``views.sdc``, which creates only the clocks on the
+ports, with no driving cell, derate, case analysis or generated clock. Both
+camera clocks then reach the pixel inputs through the mux, and one set serves
+every mode. Drivers, derates and the choice of camera clock are left to the
+level above (``flow/abstract.tcl``, ``constraints/crp_top/views.sdc``). The
+memory arcs at SS and FF are therefore typical ones, and any slack that rests
+on them is an estimate, as at sign-off (``runs/signoff-face-10.rst``).
+
+Note that ``flow/handoff_sdc.tcl`` resolves the constraints from the routed
+database before any clock tree is marked built and without parasitics. The
+mean-arrival reference then finds no propagated clock, so the stream, scan and
+register-bus budgets in the hand-off constraints count from the clock edge at
+the port, with no reference register. The reference of top-32 given under Port
+timing is written by the flow to ``build/crp_top/reports/final_ports_MODE.sdc``,
+which ``make handoff`` does not copy.
+
+Open items and known weaknesses
+-------------------------------
+
+``signoff/pending`` is empty at this commit. The README's Status section
+gives the sign-off state of each level. The following stand in
+``doc/verification.rst``.
+
+- A RATE write that reverses a switch can find the old branch enabled but no
+  longer armed. The status then clears and the port opens a few nanoseconds
+  before ``pix_clk`` skips one pulse, and the status is set again for a few
+  cycles. No word is lost while the hub keeps its wait of 64 ns and 48 core
+  cycles after every RATE write, but a hub that starts on RATE bit 1 alone can
+  lose one. The rate-switch bench counts these points (``FIGURE
+  reverse_open_skips``).
+- DR-1 (at most 9 cycles from a pair's FIFO read to its vote) needs the face's
+  inner signals and is covered by an RTL assertion on every pair, not by the
+  port-level bench.
+- The 1.6 ns minimum pulse of the pixel clock mux is probed inside a face by
+  the rate-switch bench only.
+- Frames of different sizes ending in one core cycle are not covered.
+  ``test=same_end`` places the ends of frames of one size only.
+- Scan shift has its own simulation and is not part of the port-level bench.
+- The netlist simulations have no delays, so they show function and polarity
+  but not hold or glitches from the cells' own timing.
+- The reset bench runs on the RTL only.
+- A difference between the traced chains and the stitch reports fails the
+  scan benches only through the length or polarity that it changes.
+- Each focused bench runs one seed.
