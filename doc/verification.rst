@@ -600,7 +600,8 @@ At the top each chain runs from ``scan_in[k]`` through chain k of faces 0 to
 to ``scan_out[k]``. ``chains.py`` traces every chain through both netlists and
 compares it with both stitch reports. The top's lockup latches add no cycle,
 and chain 0 takes one extra cycle in each face, as above. The figures below
-come from the tops of runs top-22 and top-28, which agree.
+come from the top of run top-32, as rebuilt by ``make signoff`` at 59d3fda.
+No chain of this top inverts.
 
 .. list-table::
    :header-rows: 1
@@ -609,27 +610,18 @@ come from the tops of runs top-22 and top-28, which agree.
      - flops (the top's own)
      - lockup latches
      - cycles expected and measured
-     - inverted
    * - 0
-     - 6,736 (1,356)
+     - 6,774 (1,394)
      - 16
-     - 6,740
-     - no
-   * - 1, 5
-     - 6,737 (1,357)
+     - 6,778
+   * - 1, 2, 4, 5, 6
+     - 6,774 (1,394)
      - 4
-     - 6,737
-     - yes
-   * - 2, 4, 6
-     - 6,736 (1,356)
-     - 4
-     - 6,736
-     - no
+     - 6,774
    * - 3, 7
-     - 6,741 (1,357)
+     - 6,778 (1,394)
      - 4
-     - 6,741
-     - yes
+     - 6,778
 
 Bad inputs
 ~~~~~~~~~~
