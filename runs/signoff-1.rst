@@ -90,18 +90,29 @@ the extracted top gives at SS, which read +12.2 ps on ``cmd_tdata[10]``; a
 session at FF alone, with the reference chosen at FF, reads +5.8 ps, and
 sign-off -1.8 ps.
 
-Two ECO changes were tried on top-32's routed database after this run and
-taken back, since neither was judged by sign-off:
+Three ECO changes were tried on top-32's routed database after this run and
+taken back. None was judged by sign-off, and the first two were wrong:
 
 - A minimum input delay 8 ps later on the stream inputs, counted from the SS
-  reference, with 30 ps of setup in hand. Setup rose to +26.6 ps in the flow's
-  report, but hold at FF in a session at FF alone fell to -3.4 ps on
-  ``cmd_tvalid`` and ``cmd_tdata``.
-- The same with the minimum input delays counted from the FF reference. The
-  hold-buffer removal then took 124 of 365 candidates out, since the ECO's own
-  timing read those paths with room, and a session at FF alone read +4.3 ps.
-  The session with both corners does not see the FF reference's arrival as
-  the session with one does. That is the next thing to find.
+  reference, with 30 ps of setup in hand. A later minimum input delay loosens
+  hold rather than tightening it, and hold at FF in a session at FF alone fell
+  to -3.4 ps on ``cmd_tvalid`` and ``cmd_tdata``.
+- The same with the minimum input delays counted from the FF reference, with
+  the same wrong sign. The hold-buffer removal took 124 of 365 candidates
+  out, and a session at FF alone read +4.3 ps.
+- A stage after the ECO in a session of the FF corner alone, with the FF
+  reference and the minimum input delay 8 ps earlier. It put 39 hold
+  buffers in and hold at FF rose to +10.7 ps, but the session repaired only
+  its last mode (SHIFT) and saw no setup at SS: buffers on the paths from
+  ``box_tready`` to the box output's 128 data registers took setup at SS to
+  -52.1 ps.
+
+The fix has to repair hold against the FF reference and setup against the
+SS reference in one session of both corners, in every mode, with the
+minimum input delays of the stream inputs set earlier by sign-off's 7.6 ps.
+The two-corner session read the stream inputs' hold with the SS reference
+6.4 ps above a session at FF alone (+12.2 against +5.8 ps on
+``cmd_tdata[10]``).
 
 Own checks
 ----------
