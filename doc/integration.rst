@@ -685,15 +685,17 @@ The face's files serve all four instances.
        ``crp_face`` cell.
      -
    * - ``LEVEL.spef``
-     - one extraction with the platform's rules, used at every corner
+     - one extraction with the platform's rules and the kit's resistance per
+       via, used at every corner, as sign-off uses its own
      - all
-     - the routed level (``flow/final.tcl``). The top's covers its own wires.
+     - the routed level's DEF (``flow/extract.tcl``). The top's covers its
+       own wires.
      -
    * - ``LEVEL_func_hi.sdc``
      - all
      - FUNC_HI
-     - the mode's constraints, resolved against the routed netlist
-       (``flow/handoff_sdc.tcl``)
+     - the mode's constraints, resolved against the routed netlist and its
+       extracted wires (``flow/handoff_sdc.tcl``)
      - At the top they are resolved with the face views.
    * - ``LEVEL_func_lo.sdc``
      - all
@@ -714,13 +716,15 @@ level above (``flow/abstract.tcl``, ``constraints/crp_top/views.sdc``). The
 memory arcs at SS and FF are therefore typical ones, and any slack that rests
 on them is an estimate, as at sign-off (``runs/signoff-face-10.rst``).
 
-Note that ``flow/handoff_sdc.tcl`` resolves the constraints from the routed
-database before any clock tree is marked built and without parasitics. The
-mean-arrival reference then finds no propagated clock, so the stream, scan and
-register-bus budgets in the hand-off constraints count from the clock edge at
-the port, with no reference register. The reference of top-32 given under Port
-timing is written by the flow to ``build/crp_top/reports/final_ports_MODE.sdc``,
-which ``make handoff`` does not copy.
+The hand-off constraints are resolved on the routed level with its extracted
+wires and propagated clocks (``flow/handoff_sdc.tcl``). Their stream, scan and
+register-bus budgets name the reference register that sign-off's session of
+each corner chooses: the maximum delays count from the register of the SS
+session and the minimum delays from that of the FF session. Both come from the
+flow's port reference sessions (``build/LEVEL/reports/final_ports_MODE_SS.sdc``
+and ``_FF.sdc``), and the hand-off script refuses a mode whose port delays
+those sessions do not cover one for one. A timing of the SoC at TT uses the
+SS register for setup and the FF register for hold.
 
 Open items and known weaknesses
 -------------------------------

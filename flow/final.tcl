@@ -26,6 +26,4 @@ foreach net {VDD VSS} {
 save_stage 6_final
 write_verilog $level_dir/6_final.v
 
-# PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/6_final.spef
+# The parasitics of record are extracted from the DEF in a stage of their own (flow/extract.tcl).

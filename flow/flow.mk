@@ -50,6 +50,20 @@ define run_stage
 	    sh -c '"$$@" > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }' \
 	    stage env $($(1)_settings) $(4) $(PNR_COMMAND) $(2)
 endef
+# Extract a routed level's DEF: $(call run_extract,LEVEL,DEF,SPEF). The extraction of record runs in the open tool
+# that sign-off extracts with (flow/extract.tcl).
+define run_extract
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(1) extract $(notdir $(3))"
+	@$(STAGE) $(BUILD)/$(1)/.stamps/extract_$(basename $(notdir $(3))) -k "$(OPENROAD_VERSION)" \
+	    $(addprefix -i ,flow/extract.tcl $(2) scripts/stage.sh $(if $(filter crp_top,$(1)),$(FACE_DIR)/crp_face.lef)) -o $(3) -- \
+	    sh -c '"$$@" > $(BUILD)/$(1)/logs/extract_$(basename $(notdir $(3))).log 2>&1 || \
+	        { tail -n 30 $(BUILD)/$(1)/logs/extract_$(basename $(notdir $(3))).log; exit 1; }' \
+	    extract env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) DEF=$(2) SPEF=$(3) FACE_LEF=$(FACE_DIR)/crp_face.lef \
+	    $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl
+endef
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+
 STAGE_SOURCES := flow/setup.tcl /opt/signoff/sdc.tcl scripts/stage.sh $(TOOL_HOOKS)/routing.tcl
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan_util.tcl
@@ -75,33 +89,48 @@ $(FACE_DIR)/crp_face.lef: $(FACE_DIR)/crp_face_SS.lib
 
 # TOP
 # The top's routed database gets an ECO stage of its own before fill. Its port budgets count from the reference
-# registers that the routed top, timed on its extracted wires at SS, gives in each mode.
-ECO_PORTS := $(foreach mode,FUNC_HI SHIFT,$(TOP_DIR)/reports/eco_ports_$(mode).sdc)
+# registers that the routed top, timed on its extracted wires in a session of one corner, gives in each mode: the
+# maximum delays from the register chosen at SS, the minimum ones from the register chosen at FF, as sign-off times
+# each corner in a session of its own.
+port_corner = $(lastword $(subst _, ,$(1)))
+port_mode = $(patsubst %_$(call port_corner,$(1)),%,$(1))
+ECO_PORTS := $(foreach mode,FUNC_HI SHIFT,$(TOP_DIR)/reports/eco_ports_$(mode)_SS.sdc)
+ECO_PORTS_MIN := $(foreach mode,FUNC_HI SHIFT,$(TOP_DIR)/reports/eco_ports_$(mode)_FF.sdc)
 
-$(TOP_DIR)/5_route.spef: flow/extract.tcl $(TOP_DIR)/5_route.odb
-	$(call run_stage,crp_top,$<,extract_5_route,STAGE=5_route,$@)
+$(TOP_DIR)/5_route.spef: flow/extract.tcl $(TOP_DIR)/5_route.odb $(FACE_DIR)/crp_face.lef
+	$(call run_extract,crp_top,$(TOP_DIR)/5_route.def,$@)
 
 $(TOP_DIR)/reports/eco_ports_%.sdc: scripts/port_reference.tcl $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef \
     $(call level_sdc,crp_top) $(FACE_VIEWS)
-	$(call run_stage,crp_top,$<,eco_ports_$*,STAGE=5_route MODE=$* CORNER=SS MODE_SDC=$(call mode_sdc,crp_top,$*) \
+	$(call run_stage,crp_top,$<,eco_ports_$*,STAGE=5_route MODE=$(call port_mode,$*) CORNER=$(call port_corner,$*) \
+	    MODE_SDC=$(call mode_sdc,crp_top,$(call port_mode,$*)) \
 	    PORT_DELAYS=$@ PORT_SLACKS=$(TOP_DIR)/reports/eco_ports_$*.txt,$@ $(TOP_DIR)/reports/eco_ports_$*.txt)
 
-$(TOP_DIR)/5_1_eco.odb: flow/top_eco.tcl flow/ports.tcl $(TOP_DIR)/5_route.odb $(call level_sdc,crp_top) $(ECO_PORTS)
-	$(call run_stage,crp_top,$<,5_1_eco,$(REPAIR_SETTINGS) ECO_SETUP_TARGET=35 ECO_BUFFER_DELAY=12 ECO_PORTS='$(ECO_PORTS)')
+$(TOP_DIR)/5_1_eco.odb: flow/top_eco.tcl flow/ports.tcl $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(call level_sdc,crp_top) $(ECO_PORTS) \
+    $(ECO_PORTS_MIN)
+	$(call run_stage,crp_top,$<,5_1_eco,$(REPAIR_SETTINGS) ECO_SETUP_TARGET=35 ECO_BUFFER_DELAY=12 ECO_PORTS='$(ECO_PORTS)' \
+	    ECO_PORTS_MIN='$(ECO_PORTS_MIN)' ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=15)
 
-# The routed top's report counts its port budgets from the registers that its extracted wires give at SS in each
-# mode, as the ECO stage does.
-FINAL_PORTS := $(foreach mode,$(MODES),$(TOP_DIR)/reports/final_ports_$(mode).sdc)
+# The routed top's report counts its port budgets as the ECO stage does. The hand-off constraints of either level
+# take their port delays from the same sessions of one corner.
+FINAL_PORTS := $(foreach mode,$(MODES),$(TOP_DIR)/reports/final_ports_$(mode)_SS.sdc)
+FINAL_PORTS_MIN := $(foreach mode,$(MODES),$(TOP_DIR)/reports/final_ports_$(mode)_FF.sdc)
 
-$(TOP_DIR)/reports/final_ports_%.sdc: scripts/port_reference.tcl $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef \
-    $(call level_sdc,crp_top) $(FACE_VIEWS)
-	$(call run_stage,crp_top,$<,final_ports_$*,STAGE=6_final MODE=$* CORNER=SS MODE_SDC=$(call mode_sdc,crp_top,$*) \
-	    PORT_DELAYS=$@ PORT_SLACKS=$(TOP_DIR)/reports/final_ports_$*.txt,$@ $(TOP_DIR)/reports/final_ports_$*.txt)
+define final_ports
+$(BUILD)/$(1)/reports/final_ports_%.sdc: scripts/port_reference.tcl $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
+    $(call level_sdc,$(1)) $(if $(filter crp_top,$(1)),$(FACE_VIEWS))
+	$$(call run_stage,$(1),$$<,final_ports_$$*,STAGE=6_final MODE=$$(call port_mode,$$*) CORNER=$$(call port_corner,$$*) \
+	    MODE_SDC=$$(call mode_sdc,$(1),$$(call port_mode,$$*)) \
+	    PORT_DELAYS=$$@ PORT_SLACKS=$(BUILD)/$(1)/reports/final_ports_$$*.txt,$$@ $(BUILD)/$(1)/reports/final_ports_$$*.txt)
+endef
+$(foreach level,crp_face crp_top,$(eval $(call final_ports,$(level))))
+.SECONDARY: $(foreach level,crp_face crp_top,$(foreach mode,$(MODES),$(foreach corner,SS FF,\
+    $(BUILD)/$(level)/reports/final_ports_$(mode)_$(corner).sdc)))
 
-$(TOP_DIR)/reports/6_final_timing.txt: flow/report_timing.tcl flow/ports.tcl $(TOP_DIR)/6_final.odb \
-    $(call level_sdc,crp_top) $(FINAL_PORTS)
+$(TOP_DIR)/reports/6_final_timing.txt: flow/report_timing.tcl flow/ports.tcl $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef \
+    $(call level_sdc,crp_top) $(FINAL_PORTS) $(FINAL_PORTS_MIN)
 	$(call run_stage,crp_top,$<,report_6_final,$(REPAIR_SETTINGS) STAGE=6_final PARASITICS=extracted \
-	    FUNC_LO_SDC=$(call mode_sdc,crp_top,FUNC_LO) PORTS='$(FINAL_PORTS)')
+	    FUNC_LO_SDC=$(call mode_sdc,crp_top,FUNC_LO) PORTS='$(FINAL_PORTS)' PORTS_MIN='$(FINAL_PORTS_MIN)')
 
 # The top's own views, for the chip, come from its routed layout with the face views inside.
 TOP_VIEWS := $(TOP_DIR)/crp_top.lef $(foreach corner,$(FACE_CORNERS),$(TOP_DIR)/crp_top_$(corner).lib)
@@ -144,9 +173,12 @@ $(BUILD)/$(1)/5_route.odb: flow/$(if $(filter crp_top,$(1)),top_,)route.tcl $(BU
 	$$(call run_stage,$(1),$$<,5_route,$(REPAIR_SETTINGS) ROUTE_SETUP_MARGIN=5)
 
 $(BUILD)/$(1)/6_final.odb: flow/final.tcl $(BUILD)/$(1)/$(if $(filter crp_top,$(1)),5_1_eco,5_route).odb
-	$$(call run_stage,$(1),$$<,6_final,$(if $(filter crp_top,$(1)),ROUTED_STAGE=5_1_eco),$$@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef)
+	$$(call run_stage,$(1),$$<,6_final,$(if $(filter crp_top,$(1)),ROUTED_STAGE=5_1_eco),$$@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v)
 
-$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb
+
+$(BUILD)/$(1)/6_final.spef: flow/extract.tcl $(BUILD)/$(1)/6_final.odb $(if $(filter crp_top,$(1)),$(FACE_DIR)/crp_face.lef)
+	$$(call run_extract,$(1),$(BUILD)/$(1)/6_final.def,$$@)
 
 $(BUILD)/$(1)/6_final.gds: flow/merge_gds.py $(BUILD)/$(1)/6_final.def $(if $(filter crp_top,$(1)),$(FACE_DIR)/6_final.gds)
 	@echo "$(1) gds"
@@ -155,6 +187,9 @@ $(BUILD)/$(1)/6_final.gds: flow/merge_gds.py $(BUILD)/$(1)/6_final.def $(if $(fi
 	    gds $(KLAYOUT) -zz -r flow/merge_gds.py -rd design=$(BUILD)/$(1)/6_final.def -rd out=$$@ \
 	    -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(if $(filter crp_top,$(1)),$(FACE_DIR)/crp_face.lef)" \
 	    -rd cells="$(GDS_CELLS) $(if $(filter crp_top,$(1)),$(FACE_DIR)/6_final.gds)" -rd empty='fakeram.*'
+
+# The routed level's report reads the extraction of record.
+$(BUILD)/$(1)/reports/6_final_timing.txt: $(BUILD)/$(1)/6_final.spef
 
 $(BUILD)/$(1)/reports/%_timing.txt: flow/report_timing.tcl $(BUILD)/$(1)/%.odb $(call level_sdc,$(1))
 	$$(call run_stage,$(1),$$<,report_$$*,$(REPAIR_SETTINGS) STAGE=$$* \
@@ -346,11 +381,29 @@ handoff_files = $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/$(1).lef $(foreach corne
     $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $(foreach mode,$(MODES),$(BUILD)/$(1)/handoff_$(mode).sdc)
 
 define handoff_sdc
-$(BUILD)/$(1)/handoff_%.sdc: flow/handoff_sdc.tcl $(BUILD)/$(1)/6_final.odb $(call level_sdc,$(1)) \
+$(BUILD)/$(1)/handoff_%.sdc: flow/handoff_sdc.tcl $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(call level_sdc,$(1)) \
+    $(BUILD)/$(1)/reports/final_ports_%_SS.sdc $(BUILD)/$(1)/reports/final_ports_%_FF.sdc \
     $(if $(filter crp_top,$(1)),$(FACE_VIEWS))
-	$$(call run_stage,$(1),$$<,handoff_$$*,MODE_SDC=$$(call mode_sdc,$(1),$$*) OUT=$$@,$$@)
+	$$(call run_stage,$(1),$$<,handoff_$$*,MODE_SDC=$$(call mode_sdc,$(1),$$*) OUT=$$@ \
+	    PORTS_SS=$(BUILD)/$(1)/reports/final_ports_$$*_SS.sdc PORTS_FF=$(BUILD)/$(1)/reports/final_ports_$$*_FF.sdc,$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc,$(level))))
+
+# The hand-off script must refuse port delays from the corner sessions that do not cover the resolved constraints
+# one for one: here the face's FF session with its first minimum delay left out. It passes only when the script fails.
+handoff-sdc-bad: $(FACE_DIR)/handoff_FUNC_HI.sdc $(FACE_DIR)/reports/final_ports_FUNC_HI_SS.sdc \
+    $(FACE_DIR)/reports/final_ports_FUNC_HI_FF.sdc
+	@mkdir -p $(BUILD)/pnr
+	@awk '/ -min / && !done {done = 1; next} {print}' $(FACE_DIR)/reports/final_ports_FUNC_HI_FF.sdc \
+	    > $(BUILD)/pnr/handoff_bad_ports_FF.sdc
+	@if env $(crp_face_settings) THREADS=$(THREADS) MODE_SDC=$(call mode_sdc,crp_face,FUNC_HI) OUT=$(BUILD)/pnr/handoff_bad.sdc \
+	    PORTS_SS=$(FACE_DIR)/reports/final_ports_FUNC_HI_SS.sdc PORTS_FF=$(BUILD)/pnr/handoff_bad_ports_FF.sdc \
+	    $(PNR_COMMAND) flow/handoff_sdc.tcl > $(BUILD)/pnr/handoff_bad.log 2>&1; then \
+	    echo "handoff_sdc passed the bad case"; exit 1; \
+	fi
+	@grep -E '^Error' $(BUILD)/pnr/handoff_bad.log
+
+.PHONY: handoff-sdc-bad
 
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 	@rm -rf $(HANDOFF_DIR)

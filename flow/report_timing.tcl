@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 # wires give, as in sign-off, and every mode's clocks are then set here.
 if {[info exists ::env(PORTS)]} {
   source $::env(FLOW_DIR)/ports.tcl
-  read_port_references $::env(PORTS)
+  read_port_references $::env(PORTS) [expr {[info exists ::env(PORTS_MIN)] ? $::env(PORTS_MIN) : {}}]
 }
 read_modes [list FUNC_HI $::env(FLOW_SDC) FUNC_LO $::env(FUNC_LO_SDC) SHIFT $::env(SHIFT_SDC)]
 foreach mode {FUNC_HI FUNC_LO SHIFT} {

@@ -4,11 +4,13 @@ set ::clock_tree_built 1
 
 # PORT REFERENCE
 # The port budgets count from the register that a session of the routed top
-# with its extracted wires read first, as sign-off reads them, chooses at SS.
-# Chosen here, before extraction, it put the stream inputs 26 ps ahead of that
-# timing on top-31.
+# with its extracted wires read first, as sign-off reads them, chooses at one
+# corner: at SS for the maximum delays, at FF for the minimum ones. Chosen
+# here, before extraction, it put the stream inputs 26 ps ahead of that timing
+# on top-31, and chosen at SS for both it read their hold at FF 6.4 ps better
+# than a session at FF alone on top-32.
 source $::env(FLOW_DIR)/ports.tcl
-read_port_references $::env(ECO_PORTS)
+read_port_references $::env(ECO_PORTS) $::env(ECO_PORTS_MIN)
 read_modes [list FUNC_HI $::env(FLOW_SDC) SHIFT $::env(SHIFT_SDC)]
 
 # With the reference given, the constraints no longer propagate the clocks of
@@ -21,10 +23,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set block [ord::get_db_block]
 
 # EXTRACTED WIRES
-# Every scene reads the same extraction, as the final report does.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/5_1_eco_start.spef
-read_spef $level_dir/5_1_eco_start.spef
+# Every scene reads the extraction of record of the routed top, as sign-off
+# and the final report do.
+read_spef $level_dir/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end
@@ -118,9 +119,13 @@ if {[llength $removed] > 0} {
 }
 
 # REPAIR ON EXTRACTED WIRES
+# The repair extracts the wires again with the router's own extraction, which
+# read the routed top of top-32 up to 25 ps faster on setup at SS (on the reset
+# path to face 0's slice, through the clock tree's wires) and 9 ps better on
+# hold at FF (on the stream inputs) than the extraction of record. Its margins
+# cover that.
 source $::env(TOOL_HOOKS)/routing.tcl
-repair_on_extracted_wires 20 $::env(HOLD_MARGIN) $platform/rcx_patterns.rules
+repair_on_extracted_wires $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $platform/rcx_patterns.rules
 detailed_route -check_only
-file delete $level_dir/5_1_eco_start.spef
 
 save_stage 5_1_eco

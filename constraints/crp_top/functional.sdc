@@ -39,18 +39,25 @@ foreach face {0 1 2 3} {
 # STREAMS AND SCAN
 source /opt/signoff/sdc.tcl
 # The flat timing of the top with its faces sets port_reference to the register that the top alone counts from,
-# because the mean arrival of the flat design takes in the faces' registers as well.
+# because the mean arrival of the flat design takes in the faces' registers as well. The layout's sessions that time
+# the slow and the fast corner together name there the register that each corner's own session counts from: the key
+# core_clk for the maximum delays, chosen at SS, and core_clk:min for the minimum ones, chosen at FF.
 if {[info exists ::port_reference]} {
-    set core_outside [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference core_clk]]]
+    set core_late [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference core_clk]]]
+    set core_early $core_late
+    if {[dict exists $::port_reference core_clk:min]} {
+        set core_early [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference core_clk:min]]]
+    }
 } else {
-    set core_outside [at_mean_arrival core_clk]
+    set core_late [at_mean_arrival core_clk]
+    set core_early $core_late
 }
 set core_inputs [get_ports {cmd_tdata[*] cmd_tvalid cmd_tlast box_tready scan_in[*]}]
 set core_outputs [get_ports {cmd_tready box_tdata[*] box_tvalid box_tlast scan_out[*]}]
-set_input_delay {*}$core_outside -max 320 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 320 $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$core_late -max 320 $core_inputs
+set_input_delay {*}$core_early -min 0 $core_inputs
+set_output_delay {*}$core_late -max 320 $core_outputs
+set_output_delay {*}$core_early -min 0 $core_outputs
 
 # scan_en is 0 here, so scan_in reaches only scan inputs that no flop selects, and scan_out carries the chain ends,
 # which no functional path uses. Setup from and to these ports is therefore removed, and hold stays checked.

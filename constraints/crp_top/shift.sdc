@@ -31,18 +31,24 @@ if {[llength [get_lib_cells -quiet */crp_face]]} {
 
 # PORTS
 source /opt/signoff/sdc.tcl
-# As in the functional modes, the flat timing names the register of the top alone in port_reference.
+# As in the functional modes, port_reference names the register of the top alone for the flat timing, and the
+# register of each corner (scan_clk for the maximum delays, scan_clk:min for the minimum ones) for the layout.
 if {[info exists ::port_reference]} {
-    set scan_outside [list -clock scan_clk -reference_pin [get_pins [dict get $::port_reference scan_clk]]]
+    set scan_late [list -clock scan_clk -reference_pin [get_pins [dict get $::port_reference scan_clk]]]
+    set scan_early $scan_late
+    if {[dict exists $::port_reference scan_clk:min]} {
+        set scan_early [list -clock scan_clk -reference_pin [get_pins [dict get $::port_reference scan_clk:min]]]
+    }
 } else {
-    set scan_outside [at_mean_arrival scan_clk]
+    set scan_late [at_mean_arrival scan_clk]
+    set scan_early $scan_late
 }
 set shift_inputs [get_ports {pix*_data[*] pix*_valid pix*_sol pix*_eof cmd_tdata[*] cmd_tvalid cmd_tlast box_tready scan_in[*]}]
 set shift_outputs [all_outputs]
-set_input_delay {*}$scan_outside -max 1500 $shift_inputs
-set_input_delay {*}$scan_outside -min 0 $shift_inputs
-set_output_delay {*}$scan_outside -max 1500 $shift_outputs
-set_output_delay {*}$scan_outside -min 0 $shift_outputs
+set_input_delay {*}$scan_late -max 1500 $shift_inputs
+set_input_delay {*}$scan_early -min 0 $shift_inputs
+set_output_delay {*}$scan_late -max 1500 $shift_outputs
+set_output_delay {*}$scan_early -min 0 $shift_outputs
 
 # RESETS
 # Every reset passes a synchronizer in each domain it reaches, at the top or inside a face, so only the wire to the first stages is bounded.
