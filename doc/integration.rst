@@ -62,7 +62,14 @@ places them and stops on a port that the list does not hold
 (``flow/top_floorplan.tcl``). Each pixel pin of the top stands directly below
 the matching pin of its face, and the remaining pins are spread evenly from
 2 um east of face 3 to 1 um inside the east core edge. The positions below are
-pin centres in the routed DEF of top-32 (``build/crp_top/6_final.def``).
+pin centres in the routed DEF of top-33 (``build/crp_top/6_final.def``).
+``make pin-order`` writes every pin in the hub's order with its layer and
+centre (``build/crp_top/reports/pins.csv``, handed over as
+``crp_top_pins.csv``) and fails unless each pin of the list stands in the DEF
+and in the top's LEF on the south edge, west to east in that order, with the
+same layer and centre in both, and no other signal pin stands in either
+(``scripts/pin_order.py``; ``make pin-order-bad`` shows it refusing a list
+with two pins swapped).
 
 .. list-table::
    :header-rows: 1
@@ -299,46 +306,27 @@ Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 ``make clock-figures`` times the routed top flat, with each face's final
-netlist and parasitics under its instance, at SS, TT and FF. The figures
-below come from the routed top of run top-32 and its faces
+netlist and parasitics under its instance, at SS, TT and FF
 (``build/crp_top/reports/clock_figures_SS.txt``, ``_TT.txt`` and
-``_FF.txt``). Insertion is the latest arrival at a register clock pin from the
-clock's pin, and skew is the latest less the earliest within the group. The
-memories are left out, because they are clocked one stage early on purpose.
-The ``core_clk`` figures are the same in FUNC_HI and FUNC_LO, and the
-``pix_clk`` figures of each face are taken from its camera pin through the
-root mux, ``pclk_hi`` in FUNC_HI and ``pclk_lo`` in FUNC_LO. Every row meets
-its limits (``scripts/clock_limits.txt``), which are 650 ps of ``core_clk``
-insertion, 120 ps of skew across the block and 60 ps within a face, and 750 ps
-of ``pix_clk`` insertion with 60 ps of skew.
+``_FF.txt``), and ``make clock-table RUN=NAME`` writes the table below from
+those reports (``scripts/clock_table.py``, into ``doc/clock_table.rst``),
+naming the run and the commit. Insertion is the latest arrival at a register
+clock pin from the clock's pin, and skew is the latest less the earliest
+within the group. The memories are left out, because they are clocked one
+stage early on purpose. The ``core_clk`` figures are the same in FUNC_HI and
+FUNC_LO (the script stops if they differ), and the ``pix_clk`` figures of each
+face are taken from its camera pin through the root mux, ``pclk_hi`` in
+FUNC_HI and ``pclk_lo`` in FUNC_LO. Every row meets its limits
+(``scripts/clock_limits.txt``), which are 650 ps of ``core_clk`` insertion,
+120 ps of skew across the block and 60 ps within a face, and 750 ps of
+``pix_clk`` insertion with 60 ps of skew; the script stops on a row that does
+not.
 
 All values are in ps. A face counts 10,179 ``core_clk`` registers and 617
 pixel registers. The rows top and block count the top's own 11,155 registers
 and the block's 51,871.
 
-====== =========== ========= ======== ========= ======= ========= =======
-corner group       core_clk  core_clk pclk_hi   pclk_hi pclk_lo   pclk_lo
-                   insertion skew     insertion skew    insertion skew
-====== =========== ========= ======== ========= ======= ========= =======
-SS     ``u_face0`` 524.8     29.5     245.7     24.9    243.9     25.3
-SS     ``u_face1`` 529.3     29.5     245.3     24.9    244.4     25.3
-SS     ``u_face2`` 551.7     29.5     245.4     24.9    244.0     25.3
-SS     ``u_face3`` 569.0     29.5     245.2     24.9    243.9     25.3
-SS     top         530.4     60.3     \-        \-      \-        \-
-SS     block       569.0     98.9     \-        \-      \-        \-
-TT     ``u_face0`` 414.6     20.8     172.9     14.2    171.7     14.6
-TT     ``u_face1`` 412.4     20.8     172.6     14.2    172.0     14.6
-TT     ``u_face2`` 422.5     20.8     172.6     14.2    171.7     14.6
-TT     ``u_face3`` 429.1     20.8     172.5     14.2    171.7     14.6
-TT     top         430.0     58.4     \-        \-      \-        \-
-TT     block       430.0     58.4     \-        \-      \-        \-
-FF     ``u_face0`` 361.5     21.7     134.1     10.4    133.3     10.9
-FF     ``u_face1`` 354.5     21.7     133.9     10.4    133.5     10.9
-FF     ``u_face2`` 356.9     21.7     133.9     10.4    133.3     10.9
-FF     ``u_face3`` 357.2     21.7     133.9     10.4    133.3     10.9
-FF     top         381.1     58.0     \-        \-      \-        \-
-FF     block       381.1     58.0     \-        \-      \-        \-
-====== =========== ========= ======== ========= ======= ========= =======
+.. include:: clock_table.rst
 
 The pixel insertion of about 134 to 246 ps lies well inside the 0 to about
 1.5 ns of mux and tree latency for which the falling-edge capture keeps the
@@ -422,25 +410,57 @@ word sent then can be lost. A RATE write with the current select and the port
 open changes nothing, and a RATE write while the port is closed opens it,
 after a switch if the select differs (``doc/plan.rst``).
 
-The rate-switch bench gives the same figures on the RTL and on the face's
-final netlist (``doc/verification.rst``, Rate switch).
+The rate-switch bench (``doc/verification.rst``, Rate switch) runs face 2
+through the switches while faces 0, 1 and 3 stream 64-line frames of 512
+pixels at 2.5 Gpix/s. Face 2 switches in mid-frame of such a frame in each
+direction, then goes through the reversed points. The table gives its figures
+on the RTL (``make sim-rate-switch``) and with the face's final netlist in
+face 2's place (``make sim-rate-switch RATE_FACE=netlist``), from the
+``make signoff`` run of ``runs/signoff-2.rst``. A box counts as equal when
+the packet that holds it matches the reference model's beat for beat.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-   * - shortest ``pix_clk`` pulse of the switching face
-     - 1.600 ns
-   * - longest gap inside a switch in mid-frame
+     - RTL
+     - face netlist
+   * - shortest ``pix_clk`` pulse of face 2, high and low
+     - 1.600 ns, 1.600 ns
+     - 1.600 ns, 1.600 ns
+   * - longest gap of ``pix_clk`` inside a switch in mid-frame
      - 16.8 ns
-   * - longest time to a clear status, from the second and from the first
-       write of a reversed switch
-     - 19.1 ns and 36.2 ns
+     - 16.8 ns
    * - words sent and taken after the switches in mid-frame
      - 8,192 and 8,192
+     - 8,192 and 8,192
+   * - reversed points, from ``pclk_hi`` and from ``pclk_lo``
+     - 220 and 209
+     - 220 and 209
    * - words sent and taken in the reversed points
-     - 13,632 and 13,632
+     - 13,728 and 13,728
+     - 13,728 and 13,728
+   * - longest time to a clear status, from the second and from the first
+       write of a reversed switch
+     - 19.1 ns and 35.5 ns
+     - 19.1 ns and 35.5 ns
+   * - box packets and boxes of the other faces equal to the model
+     - face 0: 17 and 17, face 1: 17 and 17, face 3: 17 and 19
+     - face 0: 17 and 17, face 1: 17 and 17, face 3: 17 and 19
+   * - box packets and boxes of face 2 equal to the model
+     - 432 and 3
+     - 432 and 3
+
+The netlist run uses the kit's cell models without delays. It shows that the
+routed gates keep the mux's function, polarity and order of enables, but not a
+glitch or a short pulse that the cells' own delays would make. With
+delays, the sign-off command's slack check times the routed face and top in
+every mode at every corner, and by its own description that takes in the
+pulse-width slack of the registers behind ``pix_clk`` and the gating slack of
+the mux's clock gates. The moment of a switch itself is
+asynchronous to both camera clocks, so no timing check covers it; the mux's
+structure (each branch is enabled only after the other has been seen off on
+the new branch's clock) is what keeps its pulses whole.
 
 Port timing
 -----------
@@ -489,21 +509,22 @@ data must come out of it. There is no backpressure on the pixel port.
 The stream and scan budgets count from the register nearest the mean
 ``core_clk`` arrival of the top's own registers, with the faces taken as their
 views (``constraints/crp_top/functional.sdc``). The register is chosen on the
-extracted wires of the routed top, as sign-off chooses it
-(``runs/flat-28.rst``, ``runs/top-29.rst``). For top-32 it is
-``g_face[2].u_close.u_sram1.read_data[63]`` at SS, at 460.4 ps in FUNC_HI and
-FUNC_LO and 484.8 ps for ``scan_clk`` in SHIFT
-(``build/crp_top/reports/final_ports_MODE.txt``), and
-``g_face[3].midway_wdata[19]`` at FF, at 321.3 ps in FUNC_HI
-(``build/crp_top/reports/top_ports_FUNC_HI_FF.txt``). A hub register that
+extracted wires of the routed top in a session of each corner alone, as
+sign-off chooses it, and the maximum delays count from the SS session's
+register and the minimum ones from the FF session's (``runs/top-33.rst``).
+For top-33 these are ``g_face[1].relay_wdata[13]`` at SS, at 491.4 ps in
+FUNC_HI and FUNC_LO and 517.1 ps for ``scan_clk`` in SHIFT, and
+``g_face[1].u_close.label_behind[1]`` at FF, at 343.9 ps and 357.0 ps
+(``build/crp_top/reports/final_ports_MODE_CORNER.txt``). A hub register that
 launches into the command port or captures from the box port must therefore
 be clocked at about the block's mean arrival, or the difference comes out of
 the 320 ps.
 
-Hold is the thinner side. The stream inputs keep +5.8 ps (``cmd_tdata``) and
-+6.6 ps (``box_tready``) at FF, in the top alone and flat alike
-(``runs/top-29.rst``, Hold on the top), so the SoC must not deliver these
-inputs earlier than the minimum delay of 0 after the reference.
+Hold is the thinner side. At FF the stream inputs keep +18.7 ps
+(``cmd_tdata``) and +18.9 ps (``box_tready``) in FUNC_HI and FUNC_LO, and
++17.2 ps and +17.4 ps in SHIFT, in the top alone and flat alike
+(``runs/top-33.rst``), so the SoC must not deliver these inputs earlier than
+the minimum delay of 0 after the reference.
 
 In the functional modes ``scan_en`` is 0, so setup from ``scan_in`` and to
 ``scan_out`` is removed and hold stays checked. The resets are bounded as
@@ -690,6 +711,12 @@ The face's files serve all four instances.
      - all
      - the routed level's DEF (``flow/extract.tcl``). The top's covers its
        own wires.
+     -
+   * - ``crp_top_pins.csv``
+     - all
+     - all
+     - the hub's pin list and the routed top's DEF, checked against the
+       top's LEF (``scripts/pin_order.py``)
      -
    * - ``LEVEL_func_hi.sdc``
      - all

@@ -228,6 +228,13 @@ clock-figures: $(CLOCK_FIGURE_INPUTS)
 	    cat $(TOP_DIR)/reports/clock_figures_$$corner.txt || { tail -n 20 $(TOP_DIR)/logs/clock_figures_$$corner.log; status=1; }; \
 	done; exit $$status
 
+# The per-face table of the integration notes, from the last clock figures: make clock-table RUN=NAME.
+clock-table:
+	@python3 scripts/clock_table.py "$$(git rev-parse --short HEAD)" "$(RUN)" \
+	    $(foreach corner,$(CLOCK_CORNERS),$(TOP_DIR)/reports/clock_figures_$(corner).txt) > doc/clock_table.rst.new
+	@mv doc/clock_table.rst.new doc/clock_table.rst
+	@cat doc/clock_table.rst
+
 clock-figures-bad: $(CLOCK_FIGURE_INPUTS)
 	@mkdir -p $(BUILD)/pnr
 	@if $(call clock_figures,tests/cases/clock_limits_tight.txt,SS,$(BUILD)/pnr/clock_figures_bad.txt) \
@@ -306,7 +313,7 @@ flat-timing-bad: $(FLAT_INPUTS)
 
 # TARGETS
 .PHONY: flow-floorplan flow-place flow-cts flow-route flow-final flow-check check-floorplan-bad \
-    clock-figures clock-figures-bad
+    clock-figures clock-figures-bad clock-table
 
 flow-floorplan: $(BUILD)/$(LEVEL)/2_pdn.odb
 
@@ -405,7 +412,27 @@ handoff-sdc-bad: $(FACE_DIR)/handoff_FUNC_HI.sdc $(FACE_DIR)/reports/final_ports
 
 .PHONY: handoff-sdc-bad
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+# PIN ORDER
+# The routed top's signal pins in the hub's order with their layer and centre, checked against the hub list and the
+# top's LEF (scripts/pin_order.py). The bad case swaps the first two pins of the list and must fail.
+PIN_ORDER = python3 scripts/pin_order.py --def $(TOP_DIR)/6_final.def --lef $(TOP_DIR)/crp_top.lef
+PIN_ORDER_INPUTS := $(HUB_PINS) $(TOP_DIR)/6_final.def $(TOP_DIR)/crp_top.lef
+
+pin-order: $(PIN_ORDER_INPUTS)
+	@mkdir -p $(TOP_DIR)/reports
+	@$(PIN_ORDER) --hub $(HUB_PINS) --out $(TOP_DIR)/reports/pins.csv
+
+pin-order-bad: $(PIN_ORDER_INPUTS)
+	@mkdir -p $(BUILD)/pnr
+	@awk 'NR == 1 {first = $$0; next} NR == 2 {print; print first; next} {print}' $(HUB_PINS) > $(BUILD)/pnr/hub_pins_bad.txt
+	@if $(PIN_ORDER) --hub $(BUILD)/pnr/hub_pins_bad.txt --out $(BUILD)/pnr/pins_bad.csv > $(BUILD)/pnr/pin_order_bad.log 2>&1; then \
+	    echo "pin_order passed a hub list with two pins swapped"; exit 1; \
+	fi
+	@grep -E '^(MISS|pin_order)' $(BUILD)/pnr/pin_order_bad.log
+
+.PHONY: pin-order pin-order-bad
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) pin-order
 	@rm -rf $(HANDOFF_DIR)
 	@for level in $(HANDOFF_LEVELS); do \
 	    mkdir -p $(HANDOFF_DIR)/$$level; \
@@ -417,6 +444,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 	        cp $(BUILD)/$$level/handoff_$$mode.sdc $(HANDOFF_DIR)/$$level/$${level}_$$(echo $$mode | tr A-Z a-z).sdc; \
 	    done; \
 	done
+	@cp $(TOP_DIR)/reports/pins.csv $(HANDOFF_DIR)/crp_top/crp_top_pins.csv
 	@cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF_DIR)/SHA256SUMS
 

@@ -71,6 +71,7 @@ check sim_scan_shift_top_refuses_bad_chain make sim-scan-shift-top-bad
 check flat_timing_refuses_bad_case make flat-timing-bad
 check clock_figures_refuse_bad_case make clock-figures-bad
 check handoff_sdc_refuses_bad_ports make handoff-sdc-bad THREADS="$THREADS"
+check pin_order_refuses_bad_list make pin-order-bad THREADS="$THREADS"
 
 for level in $LEVELS; do
   wait "${function_pid[$level]}"

@@ -66,8 +66,10 @@ check sim_reset_x make sim-reset-x
 check sim_scan_shift_face make sim-scan-shift
 check sim_scan_shift_top make sim-scan-shift-top
 check flat_timing make flat-timing THREADS="$THREADS"
+check pin_order make pin-order THREADS="$THREADS"
 check handoff make handoff THREADS="$THREADS"
 check handoff_sdc_refuses_bad_ports make handoff-sdc-bad THREADS="$THREADS"
+check pin_order_refuses_bad_list make pin-order-bad THREADS="$THREADS"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
