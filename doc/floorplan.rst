@@ -531,9 +531,19 @@ DEF to ``build/LEVEL/``.
      - ``route.tcl``, ``top_route.tcl``
      - global route, repair, antenna check, detailed route, hold repair on
        extracted wires
+   * - ``5_1_eco`` (top)
+     - ``top_eco.tcl``
+     - on the routed top and its extraction of record: hold buffers taken out
+       or made SLVT on short setup paths, then setup and hold repair on
+       extracted wires with 30 ps and 15 ps in hand
    * - ``6_final``
      - ``final.tcl``
-     - fill, checks, netlist (``6_final.v``) and parasitics (``6_final.spef``)
+     - fill, checks and netlist (``6_final.v``)
+   * - extraction
+     - ``extract.tcl``
+     - parasitics of record (``5_route.spef`` of the top for its ECO stage,
+       ``6_final.spef`` of each level) from the DEF, with the kit's
+       resistance per via, as sign-off extracts
 
 Placement repairs setup against the FUNC_HI constraints, with 20 ps of margin
 for the clock tree to come, and may use SLVT cells. Clock nets are estimated
@@ -547,6 +557,15 @@ faces to sharpen their edges, and took setup from -118 to -273 ps. Timing
 repair alone took the same routes to -37 ps. The repair on extracted wires
 keeps 20 ps of setup in hand, because sign-off read the register bus to face 0
 18 ps worse than the flow's extraction.
+
+Every timing of a routed level reads the extraction of record
+(``flow/extract.tcl``), which runs on the DEF with the same rules, the same
+resistance per via and the same tool as sign-off's, and gave sign-off's SPEF
+line for line on top-32. The repair on extracted wires extracts again inside
+the router, whose extraction reads the same wires differently (see
+``tools/README.rst``, Extraction); on top-32 it read a setup path 25 ps and a
+hold path 9 ps better than sign-off. The top's ECO stage repairs with 30 ps of
+setup and 15 ps of hold in hand for that reason (``runs/top-33.rst``).
 
 ``make flow-place LEVEL=...`` also writes the timing report of each mode at
 the slow corner (``reports/place_MODE.txt``), with the count of cells by

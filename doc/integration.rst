@@ -14,7 +14,9 @@ We hand over both levels as the files that ``make handoff`` collects under
 ``build/handoff``. These are the GDS, abstract LEF, Liberty at SS, TT and FF,
 routed netlist, parasitics and the resolved constraints of each mode, listed
 under Hand-off views below. The layout described here is the face of run
-face-11 in the top of run top-32 (``runs/face-11.rst``, ``runs/top-29.rst``).
+face-11 in the top of run top-33 (``runs/face-11.rst``, ``runs/top-33.rst``),
+as rebuilt and signed off by ``make signoff`` at b5e9cfc
+(``runs/signoff-2.rst``).
 
 Placing the block
 -----------------
@@ -556,8 +558,9 @@ pins, so the SoC's drop up to the M9 pins comes on top of both.
      - 3%
      - the sum of both
 
-The top's grid was last measured at 1.73% (12.1 mV) with the faces' power, on
-top-28 (``runs/top-22.rst``). The study that set the grid's pitches fed the
+The top's grid reads 1.79% (12.6 mV) on VDD and 1.62% on VSS with the faces'
+power, and a face 0.74% and 0.70%, on face-11 and top-33
+(``runs/signoff-2.rst``). The study that set the grid's pitches fed the
 block at sources along every M9 strap (``runs/top-22.rst``, Power grid), so
 these figures hold for a SoC grid that feeds each M9 strap.
 
@@ -583,11 +586,9 @@ The power figures take a fixed power for each memory macro.
      - 1.0 mW
      - ``signoff/crp_top.limits.toml``
 
-The sign-off run gives the workload power. It is recorded for the earlier
-outline, 99.075 mW for a face of face-10 and 502.107 mW for the block of
-top-28 with those faces (``runs/signoff.csv``, ``runs/signoff-face-10.rst``,
-``runs/top-22.rst``). The figure of face-11 and top-32 comes from their own
-sign-off run.
+The sign-off run gives the workload power at TT: 98.7 mW for a face of
+face-11 and 501.5 mW for the block of top-33 with its four faces
+(``runs/signoff.csv``, ``runs/signoff-2.rst``).
 
 Scan
 ----
@@ -610,7 +611,7 @@ own flops hang from one tap of the trunk, so their part of each chain needs no
 latch. ``scan_en`` is wired to every SE pin and gets its buffer tree in
 placement.
 
-The stitch reports of top-32 and its face give these chains
+The stitch reports of top-33 and its face give these chains
 (``build/crp_top/reports/scan_stitch.txt``,
 ``build/crp_face/reports/scan_stitch.txt``).
 
@@ -645,9 +646,9 @@ camera-side enable flops of the pixel clock mux) and inside the synchronizers,
 
 The scan shift simulation of the top traces each chain through both netlists
 and shifts a random pattern through all eight (``make sim-scan-shift-top``).
-Its recorded figures come from the tops of top-22 and top-28, with 1,356 and
-1,357 flops of the top's own in each chain (``doc/verification.rst``, Scan
-shift). In SHIFT every data port is timed at 1,500 ps against ``scan_clk``
+On top-33 it measured 6,774 to 6,778 cycles through the eight chains, as
+expected, with every checked bit right (``runs/signoff-2.rst``,
+``doc/verification.rst``, Scan shift). In SHIFT every data port is timed at 1,500 ps against ``scan_clk``
 (``constraints/crp_top/shift.sdc``). ``scan_mode`` and ``scan_en`` are held
 constant in every mode, so a change of ``scan_en`` between shift and capture
 is not timed by the block's constraints.

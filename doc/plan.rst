@@ -32,7 +32,7 @@ follows it. The build uses ``GRIDS = 4``, which gives 12 macros in a face and
 
 At ``GRIDS = 4`` the block was estimated at about 255,000 cells as placed,
 55,000 in each face and 35,000 in the top. As built, with scan, buffers and
-clock trees and without taps and fill, it holds 249,865 (face-11 and top-32):
+clock trees and without taps and fill, it holds 250,905 (face-11 and top-33):
 
 .. list-table::
    :header-rows: 1
@@ -48,18 +48,18 @@ clock trees and without taps and fill, it holds 249,865 (face-11 and top-32):
    * - ``crp_top`` alone
      - 35,000
      - 41,064
-     - 60,929
+     - 61,969
    * - block
      - 255,000
      - 207,888
-     - 249,865
+     - 250,905
 
 A face synthesizes to 24% fewer cells than estimated. Its bin counts stand in
 the twelve macros, and its 10,800 registers carry the pipeline, the FIFO's core
 side, the grids' tile state and the classifier, with less logic between them
 than the estimate allowed. Layout adds 5,500 cells to a face, mostly hold
 buffers at the macro inputs and repair. The top's own logic comes out 17%
-over its estimate, and layout adds 19,900 cells to it, of which 17,000 are
+over its estimate, and layout adds 20,900 cells to it, of which 16,600 are
 repeaters and resized gates on the wires of up to 680 um between the faces'
 slices in the north strip and the east column. The block ends 2% under the
 estimate, with no function added or left out to reach it.

@@ -600,7 +600,8 @@ At the top each chain runs from ``scan_in[k]`` through chain k of faces 0 to
 to ``scan_out[k]``. ``chains.py`` traces every chain through both netlists and
 compares it with both stitch reports. The top's lockup latches add no cycle,
 and chain 0 takes one extra cycle in each face, as above. The figures below
-come from the top of run top-32, as rebuilt by ``make signoff`` at 59d3fda.
+come from the top of run top-33, as rebuilt by ``make signoff`` at b5e9cfc
+(``runs/signoff-2.rst``); top-32 gave the same.
 No chain of this top inverts.
 
 .. list-table::

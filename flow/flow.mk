@@ -228,9 +228,10 @@ clock-figures: $(CLOCK_FIGURE_INPUTS)
 	    cat $(TOP_DIR)/reports/clock_figures_$$corner.txt || { tail -n 20 $(TOP_DIR)/logs/clock_figures_$$corner.log; status=1; }; \
 	done; exit $$status
 
-# The per-face table of the integration notes, from the last clock figures: make clock-table RUN=NAME.
+# The per-face table of the integration notes, from the last clock figures: make clock-table RUN=NAME, with
+# COMMIT=HASH where the figures were built at another commit than the one checked out.
 clock-table:
-	@python3 scripts/clock_table.py "$$(git rev-parse --short HEAD)" "$(RUN)" \
+	@python3 scripts/clock_table.py "$(or $(COMMIT),$$(git rev-parse --short HEAD))" "$(RUN)" \
 	    $(foreach corner,$(CLOCK_CORNERS),$(TOP_DIR)/reports/clock_figures_$(corner).txt) > doc/clock_table.rst.new
 	@mv doc/clock_table.rst.new doc/clock_table.rst
 	@cat doc/clock_table.rst

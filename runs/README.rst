@@ -4,13 +4,16 @@ Layout runs
 Cell counts of the first synthesis are in :doc:`synthesis`, the face's
 whole sign-off run on face-10 in :doc:`signoff-face-10`, the top's whole
 sign-off runs on top-22 to top-28 in :doc:`top-22`, the flat timing of top-28
-in :doc:`flat-28`, and the clean rebuild and sign-off of both levels on face-11
-and top-32 in :doc:`signoff-1`.
+in :doc:`flat-28`, the clean rebuild and sign-off of both levels on face-11
+and top-32 in :doc:`signoff-1`, the extraction of record in :doc:`top-33`, and
+the clean rebuild and sign-off on face-11 and top-33 in :doc:`signoff-2`.
 
 Each row is one layout of a level at the slow corner (SS), with the scan
 flops, lockup latches and clock gates in. A placed row is timed with placement
 parasitics and ideal clocks, and a routed row with extracted parasitics and
-propagated clocks. WNS and TNS are the worse of FUNC_HI and FUNC_LO, which came
+propagated clocks. Routed rows up to top-32 read the router's own extraction,
+which sign-off read up to 25 ps slower on setup; top-33 reads the extraction
+of record, which equals sign-off's (:doc:`top-33`). WNS and TNS are the worse of FUNC_HI and FUNC_LO, which came
 out equal in every run. Hold is not judged before the clock tree, and after it
 is the worst of all modes at SS and FF. For a placed row, overflow is the
 busiest spot of the router's trial route (``check_routability``), as a share of
@@ -482,6 +485,17 @@ over the core.
      - not read
      - 0
      - 176,197
+     - 81.8%
+   * - top-33 (:doc:`top-33`)
+     - crp_top
+     - as top-32, on the extraction of record, hold at the ports from the FF
+       reference, ECO margins of 30 and 15 ps
+     - +16.3
+     - 0
+     - +11.4
+     - not read
+     - 0
+     - 176,247
      - 81.8%
 
 face-02, top-06 and top-18 were tried and dropped. At top-07 and top-08 the report
