@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Write the routed top's signal pins in the hub's order, and check them against the hub list and the top's LEF.
-
-usage: pin_order.py --hub HUB_PINS --def TOP.def --lef TOP.lef --out PINS.csv
-
-The table holds, for each pin of the hub list in its order, the layer and the centre of its shape in the routed DEF.
-Every pin of the list must stand in the DEF and the LEF on the south edge, west to east in the list's order, with
-no other signal pin; the LEF's shape of each pin must have the DEF's layer and centre, to the nanometre. Any miss
-is printed as MISS and makes the exit status 1.
-"""
 import argparse
 import re
 import sys
@@ -59,13 +50,16 @@ def lef_pins(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("--hub", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    # PINS
+    # Each pin of the hub list must stand in the DEF and the LEF, on the south edge, west to east in the list's
+    # order, with the same layer and centre in both to the nanometre, and no other signal pin may stand in either.
     hub = [line.strip() for line in open(args.hub) if line.strip() and not line.startswith("#")]
     placed = def_pins(args.def_path)
     drawn = lef_pins(args.lef)
