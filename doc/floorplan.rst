@@ -563,7 +563,7 @@ Every timing of a routed level reads the extraction of record
 resistance per via and the same tool as sign-off's, and gave sign-off's SPEF
 line for line on top-32. The repair on extracted wires extracts again inside
 the router, whose extraction reads the same wires differently (see
-``tools/README.rst``, Extraction); on top-32 it read a setup path 25 ps and a
+``tools/README.rst``, Extraction). On top-32 it read a setup path 25 ps and a
 hold path 9 ps better than sign-off. The top's ECO stage repairs with 30 ps of
 setup and 15 ps of hold in hand for that reason (``runs/top-33.rst``).
 

@@ -70,8 +70,8 @@ centre (``build/crp_top/reports/pins.csv``, handed over as
 ``crp_top_pins.csv``) and fails unless each pin of the list stands in the DEF
 and in the top's LEF on the south edge, west to east in that order, with the
 same layer and centre in both, and no other signal pin stands in either
-(``scripts/pin_order.py``; ``make pin-order-bad`` shows it refusing a list
-with two pins swapped).
+(``scripts/pin_order.py``). ``make pin-order-bad`` shows it refusing a list
+with two pins swapped.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,7 @@ face are taken from its camera pin through the root mux, ``pclk_hi`` in
 FUNC_HI and ``pclk_lo`` in FUNC_LO. Every row meets its limits
 (``scripts/clock_limits.txt``), which are 650 ps of ``core_clk`` insertion,
 120 ps of skew across the block and 60 ps within a face, and 750 ps of
-``pix_clk`` insertion with 60 ps of skew; the script stops on a row that does
+``pix_clk`` insertion with 60 ps of skew. The script stops on a row that does
 not.
 
 All values are in ps. A face counts 10,179 ``core_clk`` registers and 617
@@ -460,7 +460,7 @@ delays, the sign-off command's slack check times the routed face and top in
 every mode at every corner, and by its own description that takes in the
 pulse-width slack of the registers behind ``pix_clk`` and the gating slack of
 the mux's clock gates. The moment of a switch itself is
-asynchronous to both camera clocks, so no timing check covers it; the mux's
+asynchronous to both camera clocks, so no timing check covers it. The mux's
 structure (each branch is enabled only after the other has been seen off on
 the new branch's clock) is what keeps its pulses whole.
 

@@ -22,10 +22,10 @@ the SPEF that sign-off had written for the same DEF
 
 So the whole gap on the reset path, and 9 ps of the gap on the stream
 inputs, comes from the parasitics alone. Along the reset path, on sign-off's
-SPEF, the launching clock arrives 25.4 ps later (533.4 against 508.0 ps; half
-of it in one stage of the top's register tree, ``clkbuf_2_2_0_clktap_top_clk``,
-95.5 against 82.4 ps), the data path takes 14.5 ps longer, and the capturing
-clock arrives only 15.7 ps later.
+SPEF, the launching clock arrives 25.4 ps later (533.4 against 508.0 ps), and
+half of that is one stage of the top's register tree
+(``clkbuf_2_2_0_clktap_top_clk``, 95.5 against 82.4 ps). The data path takes
+14.5 ps longer, and the capturing clock arrives only 15.7 ps later.
 
 Net by net over the 62,634 nets of the top, sign-off's capacitance stood at a
 median of 0.87 times the flow's (0.57 at the 1st percentile, 1.04 at the
@@ -37,7 +37,8 @@ layout, which gives the same picture (capacitance ratio median 0.87):
 - The kit's resistance per via set on each cut layer of the database before
   extraction. The SPEF came out byte for byte the same as without it.
 - Each of the router's older extraction versions. The closest gave a median
-  capacitance ratio of 0.92 and still no via resistance.
+  capacitance ratio of 0.92, and its resistance still stood 1% under
+  sign-off's.
 - OpenROAD's extraction from the DEF, with the cut resistances that the
   platform's wire settings give per via (17.2 ohm on V1 to V3, 11.8 on V4 and
   V5, 8.2 on V6 and V7, 6.3 on V8, and V9 as V8). On top-32's DEF it wrote
@@ -116,7 +117,7 @@ folder (``signoff run signoff/crp_top.toml --only slack,electrical``)::
         ...
   figures: period_ns=0.7092 setup_slack_ns=0.016051 hold_slack_ns=0.011386
 
-Setup +16.1 ps and hold +11.4 ps, within 0.3 ps of the flow's report; the
+Setup +16.1 ps and hold +11.4 ps lie within 0.3 ps of the flow's report. The
 only failures were the five pending rows of top-32, which were then removed.
 
 Flat timing of the top with its four faces (``make flat-timing THREADS=4``)::
