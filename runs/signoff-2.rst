@@ -147,3 +147,27 @@ list with its first two pins swapped refused with one miss.
 
 The clock table of ``doc/integration.rst`` is written from this run's clock
 figures (``doc/clock_table.rst``).
+
+Release runs
+------------
+
+After the run was recorded (fa9a58f), ``signoff run signoff/NAME.toml
+--release -j 8 --out build/signoff_release/NAME`` ran on the same build in
+the same clone, checked out at fa9a58f, first for the face and then for the
+top. A release run applies the release bars: nothing may stand in
+``signoff/pending``, and the record check compares the run's figures with
+``runs/signoff.csv``.
+
+::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS crp_face: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+::
+
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS crp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The face's run took 27 min 40 s and the top's 41 min 22 s, at eight threads.
