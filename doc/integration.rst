@@ -418,7 +418,7 @@ pixels at 2.5 Gpix/s. Face 2 switches in mid-frame of such a frame in each
 direction, then goes through the reversed points. The table gives its figures
 on the RTL (``make sim-rate-switch``) and with the face's final netlist in
 face 2's place (``make sim-rate-switch RATE_FACE=netlist``), from the
-``make signoff`` run of ``runs/signoff-2.rst``. A box counts as equal when
+``make signoff`` run at b5e9cfc (``runs/signoff-2.rst``). A box counts as equal when
 the packet that holds it matches the reference model's beat for beat.
 
 .. list-table::
