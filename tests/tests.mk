@@ -54,6 +54,28 @@ sim-rate-switch-bad: $(VT_MODELS)
 sim-rate-switch-reverse-bad: $(VT_MODELS)
 	$(call rate_bad,$(SIMS_DIR)/rate_switch_reverse_bad,$(RATE_REVERSE_PATCH),'pix_clk .* pulse .* in reverse point')
 
+# HUB THAT POLLS RATE
+# The rate-switch bench with +hub=poll: the hub sends its first word as soon as a RATE read shows the port open
+# and no switch in progress, with no fixed wait, and the bench holds the status to the rules of doc/interface.rst
+# (Rate switch). Release 1.0 fails it, which doc/verification.rst lists. The miss target passes only while the
+# run fails there on pix_clk pulses skipped after the port opened.
+RATE_POLL_DIR = $(SIMS_DIR)/rate_poll_$(RATE_FACE)
+RATE_POLL_MISS := 'pix_clk pulses of face 2 were skipped after the port opened'
+
+.PHONY: sim-rate-poll sim-rate-poll-release-miss
+
+sim-rate-poll: $(VT_MODELS)
+	@mkdir -p $(RATE_POLL_DIR)
+	$(call sim_list,$(RATE_POLL_DIR)/files.f,tests/rate_switch/face_$(RATE_FACE).f tests/rate_switch/top.f,tests/rate_switch/bench.f)
+	$(call sim_run,$(RATE_POLL_DIR)/files.f,crp_rate_switch_tb,$(RATE_FLAGS) +hub=poll $(SIM_ARGS)) > $(RATE_POLL_DIR)/sim.log 2>&1; \
+	    tests/verdict.sh $$? $(RATE_POLL_DIR)/sim.log
+
+sim-rate-poll-release-miss: $(VT_MODELS)
+	@mkdir -p $(RATE_POLL_DIR)_miss
+	$(call sim_list,$(RATE_POLL_DIR)_miss/files.f,tests/rate_switch/face_$(RATE_FACE).f tests/rate_switch/top.f,tests/rate_switch/bench.f)
+	$(call sim_run,$(RATE_POLL_DIR)_miss/files.f,crp_rate_switch_tb,$(RATE_FLAGS) +hub=poll $(SIM_ARGS)) \
+	    > $(RATE_POLL_DIR)_miss/sim.log 2>&1; tests/verdict.sh $$? $(RATE_POLL_DIR)_miss/sim.log $(RATE_POLL_MISS)
+
 # FOUR-STATE RESET
 RESET_DIR := $(SIMS_DIR)/reset_x
 RESET_PATCH := tests/cases/reset_x_skid_valid.patch

@@ -26,6 +26,7 @@ module crp_rate_switch_tb;
   real lo_phase [4];
   bit cameras_on = 1'b0;
   bit drivers_on = 1'b0;
+  bit poll_hub = 1'b0;           // +hub=poll: the hub sends once RATE reads open, with no fixed wait
 
   // PORTS
   logic core_rst_n;
@@ -293,14 +294,61 @@ module crp_rate_switch_tb;
   realtime fall_time = 0.0;
   logic open_at_fall = 1'b0;
   bit open_skip = 1'b0;
+  int open_skipped = 0;          // pulses missing after the port opened
 
   always @(probe)
     if (probe === 1'b0) begin
       fall_time = $realtime;
       open_at_fall = probe_open;
     end else if (probe === 1'b1 && recording && open_at_fall === 1'b1 &&
-                 $realtime - fall_time > (pixel[SWITCH_FACE].use_lo ? 3.2 : 1.6) + PULSE_SLACK_NS)
+                 $realtime - fall_time > (pixel[SWITCH_FACE].use_lo ? 3.2 : 1.6) + PULSE_SLACK_NS) begin
+      automatic real period = pixel[SWITCH_FACE].use_lo ? 6.4 : 3.2;
       open_skip = 1'b1;
+      open_skipped += int'(($realtime - fall_time - period / 2.0) / period);
+    end
+
+  // RATE STATUS RULES
+  // Bit 2 (switch in progress) falls at least three core cycles after the last
+  // change of a branch enable, and no enable changes from then until bit 2
+  // rises again. Bit 1 (port open) rises only at a core edge ahead of which
+  // bit 2 was low, at least a core cycle after it fell. A change at the very time that bit 2 rises belongs to
+  // the new switch, since the two can share a time step.
+  localparam real SETTLE_MIN_CYCLES = 3.0;
+  bit status_rules = 1'b0;
+  realtime status_fall = 0.0;
+  int settle_misses = 0;
+  int quiet_misses = 0;
+  int open_misses = 0;
+  real shortest_settle = 1.0e9;  // from the last enable change to the fall of bit 2
+
+  always @(probe_switching)
+    if (status_rules && probe_switching === 1'b0) begin
+      status_fall = $realtime;
+      if ($realtime - mux_change < shortest_settle)
+        shortest_settle = $realtime - mux_change;
+      if ($realtime - mux_change < SETTLE_MIN_CYCLES * core_period - PULSE_SLACK_NS) begin
+        settle_misses++;
+        fail($sformatf("face 2 RATE bit 2 fell at %0.3f ns, %0.3f ns after a branch enable changed%s", $realtime,
+                       $realtime - mux_change, pulse_context));
+      end
+    end else if (status_rules && probe_switching === 1'b1)
+      check_quiet("rose");
+
+  always @(probe_open)
+    if (status_rules && probe_open === 1'b1 &&
+        (status_mid !== 1'b0 || $realtime - status_fall < core_period - PULSE_SLACK_NS)) begin
+      open_misses++;
+      fail($sformatf("face 2 RATE bit 1 rose at %0.3f ns, %0.3f ns after bit 2 fell%s", $realtime,
+                     $realtime - status_fall, pulse_context));
+    end
+
+  function automatic void check_quiet(string event_name);
+    if (mux_change > status_fall && mux_change < $realtime) begin
+      quiet_misses++;
+      fail($sformatf("face 2 branch enables changed at %0.3f ns, after RATE bit 2 fell at %0.3f ns and before it %s%s",
+                     mux_change, status_fall, event_name, pulse_context));
+    end
+  endfunction
 
   // WATCHDOG
   initial begin : watchdog
@@ -378,7 +426,10 @@ module crp_rate_switch_tb;
     if (complete)
       fail("bench: the frame to be cut by the rate switch ended first");
     discard_count[SWITCH_FACE]++;
-    #(SWITCH_NS + 48 * core_period);
+    if (poll_hub)
+      poll_open($sformatf("the switch to %s", lo ? "pclk_lo" : "pclk_hi"), $realtime, lo);
+    else
+      #(SWITCH_NS + 48 * core_period);
     in_switch = 1'b0;
     pixel[SWITCH_FACE].use_lo = lo;
     command.read(SWITCH_FACE, REG_RATE, rate);
@@ -408,6 +459,7 @@ module crp_rate_switch_tb;
     command.read(SWITCH_FACE, REG_FRAMES, frames);
     words_after += pixel[SWITCH_FACE].words_sent - sent_before;
     words_taken += (pixels_after - pixels_before) / 8;
+    count_words(8 * (pixel[SWITCH_FACE].words_sent - sent_before), pixels_after - pixels_before);
     if (pixels_after - pixels_before != 8 * (pixel[SWITCH_FACE].words_sent - sent_before))
       fail($sformatf("face 2 took %0d pixels on %s after the switch, against %0d sent", pixels_after - pixels_before,
                      clock, 8 * (pixel[SWITCH_FACE].words_sent - sent_before)));
@@ -472,7 +524,7 @@ module crp_rate_switch_tb;
     if (plan == PLAN_BACK && back_write.done) begin
       back_edge = core_edges;
       plan_count = bound_cycles - 1;
-      plan = PLAN_BOUND;
+      plan = poll_hub ? PLAN_DONE : PLAN_BOUND;
     end
     if (plan == PLAN_BOUND) begin
       if (plan_count == 0) begin
@@ -552,7 +604,8 @@ module crp_rate_switch_tb;
 
     first_write = rate_packet(!from);
     back_write = rate_packet(from);
-    bound_read = rate_read(bound);
+    if (!poll_hub)
+      bound_read = rate_read(bound);
     plan_delay = delay;
     select_time.delete();
     select_value.delete();
@@ -568,7 +621,10 @@ module crp_rate_switch_tb;
     while (plan != PLAN_DONE)
       @(posedge core_clk);
     plan = PLAN_IDLE;
-    command.read_wait(bound);
+    if (poll_hub)
+      poll_open(where, $realtime, from);
+    else
+      command.read_wait(bound);
 
     // Both writes at the select, the first one with the mux at rest
     live = 1'b0;
@@ -591,25 +647,27 @@ module crp_rate_switch_tb;
     end
 
     // Status clear within SWITCH_NS of the second write
-    if (bound_edge - back_edge != bound_cycles)
+    if (!poll_hub && bound_edge - back_edge != bound_cycles)
       fail($sformatf("bench: the RATE read of %s was taken %0d cycles after the second write, against %0d", where,
                      bound_edge - back_edge, bound_cycles));
-    if (bound.value[2] !== 1'b0 || bound.value[0] !== from)
+    if (!poll_hub && (bound.value[2] !== 1'b0 || bound.value[0] !== from))
       fail($sformatf("face 2 RATE reads 0x%0h %0d core cycles after the second write of %s", bound.value,
                      bound_cycles, where));
 
     // The hub's wait, then the port must be open on the old clock
-    hub_time = back_time + SWITCH_NS + 48 * core_period;
-    if (hub_time > $realtime)
-      #(hub_time - $realtime);
-    recording = 1'b0;
-    if (open_skip)
-      reverse_open_skips[from]++;
-    command.read(SWITCH_FACE, REG_RATE, rate);
-    if (rate !== (32'h2 | from))
-      fail($sformatf("face 2 RATE reads 0x%0h after %s, against 0x%0h", rate, where, 32'h2 | from));
-    if (probe_mux !== rest)
-      fail($sformatf("face 2 mux flops are %b after %s, against %b", probe_mux, where, rest));
+    if (!poll_hub) begin
+      hub_time = back_time + SWITCH_NS + 48 * core_period;
+      if (hub_time > $realtime)
+        #(hub_time - $realtime);
+      recording = 1'b0;
+      if (open_skip)
+        reverse_open_skips[from]++;
+      command.read(SWITCH_FACE, REG_RATE, rate);
+      if (rate !== (32'h2 | from))
+        fail($sformatf("face 2 RATE reads 0x%0h after %s, against 0x%0h", rate, where, 32'h2 | from));
+      if (probe_mux !== rest)
+        fail($sformatf("face 2 mux flops are %b after %s, against %b", probe_mux, where, rest));
+    end
     if (mux_change > back_time && mux_change - back_time > reverse_settle)
       reverse_settle = mux_change - back_time;
     if (status_change > back_time && status_change - back_time > reverse_clear)
@@ -620,11 +678,19 @@ module crp_rate_switch_tb;
     // Frame on the old clock
     sent_before = pixel[SWITCH_FACE].words_sent;
     send_frame(SWITCH_FACE, make_scene(face_rng[SWITCH_FACE], 64, REVERSE_LINES, 1), 0, expected);
+    if (poll_hub) begin
+      recording = 1'b0;
+      if (open_skip)
+        reverse_open_skips[from]++;
+      if (probe_mux !== rest)
+        fail($sformatf("face 2 mux flops are %b after %s and its frame, against %b", probe_mux, where, rest));
+    end
     cycles(40);
     command.read(SWITCH_FACE, REG_PIXELS, pixels);
     command.read(SWITCH_FACE, REG_FRAMES, frames);
     reverse_sent += pixel[SWITCH_FACE].words_sent - sent_before;
     reverse_taken += (pixels - reverse_pixels) / 8;
+    count_words(8 * (pixel[SWITCH_FACE].words_sent - sent_before), pixels - reverse_pixels);
     if (pixels - reverse_pixels != 8 * (pixel[SWITCH_FACE].words_sent - sent_before))
       fail($sformatf("face 2 took %0d pixels after %s, against %0d sent", pixels - reverse_pixels, where,
                      8 * (pixel[SWITCH_FACE].words_sent - sent_before)));
@@ -641,6 +707,33 @@ module crp_rate_switch_tb;
     if (live)
       reverse_live[from]++;
   endtask
+
+  // The hub reads RATE back to back from the last write on, and starts its
+  // frame as soon as a read shows the port open and no switch in progress. A
+  // reply can wait behind box packets, so the bound on the switch itself is
+  // checked by the run with the fixed wait.
+  localparam real POLL_LIMIT_NS = 10000.0;
+  int poll_reads = 0;
+  longint words_lost = 0;
+  longint words_duplicated = 0;
+
+  task automatic poll_open(string where, realtime since, bit select);
+    logic [31:0] rate;
+    do begin
+      command.read(SWITCH_FACE, REG_RATE, rate);
+      poll_reads++;
+    end while (!(rate[1] === 1'b1 && rate[2] === 1'b0) && $realtime < since + POLL_LIMIT_NS);
+    if (rate !== (32'h2 | select))
+      fail($sformatf("face 2 RATE reads 0x%0h %0.1f ns after the last write of %s, against 0x%0h", rate,
+                     $realtime - since, where, 32'h2 | select));
+  endtask
+
+  function automatic void count_words(longint sent_pixels, longint taken_pixels);
+    if (taken_pixels < sent_pixels)
+      words_lost += (sent_pixels - taken_pixels) / 8;
+    else
+      words_duplicated += (taken_pixels - sent_pixels) / 8;
+  endfunction
 
   task automatic reverse_sweep(bit from);
     string clock = from ? "pclk_lo" : "pclk_hi";
@@ -719,6 +812,7 @@ module crp_rate_switch_tb;
     crp_expected expected;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    poll_hub = $test$plusargs("hub=poll");
     rng = new(seed ^ 32'h5a17_c3e9);
     core_rst_n = 1'b0;
     cmd_tvalid = 1'b0;
@@ -746,7 +840,8 @@ module crp_rate_switch_tb;
     command = new(core, scoreboard, command_rng, core_period);
     drivers_on = 1'b1;
     cameras_on = 1'b1;
-    $display("rate switch of face %0d, seed %0d, pclk_lo %0.1f ns after pclk_hi", SWITCH_FACE, seed, LO_OFFSET_NS);
+    $display("rate switch of face %0d, seed %0d, pclk_lo %0.1f ns after pclk_hi, hub %s", SWITCH_FACE, seed,
+             LO_OFFSET_NS, poll_hub ? "polls RATE" : "waits 64 ns and 48 cycles");
 
     for (int f = 0; f < 4; f++) begin
       automatic int face = f;
@@ -776,6 +871,8 @@ module crp_rate_switch_tb;
       if (f != SWITCH_FACE)
         stream_on[f] = 1'b1;
     send_frame(SWITCH_FACE, make_scene(face_rng[SWITCH_FACE], 512, LINES, 3), 0, expected);
+    status_rules = poll_hub;
+    status_fall = $realtime;
 
     note("face 2 switches to pclk_lo in mid-frame");
     switch_in_frame(1, 0.45);
@@ -793,11 +890,17 @@ module crp_rate_switch_tb;
 
     note("face 2 switches to pclk_lo between frames and reverses RATE in mid-switch from there");
     command.write(SWITCH_FACE, REG_RATE, 1);
-    #(SWITCH_NS + 48 * core_period);
+    if (poll_hub)
+      poll_open("the switch to pclk_lo between frames", $realtime, 1);
+    else
+      #(SWITCH_NS + 48 * core_period);
     pixel[SWITCH_FACE].use_lo = 1'b1;
     command.read_check(SWITCH_FACE, REG_RATE, 32'h3);
     reverse_sweep(1);
     reverse_coverage();
+    if (status_rules)
+      check_quiet("ended");
+    status_rules = 1'b0;
 
     for (int f = 0; f < 4; f++)
       stream_on[f] = 1'b0;
@@ -832,6 +935,15 @@ module crp_rate_switch_tb;
     $display("FIGURE reverse_words sent %0d taken %0d", reverse_sent, reverse_taken);
     $display("FIGURE reverse_open_skips from pclk_hi %0d, from pclk_lo %0d", reverse_open_skips[0],
              reverse_open_skips[1]);
+    $display("FIGURE words_lost %0d duplicated %0d", words_lost, words_duplicated);
+    if (poll_hub) begin
+      $display("FIGURE open_skipped_pulses %0d", open_skipped);
+      $display("FIGURE poll_reads %0d", poll_reads);
+      $display("FIGURE status_rules settle %0d, quiet %0d, open %0d misses, shortest settle %0.3f ns", settle_misses,
+               quiet_misses, open_misses, shortest_settle);
+      if (open_skipped > 0)
+        fail($sformatf("%0d pix_clk pulses of face 2 were skipped after the port opened", open_skipped));
+    end
     for (int f = 0; f < 4; f++)
       $display("FIGURE boxes face %0d: %0d packets, %0d boxes checked", f, scoreboard.packets[f], scoreboard.boxes[f]);
     if (pulse_count == 0)
