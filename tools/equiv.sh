@@ -15,6 +15,30 @@ mkdir -p "$work/in"
 cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
+# Outputs that only the netlist drives, such as scan_out once the chains are stitched, leave both designs: the
+# reference drops them with --remove-port, and the netlist's copy turns each into a wire.
+remove=""
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+    remove="$remove --remove-port $port"
+done
+if [ -n "${EQUIV_REMOVE_PORTS:-}" ]; then
+    python3 - "$work/in/net.v" $EQUIV_REMOVE_PORTS <<'PY'
+import re
+import sys
+
+path = sys.argv[1]
+text = open(path).read()
+for port in sys.argv[2:]:
+    end = text.index(");")
+    header, count = re.subn(r",\s*" + re.escape(port) + r"\b", "", text[:end], count=1)
+    text, found = re.subn(r"^(\s*)output(\s+\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;", r"\1wire\2 " + port + ";",
+                          header + text[end:], count=1, flags=re.M)
+    if count != 1 or found != 1:
+        sys.exit(f"equiv.sh: no output port {port} in the netlist")
+open(path, "w").write(text)
+PY
+fi
+
 boxes=""
 clocks="'core_clk', 'pclk_hi', 'pclk_lo'"
 if [ "$level" = crp_top ]; then
@@ -25,7 +49,7 @@ libs=""
 for lib in $SYNTH_LIB_FILES; do
     libs="$libs --lib $lib"
 done
-gatesyn ref --top "$level" $libs $boxes --threads "$threads" \
+gatesyn ref --top "$level" $libs $boxes $remove --threads "$threads" \
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@" > "$work/ref.log" 2>&1
 
 # Where the RTL leaves a value open, the netlist may hold any value there.

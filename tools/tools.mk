@@ -38,4 +38,6 @@ SIM_VERSION := $(shell $(SIM_TOOL) --version 2>/dev/null)
 EQUIV_TOOL := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_COMMAND = tools/equiv.sh $(LEVEL) $(EQUIV_NETLIST) $(LEVEL_DIR)/stages $(LEVEL_DIR)/equiv $(THREADS) $(RTL_FILES)
+# Outputs that the netlist has and the RTL leaves undriven, such as the stitched scan outputs, are left out.
+EQUIV_REMOVE_PORTS ?=
+EQUIV_COMMAND = env EQUIV_REMOVE_PORTS='$(EQUIV_REMOVE_PORTS)' tools/equiv.sh $(LEVEL) $(EQUIV_NETLIST) $(LEVEL_DIR)/stages $(LEVEL_DIR)/equiv $(THREADS) $(RTL_FILES)
