@@ -19,6 +19,7 @@ include tests/tests.mk
 
 CI_STAGES := synth floorplan place final
 -include flow/flow.mk
+-include eco/eco.mk
 
 .PHONY: synth equiv floorplan place final early ci-flow clean
 
@@ -66,10 +67,18 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 # SIGN-OFF
-# Every level rebuilt from the committed files, signed off whole, with the project's own checks and the hand-off views.
-.PHONY: signoff
+# Every level rebuilt from the committed files, signed off whole, with the project's own checks and the hand-off views:
+# release 1.1, the face's ECO on release 1.0's layouts, unless RELEASE=1.0 asks for release 1.0 as it was signed off.
+RELEASE ?= 1.1
+.PHONY: signoff release-1.0
 signoff:
-	THREADS=$(THREADS) scripts/signoff.sh
+	THREADS=$(THREADS) RELEASE=$(RELEASE) scripts/signoff.sh
+
+# Release 1.0's layouts and hand-off views alone
+release-1.0:
+	$(MAKE) final equiv LEVEL=crp_face THREADS=$(THREADS)
+	$(MAKE) final equiv LEVEL=crp_top THREADS=$(THREADS)
+	$(MAKE) handoff THREADS=$(THREADS)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -64,6 +64,21 @@ check floorplan_refuses_bad_case make check-floorplan-bad
 check vt_share make vt-share
 check vt_share_refuses_bad_case make vt-share-bad
 check sim_rate_switch_face_netlist make sim-rate-switch RATE_FACE=netlist
+check sim_rate_poll_fails_on_release_1_0_rtl make sim-rate-poll-release-miss
+
+# ECO OF THE FACE
+# The routed face of release 1.0 changed by the ECO, proved equal to the changed RTL, and the hub that polls RATE
+# on the changed RTL and face netlist.
+check eco_face make eco-face eco-synth THREADS="$THREADS"
+check eco_equiv make eco-equiv THREADS="$THREADS"
+check eco_equiv_refuses_bad_netlist make eco-equiv-bad THREADS="$THREADS"
+check routed_checks_crp_face_eco scripts/routed_checks.sh crp_face_eco build/crp_face_eco/reports
+check eco_sim_rate_switch_rtl make eco-sim-rate-switch
+check eco_sim_rate_poll_rtl make eco-sim-rate-poll
+check eco_sim_rate_poll_face_netlist make eco-sim-rate-poll RATE_FACE=netlist
+check eco_sim_reset_x make eco-sim-reset-x
+check eco_sim_reset_x_refuses_reset_clear make eco-sim-reset-x-bad
+check eco_sim_scan_shift_face make eco-sim-scan-shift
 check sim_scan_shift_face make sim-scan-shift
 check sim_scan_shift_refuses_bad_chain make sim-scan-shift-bad
 check sim_scan_shift_top make sim-scan-shift-top

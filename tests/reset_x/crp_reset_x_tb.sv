@@ -173,9 +173,30 @@ module crp_reset_x_tb;
       end
     end
 
+  // RATE bit 2 of each face reads no switch from the first cycle after the
+  // face's core reset ends, since the mux settles on the reset select within
+  // the reset, until the first RATE write.
+  bit rate_written = 1'b0;
+  int status_misses = 0;
+  wire [3:0] face_reset_n = {dut.u_face3.core_reset_n, dut.u_face2.core_reset_n, dut.u_face1.core_reset_n,
+                             dut.u_face0.core_reset_n};
+  wire [3:0] face_switching = {dut.u_face3.u_clk_mux.switching, dut.u_face2.u_clk_mux.switching,
+                               dut.u_face1.u_clk_mux.switching, dut.u_face0.u_clk_mux.switching};
+
+  always @(negedge core_clk)
+    if (checking && !rate_written)
+      for (int f = 0; f < 4; f++)
+        if (face_reset_n[f] === 1'b1 && face_switching[f] !== 1'b0) begin
+          if (status_misses == 0)
+            fail($sformatf("face %0d RATE bit 2 is %b at %0.3f ns, after its core reset ended", f, face_switching[f],
+                           $realtime));
+          status_misses++;
+        end
+
   function automatic void summary();
     for (int n = 0; n < CONTROLS; n++)
       $display("CHECKED %-18s %0d samples, %0d unknown, high in %0d", names[n], samples, unknown[n], highs[n]);
+    $display("CHECKED RATE bit 2 after the core reset, %0d samples high", status_misses);
     $display("CHECKED from the release at %0.1f ns to %0.1f ns, box packets %0d %0d %0d %0d", RESET_MIN_NS, $realtime,
              scoreboard.packets[0], scoreboard.packets[1], scoreboard.packets[2], scoreboard.packets[3]);
     if (error_count == 0)
@@ -225,6 +246,7 @@ module crp_reset_x_tb;
 
     // Traffic, so that every flag also rises after the release
     command.read_check(TARGET_TOP, REG_ID, BLOCK_ID);
+    rate_written = 1'b1;
     for (int f = 0; f < 4; f++) begin
       command.write(f, REG_WIDTH, 0);
       command.write(f, REG_RATE, 0);
