@@ -106,6 +106,7 @@ release_1_1() {
   check sim_rate_switch_face_netlist make eco-sim-rate-switch RATE_FACE=netlist
   check sim_rate_poll_rtl make eco-sim-rate-poll
   check sim_rate_poll_face_netlist make eco-sim-rate-poll RATE_FACE=netlist
+  check sim_rate_poll_late_resolution make eco-sim-rate-poll SIM_ARGS=+meta_ns=3.0 ECO_SIMS_DIR=build/sims_eco_late
   check sim_rate_poll_fails_on_release_1_0_rtl make sim-rate-poll-release-miss
   check sim_rate_poll_fails_on_release_1_0_netlist make sim-rate-poll-release-miss RATE_FACE=netlist
   check sim_rate_switch_refuses_bad_reverse make sim-rate-switch-reverse-bad

@@ -290,6 +290,52 @@ module crp_rate_switch_tb;
   always @(probe_mux)
     mux_change = $realtime;
 
+`ifndef CRP_FACE_NETLIST
+  // LATE RESOLUTION
+  // With +meta_ns=D, an arm flop of face 2 whose edge comes less than
+  // META_WINDOW_NS after a change of the select holds its old value for D ns
+  // and only then takes the new one, as a flop that resolves late from
+  // metastability. The force comes before the flop's own update at the edge,
+  // which it then overrides. RTL only.
+  localparam real META_WINDOW_NS = 0.2;
+  real meta_ns = 0.0;
+  realtime select_time_last = -1.0e9;
+  int meta_events = 0;
+
+  always @(probe_select)
+    select_time_last = $realtime;
+
+  always @(posedge pclk_hi[SWITCH_FACE])
+    if (meta_ns > 0.0 && $realtime - select_time_last < META_WINDOW_NS) begin
+      automatic logic held = dut.u_face2.u_clk_mux.hi_arm;
+      automatic logic next = !dut.u_face2.u_clk_mux.select & !dut.u_face2.u_clk_mux.lo_arm &
+                             !dut.u_face2.u_clk_mux.lo_on;
+      if (next !== held) begin
+        meta_events++;
+        force dut.u_face2.u_clk_mux.hi_arm = held;
+        #(meta_ns);
+        force dut.u_face2.u_clk_mux.hi_arm = next;
+        #0.001;
+        release dut.u_face2.u_clk_mux.hi_arm;
+      end
+    end
+
+  always @(posedge pclk_lo[SWITCH_FACE])
+    if (meta_ns > 0.0 && $realtime - select_time_last < META_WINDOW_NS) begin
+      automatic logic held = dut.u_face2.u_clk_mux.lo_arm;
+      automatic logic next = dut.u_face2.u_clk_mux.select & !dut.u_face2.u_clk_mux.hi_arm &
+                             !dut.u_face2.u_clk_mux.hi_on;
+      if (next !== held) begin
+        meta_events++;
+        force dut.u_face2.u_clk_mux.lo_arm = held;
+        #(meta_ns);
+        force dut.u_face2.u_clk_mux.lo_arm = next;
+        #0.001;
+        release dut.u_face2.u_clk_mux.lo_arm;
+      end
+    end
+`endif
+
   // Skipped pix_clk pulses with the port already open
   realtime fall_time = 0.0;
   logic open_at_fall = 1'b0;
@@ -813,6 +859,9 @@ module crp_rate_switch_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     poll_hub = $test$plusargs("hub=poll");
+`ifndef CRP_FACE_NETLIST
+    void'($value$plusargs("meta_ns=%f", meta_ns));
+`endif
     rng = new(seed ^ 32'h5a17_c3e9);
     core_rst_n = 1'b0;
     cmd_tvalid = 1'b0;
@@ -939,6 +988,10 @@ module crp_rate_switch_tb;
     if (poll_hub) begin
       $display("FIGURE open_skipped_pulses %0d", open_skipped);
       $display("FIGURE poll_reads %0d", poll_reads);
+`ifndef CRP_FACE_NETLIST
+      if (meta_ns > 0.0)
+        $display("FIGURE late_resolution %0.2f ns at %0d arm flop edges", meta_ns, meta_events);
+`endif
       $display("FIGURE status_rules settle %0d, quiet %0d, open %0d misses, shortest settle %0.3f ns", settle_misses,
                quiet_misses, open_misses, shortest_settle);
       if (open_skipped > 0)
