@@ -18,6 +18,12 @@ crp_top_eco_settings = $(subst $(TOP_DIR),$(ECO_TOP_DIR),$(subst $(FACE_DIR),$(E
 
 .PHONY: eco eco-sources eco-synth eco-equiv eco-face eco-top
 
+# The project's checks run on the ECO build in a make of their own, which
+# names the ECO's folders as FACE_DIR and TOP_DIR. That make takes the ECO's
+# files as they stand and has none of the rules that build them, so that no
+# stage of release 1.0 runs there with the ECO's folders.
+ifeq ($(FACE_DIR),$(RELEASE_FACE_DIR))
+
 # SOURCES
 $(ECO_SRC)/.patched: $(ECO_PATCH) $(wildcard rtl/*.sv rtl/*.f tb/*.sv tb/*.f tb/macros/*.sv tests/rate_switch/*)
 	@mkdir -p $(ECO_SRC)
@@ -154,6 +160,8 @@ eco-equiv-bad: $(ECO_FACE_DIR)/6_final.v eco-synth
 
 eco: eco-face eco-top eco-equiv
 
+endif
+
 # SIMULATIONS ON THE CHANGED FACE
 # The rate-switch bench with the hub's fixed wait and with the hub that polls
 # RATE, on the changed RTL (RATE_FACE=rtl) and with the changed face's netlist
@@ -232,8 +240,13 @@ eco-pin-order: eco-top
 eco-vt-share: eco-face eco-top
 	$(MAKE) vt-share $(ECO_DIRS)
 
-eco-cell-counts: eco-face eco-top eco-synth
-	$(MAKE) cell-counts $(ECO_DIRS)
+# The ECO's layout starts from release 1.0's synthesis, whose counts the table
+# keeps.
+eco-cell-counts: eco-face eco-top
+	@mkdir -p $(ECO_TOP_DIR)/reports
+	@python3 scripts/cell_counts.py --face $(ECO_FACE_DIR)/6_final.def --top $(ECO_TOP_DIR)/6_final.def \
+	    --face-synth $(RELEASE_FACE_DIR)/synth_counts.txt --top-synth $(RELEASE_TOP_DIR)/synth_counts.txt \
+	    > $(ECO_TOP_DIR)/reports/cell_counts.rst; status=$$?; cat $(ECO_TOP_DIR)/reports/cell_counts.rst; exit $$status
 
 eco-floorplan: $(ECO_FACE_DIR)/6_final.def
 	env $(crp_face_eco_settings) DEF=$(ECO_FACE_DIR)/6_final.def $(CHECK_FLOORPLAN)

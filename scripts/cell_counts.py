@@ -5,12 +5,13 @@ import sys
 
 # ORIGINS
 # Cells that layout adds are told apart by the names that the flow gives them. Synthesized cells keep the netlist's
-# names, which start with an underscore or hold a hierarchy dot or a '$'.
+# names, which start with an underscore or hold a hierarchy dot or a '$', and so do the registers that an ECO adds.
 ADDED = [
     ("clock trees", re.compile(r"^clk(buf|load|mem|pad|trunk|tap)")),
     ("hold buffers", re.compile(r"^hold\d")),
     ("timing and electrical repair", re.compile(r"^(load_slew|rebuffer|max_length|max_cap|input|output|remap|split|wire|clone)\d")),
     ("lockup latches", re.compile(r"^scan_lockup_")),
+    ("gates of the functional ECO", re.compile(r"^eco_")),
 ]
 ROWS = ["synthesized, with scan flops"] + [name for name, _ in ADDED]
 
