@@ -65,6 +65,14 @@ check vt_share make vt-share
 check vt_share_refuses_bad_case make vt-share-bad
 check sim_rate_switch_face_netlist make sim-rate-switch RATE_FACE=netlist
 check sim_rate_poll_fails_on_release_1_0_rtl make sim-rate-poll-release-miss
+check sim_scan_shift_face make sim-scan-shift
+check sim_scan_shift_refuses_bad_chain make sim-scan-shift-bad
+check sim_scan_shift_top make sim-scan-shift-top
+check sim_scan_shift_top_refuses_bad_chain make sim-scan-shift-top-bad
+check flat_timing_refuses_bad_case make flat-timing-bad
+check clock_figures_refuse_bad_case make clock-figures-bad
+check handoff_sdc_refuses_bad_ports make handoff-sdc-bad THREADS="$THREADS"
+check pin_order_refuses_bad_list make pin-order-bad THREADS="$THREADS"
 
 # ECO OF THE FACE
 # The routed face of release 1.0 changed by the ECO, proved equal to the changed RTL, and the hub that polls RATE
@@ -79,14 +87,6 @@ check eco_sim_rate_poll_face_netlist make eco-sim-rate-poll RATE_FACE=netlist
 check eco_sim_reset_x make eco-sim-reset-x
 check eco_sim_reset_x_refuses_reset_clear make eco-sim-reset-x-bad
 check eco_sim_scan_shift_face make eco-sim-scan-shift
-check sim_scan_shift_face make sim-scan-shift
-check sim_scan_shift_refuses_bad_chain make sim-scan-shift-bad
-check sim_scan_shift_top make sim-scan-shift-top
-check sim_scan_shift_top_refuses_bad_chain make sim-scan-shift-top-bad
-check flat_timing_refuses_bad_case make flat-timing-bad
-check clock_figures_refuse_bad_case make clock-figures-bad
-check handoff_sdc_refuses_bad_ports make handoff-sdc-bad THREADS="$THREADS"
-check pin_order_refuses_bad_list make pin-order-bad THREADS="$THREADS"
 
 for level in $LEVELS; do
   wait "${function_pid[$level]}"
