@@ -243,9 +243,9 @@ connect $alone_cell C [[$hi_arm_match findITerm Y] getNet]
 set alone [add_net eco_alone]
 connect $alone_cell Y $alone
 
-# Settle count: in core reset 3 with the branch alone and 0 without, after
-# it cleared at a restart and whenever the branch is not alone, else counting
-# up to 3 and holding there.
+# Settle count: in core reset, 3 with the branch alone and 0 without. Out of
+# reset it clears at a restart and whenever the branch is not alone, and else
+# counts up to 3 and holds there.
 #   count 0 next = alone & (reset | restart_n & (!count 0 | count 1))
 #   count 1 next = alone & (reset | restart_n & (count 0 | count 1))
 # The restart comes from the register decoder far to the north. A buffer
