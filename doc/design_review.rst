@@ -168,3 +168,77 @@ register file gave no error in 160 random runs. The ten reads taken while
      - None needed. Starting on the cycle the last beat leaves would remove
        the idle cycle but would put ``box_tready`` on the packet choice.
      - bench runs ``test=workload`` and ``test=drops``
+
+Rate switch ECO
+---------------
+
+The change of release 1.1 to the camera clock mux (``eco/rate_switch.patch``)
+was reviewed before its layout by a reviewer who had no part in it and had the
+requirements, the plan's Rate switch and Resets sections and the patch. The
+review worked mode changes through cycle by cycle and ran them in a unit bench
+of the mux and a face bench of its own, outside the project: a reversal
+finding each of the seven reachable states of the four enables in eight phase
+steps of each camera period (about 60,000 trials with a drifting ``pclk_lo``),
+a reversal before any camera edge and one at a camera edge, three alternating
+writes and writes in consecutive cycles, a RATE write with the current
+select, a core reset and a pixel reset of the minimum length in a switch, a
+read or write in the first cycle after each reset, a random start, and a
+model of late metastable resolution. It reasoned scan mode and an incoherent
+sample of the four bits. No serious fault was found. The shortest time from
+an enable change to the fall of bit 2 was 2.837 ns and the longest switch
+23.05 ns. The patch was changed for RS-1 before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RS-1
+     - The settle count was cleared in core reset, so after every core reset
+       RATE bit 2 read 1 for three cycles with no switch in progress, against
+       the register's reset value of 0. A read through the command port comes
+       too late to see it, but the face's register bus does.
+     - minor
+     - In core reset the count takes 3 with the branch alone and 0 without.
+       A reset lasts about 144 core cycles and a switch at most 23 ns, so bit
+       2 reads 0 from the first cycle after the reset.
+     - ``make eco-sim-reset-x`` reads ``switching`` of every face from the
+       first cycle after its reset, and ``make eco-sim-reset-x-bad`` fails on
+       the count cleared in reset
+   * - RS-2
+     - The comment claimed that every counted sample follows the select
+       change. The first two can precede the camera edges that take the new
+       select, so a branch whose arm flop resolves from metastability more
+       than about 2.1 ns after its edge can change after bit 2 fell. The
+       review's model failed at resolution times up to 2.5 ns and passed up
+       to 2.0 ns.
+     - minor
+     - The comment and the plan (Rate switch) give the real margin. The case
+       needs two RATE writes in consecutive cycles of the face's register
+       bus. Through the command port two writes to a face are at least 9 core
+       cycles (6.38 ns) apart, and a resolution of 2 ns lies far outside any
+       flop's time constant, so the count stays at four samples.
+     - the polling run with ``+meta_ns=3.0`` (``make eco-sim-rate-poll
+       SIM_ARGS=+meta_ns=3.0``), in which every arm flop of face 2 that takes
+       a select changed less than 0.2 ns before its edge resolves 3 ns late,
+       passes with 41 such edges
+   * - RS-3
+     - Outside the review's inputs: the crossing of the two arm flops into
+       the core clock, which are also the first stages of the select's
+       synchronizers.
+     - none
+     - The crossing entry of the ECO's sign-off lists all four enables, and
+       the constraints bound every path between the camera clocks and the
+       core clock by clock, which takes in the new paths.
+     - sign-off of ``crp_face_eco`` (crossings, constrained, slack)
+   * - RS-4
+     - Outside the review's inputs: scan of the six new flops.
+     - none
+     - The two settle count flops join chain 1 between two flops of the core
+       clock. The four synchronizer flops stay off the chains, as the
+       other synchronizer flops do.
+     - ``make eco-sim-scan-shift`` and ``make eco-sim-scan-shift-top``

@@ -608,3 +608,30 @@ M7 for top signals, M9 for top supply) and the eight chains.
 ``make check-floorplan-bad`` shows that it refuses a faulty case
 (``tests/cases/floorplan_bad``) and a face under the utilization window
 (``tests/cases/floorplan_low_util``).
+
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 changes the routed face of release 1.0 in place
+(``eco/face_eco.tcl``, ``make eco-face``), and keeps every other part of both
+layouts. The stage reads ``build/crp_face/6_final.odb`` and writes the changed
+face, with its extraction, GDS, views and picture, to ``build/crp_face_eco/``.
+It finds the cells that the change joins from the registers and their nets:
+the status cell of the on flops, the select, the restart flop and the core
+reset's net nearest the status cell. Each new cell starts on the cell it
+extends, the synchronizer flops beside the mux's own at the face's southwest
+corner and the count beside the status cell, 77 um further north, where the
+placer had put the status logic. Fill around each start point is taken out
+until three times the new cells' area is free, every start cell is held in
+place while the new cells are legalized, and the gaps are filled again. Only
+the nets that gained or lost a pin lose their wires, and the incremental
+global route and the detailed router take them again.
+
+The restart comes from the register decoder at the north end of the face,
+about 190 um away. A buffer beside its flop drives that wire, so that the
+flop's own paths into the ingest keep their load.
+
+The top on the changed face (``make eco-top``, ``build/crp_top_eco/``) is the
+routed top of release 1.0 as it is. Its GDS is merged with the changed face's,
+its extraction and views read the changed face's LEF and Liberty, and its port
+references are timed again on them.

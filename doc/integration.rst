@@ -393,24 +393,26 @@ A RATE write (face register 0x00, bit 0 at 0 for ``pclk_hi`` and 1 for
 ``pclk_lo``) whose select differs from the current one switches the face's mux
 at once. From the write the port accepts no word, the frame in progress is
 discarded and the words in the FIFO are dropped. The switch completes within
-64 ns of the write reaching the face (``doc/plan.rst``, Rate switch). The hub
-changes the rate between frames in four steps.
+64 ns of the write reaching the face (``doc/plan.rst``, Rate switch). With
+release 1.1 the hub changes the rate between frames in four steps.
 
 #. It ends the frame and holds ``pixN_valid`` low for about 30 ns, so that the
    FIFO drains before the write. Words still in the FIFO at the write belong
    to the discarded frame.
 #. It writes RATE with the new select.
-#. It sends nothing to that face for 64 ns and 48 core cycles after the write.
-   The same wait applies after every RATE write, a write that reverses a
-   switch in progress included (``doc/verification.rst``, Rate switch and
-   Known weaknesses).
-#. It starts the next frame with a SOL word on the new clock.
+#. It reads RATE until a read shows bit 1 (port open) at 1 and bit 2 (switch
+   in progress) at 0. The same holds after a write that reverses a switch in
+   progress.
+#. It starts the next frame with a SOL word on the new clock, at once.
 
-A hub must not start on RATE bit 1 (port open) alone. After a reversing write
-the port can open a few nanoseconds before ``pix_clk`` skips one pulse, and a
-word sent then can be lost. A RATE write with the current select and the port
-open changes nothing, and a RATE write while the port is closed opens it,
-after a switch if the select differs (``doc/plan.rst``).
+Release 1.0 needs a fixed wait in place of step 3. There the hub sends
+nothing to the face for 64 ns and 48 core cycles after every RATE write, a
+reversing write included, and must not start on the RATE bits alone. After a
+reversing write the port of release 1.0 can open a few nanoseconds before
+``pix_clk`` skips one pulse (``doc/verification.rst``, Known weaknesses). A
+RATE write with the current select and the port open changes nothing, and a
+RATE write while the port is closed opens it, after a switch if the select
+differs (``doc/plan.rst``).
 
 The rate-switch bench (``doc/verification.rst``, Rate switch) runs face 2
 through the switches while faces 0, 1 and 3 stream 64-line frames of 512

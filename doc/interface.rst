@@ -429,7 +429,38 @@ Targets 0 to 3 address faces 0 to 3.
 
 Counters are 32 bits and wrap. WIDTH and CLASSIFY are sampled at each frame
 start, so a write during a frame takes effect at the next frame. A RATE write
-follows the design plan, section Rate switch. The FIFO can't fill at the
+follows the design plan, section Rate switch. RATE bits 2 and 1 read as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit 2, bit 1
+     - state
+     - the hub
+   * - 0, 0
+     - port closed and no switch: after a reset until the first RATE write,
+       and for at least one cycle between the end of a switch and the port
+       opening, longer while the FIFO drains
+     - waits
+   * - 1, 0
+     - switch in progress
+     - waits
+   * - 1, 1
+     - read in the cycle after a RATE write with a new select, before the port
+       closes
+     - waits
+   * - 0, 1
+     - port open, the mux on the selected clock alone
+     - may send at once
+
+Bit 2 falls at least three core cycles (2.128 ns) after the last change of
+any of the mux's four branch enables, no enable changes from then until the
+next RATE write with a new select, and bit 1 rises at least one core cycle
+after bit 2 falls (design plan, Rate switch). This holds from release 1.1. With
+release 1.0 a reversing write could open the port before ``pix_clk`` skipped a
+pulse, so the hub waits 64 ns and 48 core cycles after every RATE write
+(``doc/integration.rst``, Rate switch). The FIFO can't fill at the
 specified clocks, since the core reads 4 pairs of a word in 2.84 ns against
 3.2 ns a word at ``pclk_hi``. If it does fill, the word is dropped, OVERRUNS is
 incremented and the frame in progress is discarded.

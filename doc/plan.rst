@@ -469,6 +469,30 @@ and a branch is enabled only after both synchronizer flops of the other branch
 have been seen low on the new branch's clock. A select that reverses in the
 middle of a switch therefore can't enable both.
 
+The core sees the four branch enables (``hi_arm``, ``hi_on``, ``lo_arm`` and
+``lo_on``) through a 2-flop synchronizer. The switch ends once four samples in
+a row, counted from the cycle after the RATE write, show the selected branch
+alone, with both of its enables high and both of the other's low. An arm flop
+that has fallen while its branch is still on therefore keeps the switch open.
+The RATE status bits follow these rules.
+
+- Bit 2 (switch in progress) falls at least three core cycles (2.128 ns)
+  after the last change of any branch enable.
+- No branch enable changes from the fall of bit 2 until the next RATE write
+  with a new select.
+- Bit 1 (port open) rises only at a core edge ahead of which bit 2 was low,
+  at least one core cycle after bit 2 fell, and only with the FIFO empty.
+- In core reset the count follows the branch as it stands. A reset lasts far
+  longer than a switch, so bit 2 reads 0 from the first cycle after it.
+
+A hub may therefore send its first word as soon as a RATE read shows bit 1 at
+1 and bit 2 at 0. Two RATE writes in consecutive cycles of the register bus
+would leave an arm flop about 2 ns to resolve from metastability, against 3.2
+and 6.4 ns that the mux's own synchronizers allow. Through the command port
+two writes to a face are at least 9 core cycles apart, which leaves more than
+a ``pclk_hi`` period. These rules hold from release 1.1. Release 1.0 ended the
+switch on the two on flops alone (``doc/verification.rst``, Known weaknesses).
+
 A RATE write equal to the current select, with the port open, changes nothing.
 A RATE write while the port is closed opens it, after a switch if the select
 differs.

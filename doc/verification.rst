@@ -278,6 +278,17 @@ top, or outside the functional modes.
      - The tile grids and the event queue that feed the item pipeline are
        reset, so its seven stages empty within seven cycles of any reset,
        and every reset lasts at least 144 core cycles.
+   * - ``crp_clk_mux.sv:74`` of the ECO (face, release 1.1), ``alone``
+       stuck at 1 in ``!alone`` of the status
+     - The count is cleared whenever the branch is not alone, so the mutant
+       differs only in the cycle in which the select has just changed and the
+       count still stands at 3. In that cycle ``rate_change`` closes the
+       port whatever the status, so only a RATE read that the face's
+       registers take in that very cycle could see bit 2 low. The command
+       decoder carries out one request at a time, and in the polling run,
+       whose hub reads RATE back to back after each write, a probe in a copy
+       of the bench found 9 cycles at the fewest from a change of the select
+       to a read taken by face 2's registers, over 2,109 reads.
    * - ``crp_hist_grid.sv:164`` (face), grid 3's preload select with
        ``zero_start`` of stage 5
      - ``zero_start`` depends only on the line, and the line index changes
@@ -307,13 +318,17 @@ start in all ten runs and found no difference in 68,362 starts of grid 3.
 Known weaknesses
 ----------------
 
-- A RATE write that reverses a switch can find the old branch enabled but no
-  longer armed. The status then clears and the port opens a few nanoseconds
-  before ``pix_clk`` skips one pulse, and the status is set again for a few
-  cycles. No word is lost while the hub keeps its wait of 64 ns and 48 core
-  cycles after every RATE write, but a hub that starts on RATE bit 1 alone can
-  lose one. The rate-switch bench counts these points (``FIGURE
-  reverse_open_skips``).
+- Release 1.0 fails the rate-switch run with a polling hub (``make
+  sim-rate-poll``, Rate switch with a polling hub below), on the RTL and on
+  the face netlist. A RATE write that reverses a switch can find the old
+  branch enabled but no longer armed. The status then clears and the port
+  opens a few nanoseconds before ``pix_clk`` skips one pulse, and the status
+  is set again for a few cycles. No word is lost while the hub keeps its wait
+  of 64 ns and 48 core cycles after every RATE write, but a hub that starts on
+  the RATE bits alone can lose one. The rate-switch bench counts these points
+  (``FIGURE reverse_open_skips``). Release 1.1 mends it by the face's ECO, and
+  the run stays in as a listed miss of release 1.0 (``make
+  sim-rate-poll-release-miss`` passes only while release 1.0 fails it).
 
 Not covered here
 ----------------
@@ -534,6 +549,41 @@ whole ``pclk_lo`` period (6.4 ns) later, whatever the select does in between.
 The mutant only ends a switch to ``pclk_lo`` one period sooner (a gap of
 10.4 ns against 16.8 ns in mid-frame), and no check bounds a switch from below.
 
+Rate switch with a polling hub
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-rate-poll`` runs the same bench with ``+hub=poll``. After each
+switch in mid-frame, the switch between frames and the second write of every
+reversed point, the hub reads RATE back to back and sends its first word as
+soon as a read shows bit 1 at 1 and bit 2 at 0, with no fixed wait. The
+reversed points sweep every phase step of both camera clocks in both
+directions, as above, while faces 0, 1 and 3 stream. The run adds these checks
+to those of the fixed wait.
+
+- No ``pix_clk`` pulse goes missing while the port is open (``FIGURE
+  open_skipped_pulses``).
+- PIXELS grows by exactly eight times the words sent after every switch and
+  point, and words lost and duplicated are counted (``FIGURE words_lost``).
+- The RATE status bits keep to the rules of the plan (Rate switch), checked
+  on ``u_clk_mux.switching`` (in a netlist, the settled term of the ECO, or on
+  release 1.0 the status formed from the synchronizer's flops) and on the port
+  flop: bit 2 falls at least three core cycles after the last change of a
+  branch enable, no enable changes from then until bit 2 rises again, and bit
+  1 rises only at a core edge ahead of which bit 2 was low, a core cycle or
+  more after it fell (``FIGURE status_rules``).
+
+A reply can wait behind box packets, so the poll has no time limit of its own
+below 10 us. The bound of 64 ns on the switch itself is checked by the run with
+the fixed wait.
+
+On release 1.0 (RTL and face netlist) the run fails with 107 pulses skipped
+after the port opened, all from ``pclk_lo``, 502 falls of bit 2 sooner than
+three core cycles after an enable changed (the shortest 0.031 ns) and 107
+enable changes after bit 2 fell. No word was lost, because the poll's reply
+comes back after the skipped pulse. These lines are in ``runs/eco-01.rst``.
+The changed RTL and the face netlist of the ECO pass it with none of these
+(``make eco-sim-rate-poll``, with ``RATE_FACE=netlist`` for the netlist).
+
 Reset
 ~~~~~
 
@@ -544,6 +594,12 @@ then released. From the release on, the bench samples ``cmd_tready``,
 unknown bit. A read, register writes and one 64x64 frame on each face make
 every flag rise at least once, except ``box_tlast``, which is checked for the
 level it holds. The run covers 2,693 core cycles with no unknown sample.
+Until the first RATE write it also reads ``u_clk_mux.switching`` of every face
+from the first cycle after that face's core reset ends, which must be 0.
+``tests/cases/eco_settle_reset_clear.patch`` clears the settle count of the
+ECO in core reset whatever the branch, which sets RATE bit 2 for three cycles
+after the reset, and ``make eco-sim-reset-x-bad`` passes only when the run
+fails on it.
 
 Scan shift
 ~~~~~~~~~~

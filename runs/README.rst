@@ -6,7 +6,9 @@ whole sign-off run on face-10 in :doc:`signoff-face-10`, the top's whole
 sign-off runs on top-22 to top-28 in :doc:`top-22`, the flat timing of top-28
 in :doc:`flat-28`, the clean rebuild and sign-off of both levels on face-11
 and top-32 in :doc:`signoff-1`, the extraction of record in :doc:`top-33`, and
-the clean rebuild and sign-off on face-11 and top-33 in :doc:`signoff-2`.
+the clean rebuild and sign-off on face-11 and top-33 in :doc:`signoff-2`, the
+face's functional ECO of release 1.1 (face-12) in :doc:`eco-01`, and the clean
+rebuild and sign-off of release 1.1 in :doc:`signoff-3`.
 
 Each row is one layout of a level at the slow corner (SS), with the scan
 flops, lockup latches and clock gates in. A placed row is timed with placement
@@ -497,6 +499,17 @@ over the core.
      - 0
      - 176,247
      - 81.8%
+   * - face-12 (:doc:`eco-01`)
+     - crp_face
+     - face-11 changed by the functional ECO of release 1.1: 21 cells added,
+       none moved, 31 nets routed again, on the extraction of record
+     - +40.0
+     - 0
+     - +9.4
+     - not read
+     - 0
+     - 24,430
+     - 62.6%
 
 face-02, top-06 and top-18 were tried and dropped. At top-07 and top-08 the report
 gives 0.0 ps, which is lockup latches borrowing time at their D pins (see

@@ -14,6 +14,21 @@ crp_face,setup_slack_ns,0.034492
 crp_face,synth_cells,41694
 crp_face,timed_endpoints,69717
 crp_face,wire_length_um,371830
+crp_face_eco,bench_cycles,56771
+crp_face_eco,bench_px_per_cycle,2
+crp_face_eco,cell_area_um2,7411.7
+crp_face_eco,core_area_um2,39032.6
+crp_face_eco,die_area_um2,39978.8
+crp_face_eco,excepted_endpoints,184
+crp_face_eco,exceptions,13
+crp_face_eco,hold_slack_ns,0.012818
+crp_face_eco,max_delays_ns,0.7092
+crp_face_eco,period_ns,0.7092
+crp_face_eco,power_mw,98.7521
+crp_face_eco,setup_slack_ns,0.035041
+crp_face_eco,synth_cells,41589
+crp_face_eco,timed_endpoints,69741
+crp_face_eco,wire_length_um,372389
 crp_top,bench_cycles,56771
 crp_top,bench_px_per_cycle,2
 crp_top,cell_area_um2,8985.64
@@ -29,3 +44,18 @@ crp_top,setup_slack_ns,0.016051
 crp_top,synth_cells,41044
 crp_top,timed_endpoints,71870
 crp_top,wire_length_um,637257
+crp_top_eco,bench_cycles,56771
+crp_top_eco,bench_px_per_cycle,2
+crp_top_eco,cell_area_um2,8985.64
+crp_top_eco,core_area_um2,215338
+crp_top_eco,die_area_um2,217401
+crp_top_eco,excepted_endpoints,214
+crp_top_eco,exceptions,16
+crp_top_eco,hold_slack_ns,0.011386
+crp_top_eco,max_delays_ns,2.1276
+crp_top_eco,period_ns,0.7092
+crp_top_eco,power_mw,501.532
+crp_top_eco,setup_slack_ns,0.016051
+crp_top_eco,synth_cells,41044
+crp_top_eco,timed_endpoints,71870
+crp_top_eco,wire_length_um,637257
