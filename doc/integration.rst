@@ -417,43 +417,64 @@ differs (``doc/plan.rst``).
 The rate-switch bench (``doc/verification.rst``, Rate switch) runs face 2
 through the switches while faces 0, 1 and 3 stream 64-line frames of 512
 pixels at 2.5 Gpix/s. Face 2 switches in mid-frame of such a frame in each
-direction, then goes through the reversed points. The table gives its figures
-on the RTL (``make sim-rate-switch``) and with the face's final netlist in
-face 2's place (``make sim-rate-switch RATE_FACE=netlist``), from the
-``make signoff`` run at b5e9cfc (``runs/signoff-2.rst``). A box counts as equal when
-the packet that holds it matches the reference model's beat for beat.
+direction, then goes through the reversed points. It runs with the hub's fixed
+wait after each RATE write and with a hub that polls RATE and starts at once.
+The table gives release 1.0's figures from the ``make signoff`` run at b5e9cfc
+(``runs/signoff-2.rst``) and release 1.1's from the run at 7ed9ecf
+(``runs/signoff-3.rst``). Each run gave the same figures on the RTL and with
+the face's final netlist in face 2's place (``RATE_FACE=netlist``). A box
+counts as equal when the packet that holds it matches the reference model's
+beat for beat.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - RTL
-     - face netlist
+     - release 1.0, fixed wait
+     - release 1.1, fixed wait
+     - release 1.1, polling hub
    * - shortest ``pix_clk`` pulse of face 2, high and low
+     - 1.600 ns, 1.600 ns
      - 1.600 ns, 1.600 ns
      - 1.600 ns, 1.600 ns
    * - longest gap of ``pix_clk`` inside a switch in mid-frame
      - 16.8 ns
      - 16.8 ns
+     - 16.8 ns
    * - words sent and taken after the switches in mid-frame
+     - 8,192 and 8,192
      - 8,192 and 8,192
      - 8,192 and 8,192
    * - reversed points, from ``pclk_hi`` and from ``pclk_lo``
      - 220 and 209
-     - 220 and 209
+     - 254 and 238
+     - 255 and 233
    * - words sent and taken in the reversed points
      - 13,728 and 13,728
-     - 13,728 and 13,728
+     - 15,744 and 15,744
+     - 15,616 and 15,616
    * - longest time to a clear status, from the second and from the first
        write of a reversed switch
      - 19.1 ns and 35.5 ns
-     - 19.1 ns and 35.5 ns
-   * - box packets and boxes of the other faces equal to the model
-     - face 0: 17 and 17, face 1: 17 and 17, face 3: 17 and 19
-     - face 0: 17 and 17, face 1: 17 and 17, face 3: 17 and 19
+     - 21.3 ns and 41.1 ns
+     - 21.3 ns and 41.1 ns
+   * - ``pix_clk`` pulses skipped with the port open
+     - 109, all from ``pclk_lo``
+     - 0
+     - 0
+   * - words lost and duplicated
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
    * - box packets and boxes of face 2 equal to the model
      - 432 and 3
-     - 432 and 3
+     - 495 and 3
+     - 491 and 3
+
+Release 1.0 fails the run with the polling hub (``runs/eco-01.rst``): 107
+pulses skipped after the port opened and 107 enable changes after RATE bit 2
+fell, on the RTL and the netlist alike. Its figures above come from the fixed
+wait, with which it loses no word.
 
 The netlist run uses the kit's cell models without delays. It shows that the
 routed gates keep the mux's function, polarity and order of enables, but not a

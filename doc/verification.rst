@@ -483,14 +483,17 @@ netlist.
      - 18
      - 0, 1
 
-A second write that finds the old branch enabled but no longer armed (0100 or
-0001) clears the status at once, and the port opens. The old branch's on flop
-then drops for one period, so ``pix_clk`` skips one pulse with the port open,
-and the status is set again for a few cycles. The bench counts these points.
-No word is lost, because the hub sends nothing for 64 ns and 48 core cycles
-after a RATE write. The port opens a few nanoseconds before the skipped edge,
-so a hub must keep to that wait after a reversed write and not start on RATE
-bit 1 alone.
+In release 1.0, a second write that finds the old branch enabled but no
+longer armed (0100 or 0001) clears the status at once, and the port opens. The
+old branch's on flop then drops for one period, so ``pix_clk`` skips one pulse
+with the port open, and the status is set again for a few cycles. The bench
+counts these points. No word is lost, because the hub sends nothing for 64 ns
+and 48 core cycles after a RATE write. The port opens a few nanoseconds before
+the skipped edge, so a hub of release 1.0 must keep to that wait after a
+reversed write and not start on the RATE bits alone. In release 1.1 the status
+stays set until the old branch's flops are both back on, and the bench counts
+no such point. The tables of this section give release 1.0's figures, and those of
+release 1.1 are in ``doc/integration.rst`` (Rate switch).
 
 At the end FRAMES, DISCARDS, ERRORS, OVERRUNS, PACKETS_N and DROPS_N of every
 face are read, and PIXELS of faces 0, 1 and 3 must equal eight times their

@@ -165,7 +165,7 @@ eco-equiv-bad: $(ECO_FACE_DIR)/6_final.v eco-synth
 	    $(ECO_EQUIV_BAD)/work $(THREADS) $(call json_files,$(ECO_FACE_JSON)) > $(ECO_EQUIV_BAD)/equiv.log 2>&1; then \
 	    echo "the equivalence check passed the bad netlist"; exit 1; \
 	fi
-	@grep -h "Verdict" $(ECO_EQUIV_BAD)/work/eqcheck.log
+	@grep -h "Verdict" $(ECO_EQUIV_BAD)/equiv.log
 
 eco: eco-face eco-top eco-equiv
 

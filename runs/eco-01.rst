@@ -87,12 +87,11 @@ routed face reads as face-11's: setup +40.0 ps at SS, hold +9.4 ps at FF.
 
 The first netlist of the ECO named a net and a cell ``eco_alone``, which the
 sign-off's netlist reader refused, so the ECO's nets are named ``eco_net_*``.
-The equivalence check first ended NOT-EQUIVALENT on ``scan_out[0]``, which only
-the netlist drives; with the scan outputs left out (``tools/README.rst``,
-Equivalence) it proved the ECO netlist equal to the changed RTL::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
-  (not paired one to one), assuming inputs held at constants: scan_en=0, scan_mode=0
+The equivalence check first failed on ``scan_out[0]``, which only the netlist
+drives. With the scan outputs left out of both designs (``tools/README.rst``,
+Equivalence) it proved the ECO netlist equal to the changed RTL, with
+``scan_en`` and ``scan_mode`` held at 0, and it refuses the netlist with one
+input of the settled term on the wrong count bit (``make eco-equiv-bad``).
 
 The face's sign-off
 -------------------
