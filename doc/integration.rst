@@ -376,7 +376,7 @@ as follows.
 - All resets may be asserted together. The bench starts every run that way,
   holding them from time zero for 102.4 ns, and then writes WIDTH, CLASSIFY
   and RATE of each face and waits 64 ns and 48 core cycles before the first
-  SOL (``doc/verification.rst``, Stimulus). ``test=core_reset`` also asserts
+  SOL (``doc/verification.rst``, Stimulus), as a hub of release 1.0 must. ``test=core_reset`` also asserts
   all resets together in mid-traffic.
 - After any reset a face's pixel port stays closed until its RATE register is
   written, even where the camera already runs on ``pclk_hi``, because the reset
@@ -784,13 +784,18 @@ Open items and known weaknesses
 gives the sign-off state of each level. The following stand in
 ``doc/verification.rst``.
 
-- A RATE write that reverses a switch can find the old branch enabled but no
-  longer armed. The status then clears and the port opens a few nanoseconds
-  before ``pix_clk`` skips one pulse, and the status is set again for a few
-  cycles. No word is lost while the hub keeps its wait of 64 ns and 48 core
-  cycles after every RATE write, but a hub that starts on RATE bit 1 alone can
-  lose one. The rate-switch bench counts these points (``FIGURE
-  reverse_open_skips``).
+- Release 1.0 only: a RATE write that reverses a switch can find the old
+  branch enabled but no longer armed. The status then clears and the port
+  opens a few nanoseconds before ``pix_clk`` skips one pulse, and the status is
+  set again for a few cycles. No word is lost while the hub keeps its wait of
+  64 ns and 48 core cycles after every RATE write, but a hub that starts on the
+  RATE bits alone can lose one. The rate-switch bench counts these points
+  (``FIGURE reverse_open_skips``). Release 1.1 mends it by the face's ECO.
+- Release 1.1: in the changed mux, two RATE writes in consecutive cycles of a
+  face's register bus would leave a branch's arm flop about 2 ns to resolve
+  from metastability before the status clears. Through the command port two
+  writes to a face are at least 9 core cycles apart (``doc/design_review.rst``,
+  RS-2).
 - DR-1 (at most 9 cycles from a pair's FIFO read to its vote) needs the face's
   inner signals and is covered by an RTL assertion on every pair, not by the
   port-level bench.
