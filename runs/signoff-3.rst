@@ -145,5 +145,6 @@ Not run
 
 - ``signoff run --release`` was not run on this build. Release 1.0 had it
   on its build (:doc:`signoff-2`).
-- CI was not run beside this run. It runs on the landing of this record.
+- CI was not run beside this run. It ran after it, at a67c172 from a clone
+  of its own and an empty build, and passed 40 of 40 in 1,478 s.
 
