@@ -3,10 +3,12 @@ module crp_clk_mux (
   input  logic pclk_hi,
   input  logic pclk_lo,
   input  logic core_clk,
+  input  logic rst_n,           // core_clk domain, synchronous
   input  logic scan_mode,
   input  logic scan_en,
 
   input  logic select,          // core_clk domain, 0 pclk_hi, 1 pclk_lo
+  input  logic restart,         // core_clk domain, the select has just changed
   output logic switching,       // core_clk domain, the selected branch is not yet alone
   output logic pix_clk
 );
@@ -30,16 +32,46 @@ module crp_clk_mux (
   end
 
   // BRANCH STATUS
+  // Both flops of each branch are reported. A branch whose arm flop has fallen
+  // while its on flop is still high will stop at its next edge, so the selected
+  // branch runs alone only with both of its flops high and both of the other's
+  // low.
   logic hi_seen;
   logic lo_seen;
+  logic hi_arm_seen;
+  logic lo_arm_seen;
+  logic alone;
 
-  crp_sync #(.WIDTH(2)) u_status_sync (
+  crp_sync #(.WIDTH(4)) u_status_sync (
     .clk (core_clk),
-    .d   ({lo_on, hi_on}),
-    .q   ({lo_seen, hi_seen})
+    .d   ({lo_arm, hi_arm, lo_on, hi_on}),
+    .q   ({lo_arm_seen, hi_arm_seen, lo_seen, hi_seen})
   );
 
-  assign switching = select ? (hi_seen | !lo_seen) : (lo_seen | !hi_seen);
+  assign alone = select ? (lo_arm_seen & lo_seen & !hi_arm_seen & !hi_seen) :
+                          (hi_arm_seen & hi_seen & !lo_arm_seen & !lo_seen);
+
+  // SETTLE COUNT
+  // After a restart the switch ends only once four samples in a row have
+  // shown the selected branch alone. The last two are taken over 1.4 ns after
+  // the select changed, later than any camera edge that took the old select, so
+  // a branch that is still to change is seen unless its flop takes over 2 ns
+  // to resolve, and a sample that caught both flops of a branch changing can't
+  // end the switch. A core reset lasts far longer than any switch, so the count
+  // takes the branch's state as it stands in reset, and RATE reads no switch
+  // from the first cycle after it.
+  logic [1:0] settle_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      settle_count <= alone ? 2'd3 : 2'd0;
+    else if (restart || !alone)
+      settle_count <= 2'd0;
+    else if (settle_count != 2'd3)
+      settle_count <= settle_count + 2'd1;
+  end
+
+  assign switching = !alone | (settle_count != 2'd3);
 
   // CLOCK CELLS
   logic gated_hi;

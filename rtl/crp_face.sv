@@ -37,14 +37,18 @@ module crp_face
   logic pix_clk;
   logic rate_select;
   logic switching;
+  logic core_reset_n;
+  logic rate_change;
 
   crp_clk_mux u_clk_mux (
     .pclk_hi   (pclk_hi),
     .pclk_lo   (pclk_lo),
     .core_clk  (core_clk),
+    .rst_n     (core_reset_n),
     .scan_mode (scan_mode),
     .scan_en   (scan_en),
     .select    (rate_select),
+    .restart   (rate_change),
     .switching (switching),
     .pix_clk   (pix_clk)
   );
@@ -52,7 +56,6 @@ module crp_face
   // RESETS
   // A core reset also resets the pixel side, and the core side of the FIFO
   // follows the pixel side's own reset in both directions.
-  logic core_reset_n;
   logic core_gate_n;
   logic pix_reset_n;
   logic pix_reset_seen_n;
@@ -79,7 +82,6 @@ module crp_face
 
   // REGISTERS
   logic        rate_write;
-  logic        rate_change;
   logic [7:0]  width;
   logic [23:0] classify;
   logic        port_open;

@@ -252,14 +252,19 @@ module crp_rate_switch_tb;
   // MUX STATE
   // The select, the arm and on flops and the status of face 2, for the reversed
   // switch. The netlist keeps only the QN pins of these flops, and its status is
-  // formed from the synchronizer's outputs as in the RTL.
+  // formed from the synchronizer's outputs and the settle count as in the RTL.
 `ifdef CRP_FACE_NETLIST
   wire probe_select = !dut.u_face2.\u_regs.rate_select$_DFFE_PP_ .QN;
   wire [3:0] probe_mux = ~{dut.u_face2.\u_clk_mux.hi_arm$_DFF_P_ .QN, dut.u_face2.\u_clk_mux.hi_on$_DFF_P_ .QN,
                            dut.u_face2.\u_clk_mux.lo_arm$_DFF_P_ .QN, dut.u_face2.\u_clk_mux.lo_on$_DFF_P_ .QN};
-  wire probe_hi_seen = !dut.u_face2.\u_clk_mux.u_status_sync.q[0]$_DFF_P_ .QN;
-  wire probe_lo_seen = !dut.u_face2.\u_clk_mux.u_status_sync.q[1]$_DFF_P_ .QN;
-  wire probe_switching = probe_select ? (probe_hi_seen | !probe_lo_seen) : (probe_lo_seen | !probe_hi_seen);
+  wire [3:0] probe_seen = ~{dut.u_face2.\u_clk_mux.u_status_sync.q[3]$_DFF_P_ .QN,   // lo_arm
+                            dut.u_face2.\u_clk_mux.u_status_sync.q[2]$_DFF_P_ .QN,   // hi_arm
+                            dut.u_face2.\u_clk_mux.u_status_sync.q[1]$_DFF_P_ .QN,   // lo_on
+                            dut.u_face2.\u_clk_mux.u_status_sync.q[0]$_DFF_P_ .QN};  // hi_on
+  wire [1:0] probe_count = ~{dut.u_face2.\u_clk_mux.settle_count[1]$_DFFE_PP_ .QN,
+                             dut.u_face2.\u_clk_mux.settle_count[0]$_DFFE_PP_ .QN};
+  wire probe_alone = probe_select ? (probe_seen == 4'b1010) : (probe_seen == 4'b0101);
+  wire probe_switching = !probe_alone | (probe_count != 2'd3);
   wire probe_open = !dut.u_face2.\u_ingest.port_open$_DFFE_PP_ .QN;
 `else
   wire probe_select = dut.u_face2.rate_select;
