@@ -14,6 +14,7 @@ module crp_sram_256x128 (
   logic [127:0] write_data_q;
   logic         read_q;
   logic [127:0] macro_data;
+  logic         macro_clk;
 
   // MACRO INPUTS
   always_ff @(posedge clk) begin
@@ -24,8 +25,20 @@ module crp_sram_256x128 (
     read_q <= request_q & !write_q;
   end
 
+  // MACRO CLOCK
+  // The macro's clock pin draws its internal power on every edge, whatever
+  // ce_in does, so the macro is clocked only in the cycles of a request. The
+  // test enable is tied low here and joined to scan_en in layout.
+  crp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (request_q),
+    .scan_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
+  // MACRO
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (request_q),
     .we_in   (write_q),
     .addr_in (address_q),

@@ -1,6 +1,7 @@
 rtl/crp_pkg.sv
 rtl/crp_sync.sv
 rtl/crp_reset_sync.sv
+rtl/crp_clock_gate.sv
 rtl/crp_sram_256x64.sv
 rtl/crp_sram_128x64.sv
 rtl/crp_clock_mux.sv
