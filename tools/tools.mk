@@ -41,3 +41,8 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 # Outputs that the netlist has and the RTL leaves undriven, such as the stitched scan outputs, are left out.
 EQUIV_REMOVE_PORTS ?=
 EQUIV_COMMAND = env EQUIV_REMOVE_PORTS='$(EQUIV_REMOVE_PORTS)' tools/equiv.sh $(LEVEL) $(EQUIV_NETLIST) $(LEVEL_DIR)/stages $(LEVEL_DIR)/equiv $(THREADS) $(RTL_FILES)
+
+# The last netlist of the flow against the RTL: $(call equiv_final_command,NETLIST,WORK). Its stitched scan outputs
+# have no counterpart in the RTL and leave both designs.
+equiv_final_command = env EQUIV_REMOVE_PORTS=scan_out tools/equiv.sh $(LEVEL) $(1) $(LEVEL_DIR)/stages $(2) $(THREADS) \
+    $(RTL_FILES)
