@@ -19,7 +19,7 @@ include tests/tests.mk
 
 CI_STAGES := synth floorplan place final
 -include flow/flow.mk
--include eco/eco.mk
+-include scripts/power.mk
 
 .PHONY: synth equiv floorplan place final early ci-flow clean
 
@@ -38,6 +38,27 @@ equiv: synth
 	$(STAGE) $(LEVEL_DIR)/.stamps/equiv -k "$(EQUIV_VERSION) $(SYNTH_VERSION)" \
 	    $(addprefix -i ,$(RTL_FILES) $(EQUIV_NETLIST) tools/equiv.sh tools/tools.mk) -- $(EQUIV_COMMAND)
 
+# EQUIVALENCE OF THE ROUTED NETLIST
+# The routed netlist holds the scan chains, lockup latches and memory clock gates that layout put in or resized.
+equiv-final: final
+	$(STAGE) $(LEVEL_DIR)/.stamps/equiv_final -k "$(EQUIV_VERSION) $(SYNTH_VERSION)" \
+	    $(addprefix -i ,$(RTL_FILES) $(LEVEL_DIR)/6_final.v tools/equiv.sh tools/tools.mk) -- \
+	    $(call equiv_final_command,$(LEVEL_DIR)/6_final.v,$(LEVEL_DIR)/equiv_final)
+
+# The bad case clocks one memory of the routed face straight from core_clk, past its gate, and passes only when the
+# check refuses it.
+UNGATED_MEMORY := tests/cases/ungated_memory.txt
+
+equiv-final-bad:
+	$(MAKE) final LEVEL=crp_face THREADS=$(THREADS)
+	@mkdir -p $(FACE_DIR)/equiv_bad
+	python3 scripts/ungate_memory.py $(FACE_DIR)/6_final.v "$$(cat $(UNGATED_MEMORY))" $(FACE_DIR)/equiv_bad/ungated.v
+	@if $(call equiv_final_command,$(FACE_DIR)/equiv_bad/ungated.v,$(FACE_DIR)/equiv_bad/work) \
+	    > $(FACE_DIR)/equiv_bad/equiv.log 2>&1; then echo "equivalence passed a memory clocked past its gate"; exit 1; fi
+	@grep -m1 -o 'Verdict: [A-Z-]*' $(FACE_DIR)/equiv_bad/equiv.log
+
+.PHONY: equiv-final equiv-final-bad
+
 # LAYOUT
 floorplan: synth
 	$(MAKE) flow-floorplan LEVEL=$(LEVEL) THREADS=$(THREADS)
@@ -55,7 +76,7 @@ early_input = $(firstword $(wildcard $(BUILD)/$(1)/$(PLACED_DEF_NAME)) $(BUILD)/
 
 early:
 	@status=0; \
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(call early_input,$(level)) || status=1;) \
+	$(foreach level,$(LEVELS),signoff run signoff/$(level)_1_2.toml --early $(call early_input,$(level)) || status=1;) \
 	exit $$status
 
 # CI FLOW
@@ -66,19 +87,60 @@ ci-flow:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
-# SIGN-OFF
-# Every level rebuilt from the committed files, signed off whole, with the project's own checks and the hand-off views:
-# release 1.1, the face's ECO on release 1.0's layouts, unless RELEASE=1.0 asks for release 1.0 as it was signed off.
-RELEASE ?= 1.1
-.PHONY: signoff release-1.0
-signoff:
-	THREADS=$(THREADS) RELEASE=$(RELEASE) scripts/signoff.sh
+# RELEASES
+# Releases 1.0 and 1.1 are rebuilt from their own commits, each exported to a folder of its own under the build folder,
+# by the make of that tree.
+RELEASE_1.0_COMMIT := fa9a58f0492bc69860ad8efae7e4961f0b21c867
+RELEASE_1.1_COMMIT := 5f59969817cd097c655fb44f16c6534844f6b375
+release_dir = $(BUILD)/release-$(1)
+# $(call release_make,VERSION,MAKE ARGUMENTS) exports the release where needed, then runs its make with the arguments
+release_make = THREADS=$(THREADS) scripts/release.sh \
+    $(or $(RELEASE_$(1)_COMMIT),$(error no commit is listed for release $(1))) $(call release_dir,$(1)) $(2)
 
-# Release 1.0's layouts and hand-off views alone
+.PHONY: release-1.0 release-1.1
+
 release-1.0:
-	$(MAKE) final equiv LEVEL=crp_face THREADS=$(THREADS)
-	$(MAKE) final equiv LEVEL=crp_top THREADS=$(THREADS)
-	$(MAKE) handoff THREADS=$(THREADS)
+	$(call release_make,1.0,final equiv LEVEL=crp_face)
+	$(call release_make,1.0,final equiv LEVEL=crp_top)
+	$(call release_make,1.0,handoff)
+
+# Release 1.0's layouts, then the face's ECO on them and the top around the changed face, with the views of both
+release-1.1:
+	$(call release_make,1.1,final equiv LEVEL=crp_face)
+	$(call release_make,1.1,final equiv LEVEL=crp_top)
+	$(call release_make,1.1,eco eco-handoff)
+
+# SIGN-OFF
+# Every level rebuilt from the committed files, signed off whole, with the project's own checks and the hand-off views.
+# RELEASE=1.0 and RELEASE=1.1 run the make signoff of that release's own tree.
+RELEASE ?= 1.2
+.PHONY: signoff
+signoff:
+ifeq ($(RELEASE),1.2)
+	THREADS=$(THREADS) scripts/signoff.sh
+else
+	$(call release_make,$(RELEASE),signoff RELEASE=$(RELEASE))
+endif
+
+# CELL COUNTS
+# Release 1.2 holds the repair and hold buffers of crp_top alone to 10,500, half of release 1.1's 21,147. The
+# cell-counts target of the flow passes the limit to its script through the environment.
+cell-counts: export TOP_REPAIR_MAX := 10500
+
+# The bad case holds the same layouts to a far tighter limit, and passes only when the gate refuses them.
+CELL_COUNTS_BAD_LIMIT := tests/cases/top_repair_tight.txt
+
+cell-counts-bad: $(FACE_DIR)/6_final.def $(TOP_DIR)/6_final.def $(FACE_DIR)/synth_counts.txt $(TOP_DIR)/synth_counts.txt \
+    $(CELL_COUNTS_BAD_LIMIT)
+	@mkdir -p $(BUILD)/pnr
+	@if python3 scripts/cell_counts.py --face $(FACE_DIR)/6_final.def --top $(TOP_DIR)/6_final.def \
+	    --face-synth $(FACE_DIR)/synth_counts.txt --top-synth $(TOP_DIR)/synth_counts.txt \
+	    --top-repair-max "$$(cat $(CELL_COUNTS_BAD_LIMIT))" > $(BUILD)/pnr/cell_counts_bad.log 2>&1; then \
+	    echo "cell_counts passed the bad case"; exit 1; \
+	fi
+	@grep -E '^MISS cell_counts' $(BUILD)/pnr/cell_counts_bad.log
+
+.PHONY: cell-counts-bad
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

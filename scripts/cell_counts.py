@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -8,7 +9,7 @@ import sys
 # names, which start with an underscore or hold a hierarchy dot or a '$', and so do the registers that an ECO adds.
 ADDED = [
     ("clock trees", re.compile(r"^clk(buf|load|mem|pad|trunk|tap)")),
-    ("hold buffers", re.compile(r"^hold\d")),
+    ("hold buffers", re.compile(r"^hold(\d|_record_)")),
     ("timing and electrical repair", re.compile(r"^(load_slew|rebuffer|max_length|max_cap|input|output|remap|split|wire|clone)\d")),
     ("lockup latches", re.compile(r"^scan_lockup_")),
     ("gates of the functional ECO", re.compile(r"^eco_")),
@@ -68,6 +69,8 @@ def main():
     parser.add_argument("--face-synth", required=True, help="the face's synthesis counts")
     parser.add_argument("--top-synth", required=True, help="the top's synthesis counts")
     parser.add_argument("--faces", type=int, default=4)
+    parser.add_argument("--top-repair-max", type=int, default=os.environ.get("TOP_REPAIR_MAX"),
+                        help="most repair and hold buffer cells in crp_top alone (default: $TOP_REPAIR_MAX)")
     args = parser.parse_args()
 
     face = count(args.face, {"crp_face"})
@@ -96,6 +99,16 @@ def main():
         print(f"   * - {cells[0]}")
         for cell in cells[1:]:
             print(f"     - {cell}")
+
+    # TOP REPAIR GATE
+    # The result goes to stderr, so that the table stays fit for the documents.
+    if args.top_repair_max is not None:
+        repair = top["timing and electrical repair"] + top["hold buffers"]
+        result = "PASS" if repair <= args.top_repair_max else "MISS"
+        print(f"{result} cell_counts: crp_top alone holds {repair:,} repair and hold buffer cells, limit {args.top_repair_max:,}",
+              file=sys.stderr)
+        if result == "MISS":
+            return 1
     return 0
 
 

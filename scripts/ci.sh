@@ -36,7 +36,7 @@ check() {
 # RTL freeze on.
 declare -A function_pid
 for level in $LEVELS; do
-  signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage \
+  signoff run "signoff/${level}_1_2.toml" --only lock,design,bench,mutants,coverage \
       --out "build/signoff/ci_$level" -j "$THREADS" > "$log_dir/signoff_function_$level.log" 2>&1 &
   function_pid[$level]=$!
 done
@@ -45,9 +45,11 @@ check model_selftest scripts/model_selftest.sh
 check sim_rate_switch_rtl make sim-rate-switch
 check sim_rate_switch_refuses_bad_mux make sim-rate-switch-bad
 check sim_rate_switch_refuses_bad_reverse make sim-rate-switch-reverse-bad
+check sim_rate_poll_rtl make sim-rate-poll
 check bench_refuses_bad_rtl make bench-bad
 check sim_reset_x make sim-reset-x
 check sim_reset_x_refuses_bad_reset make sim-reset-x-bad
+check sim_reset_x_refuses_reset_clear make sim-reset-x-settle-bad
 
 # FLOW AT FULL SIZE
 check flow make ci-flow THREADS="$THREADS"
@@ -59,12 +61,17 @@ done
 for level in $LEVELS; do
   check "routed_checks_$level" scripts/routed_checks.sh "$level"
 done
+for level in $LEVELS; do
+  check "equiv_final_$level" make equiv-final LEVEL="$level" THREADS="$THREADS"
+done
+check equiv_final_refuses_ungated_memory make equiv-final-bad THREADS="$THREADS"
 check routed_checks_refuse_bad_case sh -c '! scripts/routed_checks.sh crp_face tests/cases/routed_bad'
 check floorplan_refuses_bad_case make check-floorplan-bad
 check vt_share make vt-share
 check vt_share_refuses_bad_case make vt-share-bad
+check cell_counts_refuse_bad_case make cell-counts-bad
 check sim_rate_switch_face_netlist make sim-rate-switch RATE_FACE=netlist
-check sim_rate_poll_fails_on_release_1_0_rtl make sim-rate-poll-release-miss
+check sim_rate_poll_face_netlist make sim-rate-poll RATE_FACE=netlist
 check sim_scan_shift_face make sim-scan-shift
 check sim_scan_shift_refuses_bad_chain make sim-scan-shift-bad
 check sim_scan_shift_top make sim-scan-shift-top
@@ -73,20 +80,6 @@ check flat_timing_refuses_bad_case make flat-timing-bad
 check clock_figures_refuse_bad_case make clock-figures-bad
 check handoff_sdc_refuses_bad_ports make handoff-sdc-bad THREADS="$THREADS"
 check pin_order_refuses_bad_list make pin-order-bad THREADS="$THREADS"
-
-# ECO OF THE FACE
-# The routed face of release 1.0 changed by the ECO, proved equal to the changed RTL, and the hub that polls RATE
-# on the changed RTL and face netlist.
-check eco_face make eco-face eco-synth THREADS="$THREADS"
-check eco_equiv make eco-equiv THREADS="$THREADS"
-check eco_equiv_refuses_bad_netlist make eco-equiv-bad THREADS="$THREADS"
-check routed_checks_crp_face_eco scripts/routed_checks.sh crp_face_eco build/crp_face_eco/reports
-check eco_sim_rate_switch_rtl make eco-sim-rate-switch
-check eco_sim_rate_poll_rtl make eco-sim-rate-poll
-check eco_sim_rate_poll_face_netlist make eco-sim-rate-poll RATE_FACE=netlist
-check eco_sim_reset_x make eco-sim-reset-x
-check eco_sim_reset_x_refuses_reset_clear make eco-sim-reset-x-bad
-check eco_sim_scan_shift_face make eco-sim-scan-shift
 
 for level in $LEVELS; do
   wait "${function_pid[$level]}"

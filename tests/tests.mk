@@ -57,10 +57,13 @@ sim-rate-switch-reverse-bad: $(VT_MODELS)
 # HUB THAT POLLS RATE
 # The rate-switch bench with +hub=poll: the hub sends its first word as soon as a RATE read shows the port open
 # and no switch in progress, with no fixed wait, and the bench holds the status to the rules of doc/interface.rst
-# (Rate switch). Release 1.0 fails it, which doc/verification.rst lists. The miss target passes only while the
-# run fails there on pix_clk pulses skipped after the port opened.
+# (Rate switch). Release 1.0 fails it, which doc/verification.rst lists. The miss target runs this bench on release
+# 1.0's RTL, taken from the export of its commit, and passes only while the run fails there on pix_clk pulses skipped
+# after the port opened.
 RATE_POLL_DIR = $(SIMS_DIR)/rate_poll_$(RATE_FACE)
 RATE_POLL_MISS := 'pix_clk pulses of face 2 were skipped after the port opened'
+RATE_MISS_DIR = $(SIMS_DIR)/rate_poll_release_miss
+RATE_MISS_TREE = $(call release_dir,1.0)
 
 .PHONY: sim-rate-poll sim-rate-poll-release-miss
 
@@ -71,10 +74,12 @@ sim-rate-poll: $(VT_MODELS)
 	    tests/verdict.sh $$? $(RATE_POLL_DIR)/sim.log
 
 sim-rate-poll-release-miss: $(VT_MODELS)
-	@mkdir -p $(RATE_POLL_DIR)_miss
-	$(call sim_list,$(RATE_POLL_DIR)_miss/files.f,tests/rate_switch/face_$(RATE_FACE).f tests/rate_switch/top.f,tests/rate_switch/bench.f)
-	$(call sim_run,$(RATE_POLL_DIR)_miss/files.f,crp_rate_switch_tb,$(RATE_FLAGS) +hub=poll $(SIM_ARGS)) \
-	    > $(RATE_POLL_DIR)_miss/sim.log 2>&1; tests/verdict.sh $$? $(RATE_POLL_DIR)_miss/sim.log $(RATE_POLL_MISS)
+	@$(call release_make,1.0)
+	@mkdir -p $(RATE_MISS_DIR)
+	$(call sim_list,$(RATE_MISS_DIR)/files.f,$(RATE_MISS_TREE)/rtl/crp_face.f $(RATE_MISS_TREE)/tests/rate_switch/top.f,\
+	    tests/rate_switch/bench.f,s|^rtl/|$(RATE_MISS_TREE)/rtl/|)
+	$(call sim_run,$(RATE_MISS_DIR)/files.f,crp_rate_switch_tb,+hub=poll $(SIM_ARGS)) > $(RATE_MISS_DIR)/sim.log 2>&1; \
+	    tests/verdict.sh $$? $(RATE_MISS_DIR)/sim.log $(RATE_POLL_MISS)
 
 # FOUR-STATE RESET
 RESET_DIR := $(SIMS_DIR)/reset_x
@@ -93,6 +98,23 @@ sim-reset-x-bad: $(VT_MODELS)
 	$(call sim_list,$(RESET_DIR)_bad/files.f,rtl/crp_top.f,tests/reset_x/bench.f,s|^rtl/crp_box_out.sv$$|$(RESET_DIR)_bad/crp_box_out.sv|)
 	$(call sim_run,$(RESET_DIR)_bad/files.f,crp_reset_x_tb, $(SIM_ARGS)) > $(RESET_DIR)_bad/sim.log 2>&1; \
 	    tests/verdict.sh $$? $(RESET_DIR)_bad/sim.log 'box_tvalid is'
+
+# The settle count of the rate switch cleared in core reset, with no regard to the branch, must fail the run on RATE
+# bit 2 just after the reset.
+RESET_SETTLE_DIR := $(SIMS_DIR)/reset_x_settle_bad
+RESET_SETTLE_PATCH := tests/cases/eco_settle_reset_clear.patch
+
+.PHONY: sim-reset-x-settle-bad
+sims-bad: sim-reset-x-settle-bad
+
+sim-reset-x-settle-bad: $(VT_MODELS)
+	@mkdir -p $(RESET_SETTLE_DIR)
+	cp rtl/crp_clk_mux.sv $(RESET_SETTLE_DIR)/crp_clk_mux.sv
+	patch -s $(RESET_SETTLE_DIR)/crp_clk_mux.sv $(RESET_SETTLE_PATCH)
+	$(call sim_list,$(RESET_SETTLE_DIR)/files.f,rtl/crp_top.f,\
+	    tests/reset_x/bench.f,s|^rtl/crp_clk_mux.sv$$|$(RESET_SETTLE_DIR)/crp_clk_mux.sv|)
+	$(call sim_run,$(RESET_SETTLE_DIR)/files.f,crp_reset_x_tb, $(SIM_ARGS)) > $(RESET_SETTLE_DIR)/sim.log 2>&1; \
+	    tests/verdict.sh $$? $(RESET_SETTLE_DIR)/sim.log 'RATE bit 2 is'
 
 # SCAN SHIFT
 # The face's netlist after routing, with the chains that layout stitched

@@ -1,18 +1,18 @@
 include = "signoff/crp_top.limits.toml"
-design = "designs/crp_top_eco.json"
+design = "designs/crp_top.json"
 patience = 4
 
 [files]
 synth = "build/crp_top/synth.v"
-def = "build/crp_top_eco/6_final.def"
-gds = "build/crp_top_eco/6_final.gds"
+def = "build/crp_top/6_final.def"
+gds = "build/crp_top/6_final.gds"
 
 [[macro]]
 name = "crp_face"
-lef = "build/crp_face_eco/crp_face.lef"
-gds = "build/crp_face_eco/6_final.gds"
-lib = { slow = "build/crp_face_eco/crp_face_SS.lib", typical = "build/crp_face_eco/crp_face_TT.lib", fast = "build/crp_face_eco/crp_face_FF.lib" }
-report = "build/signoff/crp_face_eco/report.json"
+lef = "build/crp_face/crp_face.lef"
+gds = "build/crp_face/6_final.gds"
+lib = { slow = "build/crp_face/crp_face_SS.lib", typical = "build/crp_face/crp_face_TT.lib", fast = "build/crp_face/crp_face_FF.lib" }
+report = "build/signoff/crp_face_1_2/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -72,24 +72,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain leaves a face or passes between clock trees or from rising to falling edges"
 
-# FROZEN LAYOUT
-# The top keeps release 1.0's layout (top-33) whole and takes the changed
-# face's views.
-[frozen]
-start = "build/crp_top/6_final.def"
-keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "the top's own cells, wires, pins and outline stay as released, and only the faces inside them change"
-
-# ECO TARGETS
+# POWER, 5% under release 1.1's 501.5 mW at the same workload, period and corner
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+figure = "power_mw"
+max = 476.0

@@ -1,11 +1,11 @@
 include = "signoff/crp_face.limits.toml"
-design = "designs/crp_face_eco.json"
+design = "designs/crp_face.json"
 patience = 3
 
 [files]
-synth = "build/crp_face_eco/synth.v"
-def = "build/crp_face_eco/6_final.def"
-gds = "build/crp_face_eco/6_final.gds"
+synth = "build/crp_face/synth.v"
+def = "build/crp_face/6_final.def"
+gds = "build/crp_face/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -118,36 +118,3 @@ reason = "no face register has bits 31:24, so those write-data bits are unread"
 [[retimed]]
 registers = ["u_gradient.boundary*"]
 reason = "synthesis folds constant and shared bits of the boundary compare registers, and the equivalence check proves the netlist equal to the RTL"
-
-# FROZEN LAYOUT
-# The ECO starts from the routed face of release 1.0 (face-11) and changes
-# only the logic of the switch status.
-[frozen]
-start = "build/crp_face/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_clk_mux.u_status_sync.stage[2]*", "u_clk_mux.u_status_sync.stage[3]*", "u_clk_mux.u_status_sync.q[2]*",
-    "u_clk_mux.u_status_sync.q[3]*", "u_clk_mux.settle_count*"]
-reason = "the six flops that the ECO adds, the status synchronizers of the arm flops and the settle count, join the clock leaves of the flops beside them"
-
-# ECO TARGETS
-# The ECO adds 21 cells and moves, removes and resizes none. It changes the
-# pins of 31 nets, and the router may take up a few neighbours again.
-[[goal]]
-figure = "cells_added"
-max = 21
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
