@@ -17,13 +17,21 @@ proc driver_of {net} {
 # The tree builder balances the memories apart from the registers, and it
 # treats the scan side of the pixel root mux as a gate whose tree must come
 # early, which sent the core tree north to the mux and back. Both are taken
-# off the clock nets and joined again once the trees stand.
+# off the clock nets and joined again once the trees stand. Every memory is
+# clocked through a gate of its own, which is taken off at its CLK pin.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set pin [$inst findITerm clk]
-  lappend memory_clocks $pin
-  $pin disconnect
+  set gate [driver_of [$pin getNet]]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName] is clocked by [$gate getName], not by a clock gate of its own"
+  }
+  if {[llength [[$pin getNet] getITerms]] != 2} {
+    error "the clock gate [$gate getName] drives more than [$inst getName]"
+  }
+  lappend memory_clocks $pin [$gate findITerm CLK]
+  [$gate findITerm CLK] disconnect
 }
 set scan_root [[$block findInst u_clk_mux.u_root_mux] findITerm A1]
 set core_net [$scan_root getNet]
@@ -47,10 +55,13 @@ clock_tree_synthesis -clk_nets [list [$core_net getName] [$pixel_net getName]] \
 $scan_root connect $core_net
 
 # MEMORY CLOCKS
-# A memory takes a copy of the buffer that drives the leaf nearest its clock
-# pin, fed from the same net, so it is clocked one stage ahead of the
-# registers around it. Its input hold then needs few buffers, and the setup
-# slack that this costs at its inputs is over 300 ps.
+# A memory's clock gate is fed from the net that feeds the buffer of the leaf
+# nearest its clock pin, and stands beside that pin, so the memory is clocked
+# about one stage ahead of the registers around it. Its input hold then needs
+# few buffers, and the setup slack that this costs at its inputs is over 300 ps.
+# The RTL's x1 gate takes about 200 ps at SS to drive the macro's clock pin, so
+# it is swapped for the x8 SLVT gate (about 30 ps).
+set gate_cell [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} { continue }
@@ -62,7 +73,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach pin $memory_clocks {
+foreach {pin gate_clock} $memory_clocks {
   set memory [$pin getInst]
   lassign [$pin getAvgXY] found x y
   set nearest ""
@@ -75,19 +86,14 @@ foreach pin $memory_clocks {
       set nearest $leaf
     }
   }
-  set feed [[$nearest findITerm A] getNet]
-  set parent [driver_of $feed]
-  set name clkmem_[regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} [$memory getName]] _]
-  set copy [odb::dbInst_create $block [$parent getMaster] $name]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect [[$parent findITerm A] getNet]
-  [$copy findITerm Y] connect $net
-  $pin connect $net
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  puts [format "%s on a copy of %s, leaf %s %.1f um away" [$memory getName] [$parent getName] \
-          [$nearest getName] [ord::dbu_to_microns $best]]
+  set parent [driver_of [[$nearest findITerm A] getNet]]
+  set gate [$gate_clock getInst]
+  if {![$gate swapMaster $gate_cell]} { error "[$gate getName] can't take [$gate_cell getName]" }
+  $gate_clock connect [[$parent findITerm A] getNet]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "%s on %s, fed from the input of %s, leaf %s %.1f um away" [$memory getName] [$gate getName] \
+          [$parent getName] [$nearest getName] [ord::dbu_to_microns $best]]
 }
 global_connect
 detailed_placement

@@ -35,7 +35,10 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(P
     $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(ram).lef)
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# Stages from the clock tree on repair setup and hold at the slow and the fast corner together.
+# Stages from the clock tree on repair setup and hold at the slow and the fast corner together. The face keeps 5 ps of
+# hold in hand: with 10 ps the register-bus inputs took a sixth hold buffer, which left them 2 ps short of setup at
+# sign-off on face-13, and hold still came out over 10 ps on the extraction of record. The top's routing stage keeps
+# 20 ps, for the difference between the router's extraction and the extraction of record.
 REPAIR_SETTINGS := CORNERS='SS FF' HOLD_MARGIN=10
 
 # Run a stage script: $(call run_stage,LEVEL,SCRIPT,LOG,MORE SETTINGS,OUTPUTS).
@@ -64,7 +67,7 @@ define run_extract
 endef
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
 
-STAGE_SOURCES := flow/setup.tcl /opt/signoff/sdc.tcl scripts/stage.sh $(TOOL_HOOKS)/routing.tcl
+STAGE_SOURCES := flow/setup.tcl /opt/signoff/sdc.tcl scripts/stage.sh $(TOOL_HOOKS)/routing.tcl $(TOOL_HOOKS)/repair.tcl
 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan_util.tcl
 SCAN_SCRIPTS := flow/setup.tcl flow/scan_trace.tcl
@@ -77,7 +80,7 @@ $(FACE_DIR)/2_pdn.odb: flow/face_pdn.tcl $(FACE_DIR)/1_scan.odb
 	$(call run_stage,crp_face,$<,2_pdn)
 
 $(FACE_DIR)/4_cts.odb: flow/face_cts.tcl $(FACE_DIR)/3_place.odb $(call level_sdc,crp_face)
-	$(call run_stage,crp_face,$<,4_cts,$(REPAIR_SETTINGS) CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 CTS_SETUP_MARGIN=10)
+	$(call run_stage,crp_face,$<,4_cts,$(REPAIR_SETTINGS) HOLD_MARGIN=5 CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 CTS_SETUP_MARGIN=10)
 
 # The views come from the routed face and its extracted parasitics.
 $(FACE_DIR)/crp_face_%.lib: flow/abstract.tcl $(FACE_DIR)/6_final.odb $(FACE_DIR)/6_final.spef \
@@ -109,7 +112,7 @@ $(TOP_DIR)/reports/eco_ports_%.sdc: scripts/port_reference.tcl $(TOP_DIR)/5_rout
 $(TOP_DIR)/5_1_eco.odb: flow/top_eco.tcl flow/ports.tcl $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(call level_sdc,crp_top) $(ECO_PORTS) \
     $(ECO_PORTS_MIN)
 	$(call run_stage,crp_top,$<,5_1_eco,$(REPAIR_SETTINGS) ECO_SETUP_TARGET=35 ECO_BUFFER_DELAY=12 ECO_PORTS='$(ECO_PORTS)' \
-	    ECO_PORTS_MIN='$(ECO_PORTS_MIN)' ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=15)
+	    ECO_PORTS_MIN='$(ECO_PORTS_MIN)' ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=15 ECO_RECORD_HOLD_MARGIN=3)
 
 # The routed top's report counts its port budgets as the ECO stage does. The hand-off constraints of either level
 # take their port delays from the same sessions of one corner.
@@ -170,7 +173,7 @@ $(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.o
 	$$(call run_stage,$(1),$$<,report_$$*,MODE=$$* MODE_SDC=$$(call mode_sdc,$(1),$$*))
 
 $(BUILD)/$(1)/5_route.odb: flow/$(if $(filter crp_top,$(1)),top_,)route.tcl $(BUILD)/$(1)/4_cts.odb $(call level_sdc,$(1))
-	$$(call run_stage,$(1),$$<,5_route,$(REPAIR_SETTINGS) ROUTE_SETUP_MARGIN=5)
+	$$(call run_stage,$(1),$$<,5_route,$(REPAIR_SETTINGS) ROUTE_SETUP_MARGIN=5 HOLD_MARGIN=$(if $(filter crp_top,$(1)),20,5))
 
 $(BUILD)/$(1)/6_final.odb: flow/final.tcl $(BUILD)/$(1)/$(if $(filter crp_top,$(1)),5_1_eco,5_route).odb
 	$$(call run_stage,$(1),$$<,6_final,$(if $(filter crp_top,$(1)),ROUTED_STAGE=5_1_eco),$$@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v)

@@ -49,9 +49,9 @@ buffer_ports -inputs -outputs
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_R/H
 estimate_parasitics -placement
-# Long nets at the top cross the north strip and the east column. Cut to
-# 150 um they take repeaters that the slew limits alone do not ask for.
-repair_design -max_wire_length 150
+source $::env(TOOL_HOOKS)/repair.tcl
+repair_to_limits
+repair_design
 
 # TIMING REPAIR
 # The margin is kept for the clock tree, whose skew the ideal clocks here do not see.

@@ -32,9 +32,11 @@ detailed_route -output_drc $level_dir/reports/route_drc.rpt
 
 # REPAIR ON EXTRACTED WIRES
 # The global routes read some scan-input hold paths up to 13 ps better than
-# extraction does, so hold is repaired once more on the routed wires.
+# extraction does, so hold is repaired once more on the routed wires. Setup
+# keeps 10 ps in hand, because sign-off chose another port reference register
+# on face-13 and read a register-bus input 5 ps worse than the flow's report.
 source $::env(TOOL_HOOKS)/routing.tcl
-repair_on_extracted_wires 0 $::env(HOLD_MARGIN) $platform/rcx_patterns.rules
+repair_on_extracted_wires 10 $::env(HOLD_MARGIN) $platform/rcx_patterns.rules
 detailed_route -check_only
 
 save_stage 5_route

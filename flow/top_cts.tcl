@@ -68,27 +68,39 @@ $mux setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $row_y]
 set root_net [[$mux findITerm Y] getNet]
 set inverted([$root_net getName]) 0
 
+# Every memory is clocked through a gate of its own, which is taken off at its
+# CLK pin.
 set face_pins {}
 set memory_clocks {}
 set registers {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} { continue }
-  set master [[$iterm getInst] getMaster]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
   if {[$master getName] eq "crp_face"} {
     lappend face_pins $iterm
   } elseif {[$master isBlock]} {
-    lappend memory_clocks $iterm
+    error "[$inst getName] is clocked from the root, not by a clock gate of its own"
+  } elseif {[string match ICG* [$master getName]]} {
+    set loads [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      error "the clock gate [$inst getName] drives other than one memory"
+    }
+    lappend memory_clocks [lindex $loads 0] $iterm
   } else {
     lappend registers $iterm
   }
 }
-foreach iterm [concat $face_pins $memory_clocks $registers] {
+foreach iterm [concat $face_pins $registers] {
   $iterm disconnect
+}
+foreach {pin gate_clock} $memory_clocks {
+  $gate_clock disconnect
 }
 set face_pins [lsort -command {apply {{a b} {
   string compare -nocase [[$a getInst] getName] [[$b getInst] getName]
 }}} $face_pins]
-puts "root net [$root_net getName]: [llength $face_pins] faces, [llength $memory_clocks] memories,\
+puts "root net [$root_net getName]: [llength $face_pins] faces, [expr {[llength $memory_clocks] / 2}] memories,\
   [llength $registers] registers and latches"
 
 # SOUTH TRUNK
@@ -169,8 +181,11 @@ clock_tree_synthesis -clk_nets [list [$register_net getName]] -buf_list $clock_c
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
 
 # MEMORY CLOCKS
-# As in the faces, a memory takes a copy of the buffer that drives the leaf
-# nearest its clock pin, so that it is clocked one stage ahead of its registers.
+# As in the faces, a memory's clock gate is fed from the net that feeds the
+# buffer of the leaf nearest its clock pin, stands beside that pin and is
+# swapped for the x8 SLVT gate, so the memory is clocked about one stage ahead
+# of its registers.
+set gate_cell [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} { continue }
@@ -181,7 +196,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach pin $memory_clocks {
+foreach {pin gate_clock} $memory_clocks {
   set memory [$pin getInst]
   lassign [$pin getAvgXY] found x y
   set nearest ""
@@ -195,15 +210,13 @@ foreach pin $memory_clocks {
     }
   }
   set parent [driver_of [[$nearest findITerm A] getNet]]
-  set name clkmem_[regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} [$memory getName]] _]
-  set copy [odb::dbInst_create $block [$parent getMaster] $name]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  [$copy findITerm A] connect [[$parent findITerm A] getNet]
-  [$copy findITerm Y] connect $net
-  $pin connect $net
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
+  set gate [$gate_clock getInst]
+  if {![$gate swapMaster $gate_cell]} { error "[$gate getName] can't take [$gate_cell getName]" }
+  $gate_clock connect [[$parent findITerm A] getNet]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "%s on %s, fed from the input of %s, leaf %s %.1f um away" [$memory getName] [$gate getName] \
+          [$parent getName] [$nearest getName] [ord::dbu_to_microns $best]]
 }
 global_connect
 detailed_placement
@@ -295,9 +308,13 @@ set_dont_touch [concat [lmap inst $trunk_insts {$inst getName}] \
 estimate_parasitics -placement
 
 # TIMING REPAIR
+# Hold is repaired only once the wires are routed and extracted. On the
+# estimates of this stage and of the global routes, the face outputs into the
+# slices' registers read up to 60 ps short of hold at FF, and their repair
+# left about 2,800 surplus hold buffers, where the extracted wires of top-33
+# read them at about -15 ps unbuffered.
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -102,10 +102,57 @@ foreach inst [$block getInsts] {
 }
 puts "$swapped hold buffers on short setup paths made SLVT"
 
+# HOLD ON THE EXTRACTION OF RECORD
+# The router's own extraction, which the routing stage repaired hold on, read
+# the lockup latches after the faces up to 16 ps better at FF than the
+# extraction of record on top-34, and the repair there stopped short of its
+# margin on them. Each end that the extraction of record reads under the margin
+# gets a buffer at its pin, one at a time, until it meets it, unless its setup
+# is short of the target above. A general hold repair here put some 2,000
+# buffers on the face outputs into the slices, whose wires it cut and then read
+# on estimates.
+set margin $::env(ECO_RECORD_HOLD_MARGIN)
+set hold_added 0
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {[get_property $pin slack_max] < $setup_target} {
+    puts [format "%s: hold %.1f ps, left for its setup of %.1f ps" $name [get_property $pin slack_min] \
+            [get_property $pin slack_max]]
+    continue
+  }
+  set inst [get_name [get_property $pin instance]]
+  for {set count 0} {$count < 4 && [get_property $pin slack_min] < $margin} {incr count} {
+    lassign [[$block findInst $inst] getLocation] x y
+    set buffer hold_record_$hold_added
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lappend touched ${buffer}_net
+    incr hold_added
+    set pin [get_pins $name]
+  }
+  puts [format "%s: %d buffers, hold %.1f ps" $name $count [get_property $pin slack_min]]
+}
+puts "$hold_added hold buffers on the extraction of record"
+# Only the new buffers move in legalization, so every other cell keeps its wires.
+if {$hold_added > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_record_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # ROUTES
-# The nets that a removal merged keep no old wire, so the router takes them
-# again from new global routes.
-if {[llength $removed] > 0} {
+# The nets that a removal merged or a hold buffer cut keep no old wire, so the
+# router takes them again from new global routes.
+if {[llength $removed] > 0 || $hold_added > 0} {
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {

@@ -12,10 +12,10 @@ global_route -congestion_report_file $level_dir/reports/route_congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 # No electrical repair here. On the top's global routes it found one slew miss
 # but buffered about 11,000 nets into or over the faces to sharpen their edges,
-# which took setup from -118 to -273 ps. Timing repair alone is run.
+# which took setup from -118 to -273 ps. Setup repair alone is run, and hold
+# waits for the extracted wires, as at the tree.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -33,10 +33,10 @@ if {$antennas > 0} {
 detailed_route -output_drc $level_dir/reports/route_drc.rpt
 
 # REPAIR ON EXTRACTED WIRES
-# The global routes read some scan-input hold paths up to 13 ps better than
-# extraction does, so hold is repaired once more on the routed wires. Sign-off
-# read the register bus to face 0 18 ps worse than this extraction, so setup
-# is repaired with 20 ps in hand.
+# Hold is repaired here alone. Sign-off read the register bus to face 0 18 ps
+# worse than this extraction, so setup is repaired with 20 ps in hand, and it
+# read the lockup latches after the faces up to 16 ps worse at FF, so hold
+# takes the margin that the flow sets for this stage (20 ps at the top).
 source $::env(TOOL_HOOKS)/routing.tcl
 repair_on_extracted_wires 20 $::env(HOLD_MARGIN) $platform/rcx_patterns.rules
 detailed_route -check_only
