@@ -242,3 +242,80 @@ an enable change to the fall of bit 2 was 2.837 ns and the longest switch
        clock. The four synchronizer flops stay off the chains, as the
        other synchronizer flops do.
      - ``make eco-sim-scan-shift`` and ``make eco-sim-scan-shift-top``
+
+Memory clock gates
+------------------
+
+The clock gates of release 1.2 in front of every SRAM macro, and the clock
+tree scripts that hang them, were reviewed before the layout of release 1.2
+was signed off, by a reviewer who had no part in them and had the
+requirements, the plan's sections on clocks, timing budgets, resets and the
+memories, the floorplan notes on scan and clock trees, and the change. The
+review ran the gated 256x128 wrapper against an ungated copy for 20,000
+random cycles with three requests in four and back-to-back reads and writes,
+in the simulator and in Verilator, with a gate enabled one cycle early as the
+bad case (9,635 mismatches). It timed the gate enables and the macro inputs on
+the clock tree stage of both levels, traced every gate's test enable to
+``scan_en``, and proved a face netlist with the swapped gates equal to the
+RTL, and one with a memory clocked past its gate not. No functional fault was
+found: the enable and ``ce_in`` are one register, so a reset, a stale request
+or shift gives the macro the same accesses as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RG-1
+     - The x8 gate's clock pin (5.9 fF at SS) loads the tree nets that feed
+       the gates more than the copied buffer did (2.8 fF). At the face's
+       tree stage their slew rose from 37-106 ps to 73-155 ps, the latest
+       face register came 13 ps later, and the top's registers, padded to
+       the face's, reached 630 ps of insertion at the tree stage against the
+       limit of 650 ps.
+     - minor
+     - None in this release. The routed top is measured against the limits
+       of insertion and skew, and the gate's clock slew is within the
+       libraries' limit.
+     - ``make clock-figures`` on the routed top at SS, TT and FF, and the
+       sign-off clocks and electrical checks
+   * - RG-2
+     - One top memory (``g_face[0].u_close.u_sram0``) hangs through a long
+       wire, and at FF its clock came 6.5 ps after its address register at
+       the tree stage, so its input hold read -6.0 ps there.
+     - minor
+     - The top repairs hold only on extracted wires, where these inputs are
+       repaired with the rest.
+     - sign-off slack of ``crp_top_1_2`` at FF
+   * - RG-3
+     - The clock tree scripts handled a gate that drives two memories, or a
+       buffer between gate and memory, without a message, leaving a memory
+       clocked past its gate or a gate far from one of its memories.
+     - minor
+     - Both scripts stop on a memory that no gate of its own clocks and on a
+       gate that drives anything but one memory. Only the face's copy-buffer
+       branch remained for ungated memories, and it is gone.
+     - the clock tree stage of both levels (no bad case runs it)
+   * - RG-4
+     - CI proved only the synthesized netlist equal to the RTL, so a layout
+       netlist with a memory clocked past its gate would show only at sign-off.
+     - minor
+     - ``make equiv-final`` proves the routed netlist of each level, in CI and
+       in ``make signoff``.
+     - ``make equiv-final-bad``, which clocks one face memory from
+       ``core_clk`` and passes only when the proof fails
+   * - RG-5
+     - The floorplan notes still described the copied buffer, and the note on
+       the ``crp_clock_gate.sv:9`` mutant still said the gate serves the
+       camera branches alone. The change also held the top's hold repair
+       until the wires were extracted, which the review's inputs did not
+       explain.
+     - minor
+     - Both documents are updated. The hold repair change has its own record
+       (``runs/top-34.rst``) and its own notes (``doc/floorplan.rst``,
+       Stages).
+     - this review's table

@@ -452,11 +452,16 @@ Three loads are kept off the trees while they are built:
 - The scan input of the pixel root mux. The tree builder would otherwise
   treat it as a gate whose tree must come early and run the core tree to the
   mux first.
-- The memory clock pins. The builder would balance the memories apart from
-  the registers. After the tree each memory gets a copy of the buffer that
-  drives its nearest leaf, fed from the same net, so that it is clocked one
-  stage, about 40 ps, before the registers around it. The fakeram inputs ask
-  50 ps of hold, and the setup slack that this costs at them is over 300 ps.
+- The memories' clock gates. The builder would balance the memories apart
+  from the registers. After the tree each memory's gate is fed from the net
+  that feeds the buffer of its nearest leaf, and stands beside the memory's
+  clock pin, so that the memory is clocked about one stage, 35 to 60 ps at SS,
+  before the registers around it. The fakeram inputs ask 50 ps of hold, and
+  the setup slack that this costs at them is over 280 ps. The RTL's x1 gate
+  took about 200 ps at SS to drive the macro's clock pin and left the
+  memories 100 ps behind their registers, so the script swaps it for the x8
+  SLVT gate (``ICGx8DC``, about 30 ps). It stops on a memory that no gate of
+  its own clocks, and on a gate that drives anything else.
 - The camera clocks. Each reaches only two enable flops and its clock gate,
   and gets one buffer by hand.
 
@@ -479,8 +484,8 @@ a node at the x of each face's ``core_clk`` pin. At each node a tap cell (a
 buffer or an inverter, to restore the polarity) drives the face pin and the
 lockup latches after that face. A second line climbs the east column to the
 rows above the faces, where one tap takes every register of the top. The tree
-builder makes the tree below that tap, and the memories are clocked one stage
-early as in the faces. Inverters are used because a buffer stage took about
+builder makes the tree below that tap, and the memories' gates are fed one
+stage early as in the faces. Inverters are used because a buffer stage took about
 24 ps for 47 um at SS.
 
 The trunk is then balanced with pads (``BUFx4f``, about 13 ps each) in front
@@ -525,12 +530,12 @@ DEF to ``build/LEVEL/``.
        electrical and setup repair, detailed placement
    * - ``4_cts``
      - ``face_cts.tcl``, ``top_cts.tcl``
-     - clock trees (the top's trunk and its pads), memory clocks, setup and
-       hold repair with the tree
+     - clock trees (the top's trunk and its pads), memory clock gates, setup
+       repair with the tree, and in the face hold repair
    * - ``5_route``
      - ``route.tcl``, ``top_route.tcl``
-     - global route, repair, antenna check, detailed route, hold repair on
-       extracted wires
+     - global route, setup repair (and in the face hold repair), antenna
+       check, detailed route, setup and hold repair on extracted wires
    * - ``5_1_eco`` (top)
      - ``top_eco.tcl``
      - on the routed top and its extraction of record: hold buffers taken out
@@ -547,16 +552,30 @@ DEF to ``build/LEVEL/``.
 
 Placement repairs setup against the FUNC_HI constraints, with 20 ps of margin
 for the clock tree to come, and may use SLVT cells. Clock nets are estimated
-on M5, where the tree will be routed. Electrical repair cuts nets to 150 um,
-because the top's long nets need repeaters that no slew limit asks for.
+on M5, where the tree will be routed. Electrical repair keeps to the limits
+of the libraries and the constraints. Up to release 1.1 it also cut nets to
+150 um and took the router's own buffering against crosstalk and for sharper
+edges over the faces, which no limit asks for. On the top's placement these
+took 8,227 buffers in 2,081 nets, where the limits alone take 2,563 in 1,384
+(``runs/top-34.rst``).
 
 The top routes with ``top_route.tcl``, which differs from ``route.tcl`` in
-two settings. It leaves out electrical repair on the global routes, which at
+three settings. It leaves out electrical repair on the global routes, which at
 the top found one slew miss but buffered about 11,000 nets into or over the
 faces to sharpen their edges, and took setup from -118 to -273 ps. Timing
 repair alone took the same routes to -37 ps. The repair on extracted wires
 keeps 20 ps of setup in hand, because sign-off read the register bus to face 0
 18 ps worse than the flow's extraction.
+
+The top also repairs hold only on extracted wires, with 20 ps in hand. On the
+estimates of the tree stage and of the global routes, the face outputs into
+the slices' registers (``reg_rdata`` into ``relay_rdata``, the result bus into
+``res_*_q``) read up to 63 ps short of hold at FF. Their repair there put in
+about 4,400 hold buffers on top-33, of which sign-off found about 2,800 beyond
+the 10 ps margin on these paths (``runs/power-01.rst``). The margin of 20 ps
+covers the router's own extraction, which read the lockup latches after the
+faces up to 16 ps better at FF than the extraction of record
+(``runs/top-34.rst``).
 
 Every timing of a routed level reads the extraction of record
 (``flow/extract.tcl``), which runs on the DEF with the same rules, the same

@@ -102,6 +102,18 @@ independent, the two functional modes cover any mix. In SHIFT ``scan_mode`` and
 ``scan_en`` are 1, the top's root mux drives ``scan_clk`` onto the core trunk,
 and each face's pixel root mux selects the face's ``core_clk`` pin.
 
+From release 1.2 on, every SRAM wrapper (``crp_sram_256x128``,
+``crp_sram_256x64`` and ``crp_sram_128x64``) clocks its macro through a clock
+gate of its own (``crp_clock_gate``), enabled by the registered request that
+is also the macro's ``ce_in``. The macro is clocked only in the cycles in
+which it reads or writes, which are exactly the edges on which it acted
+before, so registers, ports and function are unchanged. The macro views charge
+their clock pin on every edge whatever ``ce_in`` does, and in the workload a
+macro is requested in at most 5.4% of the cycles, so the gates remove most of
+the macros' share of the power (``runs/power-01.rst``). The gate's test
+enable is joined to ``scan_en`` in layout, so the macros are clocked on every
+edge in SHIFT. No scan test reads their contents.
+
 Face data flow
 --------------
 

@@ -249,16 +249,18 @@ top, or outside the functional modes.
        most 30.5 ns with it, against 32.6 ns with the RTL, and the plan bounds
        a switch only by 64 ns.
    * - ``crp_clock_gate.sv:9``, SE stuck at 0
-     - The pin belongs to the ICG of a camera branch, in front of the face's
-       root mux (``u_root_mux``). In SHIFT ``scan_mode`` is 1, and the root
-       mux then passes the face's ``core_clk`` pin and blocks both camera
-       branches, so no flop sees the gated clock. In the functional modes
-       ``scan_en`` is 0, where the mutant changes nothing. It differs only
-       with ``scan_en`` at 1 and ``scan_mode`` at 0, which is no mode of the
-       plan. There the RTL's gate opens and ``pix_clk`` carries both camera
-       clocks, so a run has no result to expect. The RTL has no scan chains
-       and drives ``scan_out`` with 0, so no port-level run of the RTL can
-       tell the mutant apart.
+     - The wrapper serves the ICGs of the two camera branches, in front of
+       the face's root mux (``u_root_mux``), and from release 1.2 on the gate
+       of every SRAM macro, whose test enable the RTL ties to 0. In SHIFT
+       ``scan_mode`` is 1, and the root mux then passes the face's
+       ``core_clk`` pin and blocks both camera branches, so no flop sees
+       their gated clock. In the functional modes ``scan_en`` is 0, where the
+       mutant changes nothing, and a memory gate's test enable is 0 in every
+       run of the RTL. The camera branches differ only with ``scan_en`` at 1
+       and ``scan_mode`` at 0, which is no mode of the plan. There the RTL's
+       gate opens and ``pix_clk`` carries both camera clocks, so a run has no
+       result to expect. The RTL has no scan chains and drives ``scan_out``
+       with 0, so no port-level run of the RTL can tell the mutant apart.
    * - ``crp_region.sv:182``, class of a request stuck at set
      - A cell set only by the close then starts an entry with its raw angle.
        The combine ignores an operand without kind bits, and every region
@@ -278,7 +280,7 @@ top, or outside the functional modes.
      - The tile grids and the event queue that feed the item pipeline are
        reset, so its seven stages empty within seven cycles of any reset,
        and every reset lasts at least 144 core cycles.
-   * - ``crp_clk_mux.sv:74`` of the ECO (face, release 1.1), ``alone``
+   * - ``crp_clk_mux.sv:74`` (face, from release 1.1), ``alone``
        stuck at 1 in ``!alone`` of the status
      - The count is cleared whenever the branch is not alone, so the mutant
        differs only in the cycle in which the select has just changed and the
@@ -326,9 +328,12 @@ Known weaknesses
   is set again for a few cycles. No word is lost while the hub keeps its wait
   of 64 ns and 48 core cycles after every RATE write, but a hub that starts on
   the RATE bits alone can lose one. The rate-switch bench counts these points
-  (``FIGURE reverse_open_skips``). Release 1.1 mends it by the face's ECO, and
-  the run stays in as a listed miss of release 1.0 (``make
-  sim-rate-poll-release-miss`` passes only while release 1.0 fails it).
+  (``FIGURE reverse_open_skips``). Release 1.1 mends it by the face's ECO,
+  and release 1.2 carries the change in its RTL. The run stays in as a listed
+  miss of release 1.0: ``make sim-rate-poll-release-miss`` runs it on release
+  1.0's RTL, exported from its commit, and passes only while that fails it.
+  It needs the repository's history, so it runs in ``make signoff`` and not
+  in CI.
 
 Not covered here
 ----------------
@@ -568,8 +573,9 @@ to those of the fixed wait.
 - PIXELS grows by exactly eight times the words sent after every switch and
   point, and words lost and duplicated are counted (``FIGURE words_lost``).
 - The RATE status bits keep to the rules of the plan (Rate switch), checked
-  on ``u_clk_mux.switching`` (in a netlist, the settled term of the ECO, or on
-  release 1.0 the status formed from the synchronizer's flops) and on the port
+  on ``u_clk_mux.switching`` (in a netlist, the status formed as the RTL forms
+  it from the synchronizer's four flops, the settle count and the select, or
+  on release 1.0 from its two synchronizer flops) and on the port
   flop: bit 2 falls at least three core cycles after the last change of a
   branch enable, no enable changes from then until bit 2 rises again, and bit
   1 rises only at a core edge ahead of which bit 2 was low, a core cycle or
@@ -584,8 +590,9 @@ after the port opened, all from ``pclk_lo``, 502 falls of bit 2 sooner than
 three core cycles after an enable changed (the shortest 0.031 ns) and 107
 enable changes after bit 2 fell. No word was lost, because the poll's reply
 comes back after the skipped pulse. These lines are in ``runs/eco-01.rst``.
-The changed RTL and the face netlist of the ECO pass it with none of these
-(``make eco-sim-rate-poll``, with ``RATE_FACE=netlist`` for the netlist).
+The changed RTL and the face netlist of the ECO passed it with none of these,
+and so do the RTL and the routed face netlist of release 1.2 (``make
+sim-rate-poll``, with ``RATE_FACE=netlist`` for the netlist).
 
 Reset
 ~~~~~
@@ -599,10 +606,10 @@ every flag rise at least once, except ``box_tlast``, which is checked for the
 level it holds. The run covers 2,693 core cycles with no unknown sample.
 Until the first RATE write it also reads ``u_clk_mux.switching`` of every face
 from the first cycle after that face's core reset ends, which must be 0.
-``tests/cases/eco_settle_reset_clear.patch`` clears the settle count of the
-ECO in core reset whatever the branch, which sets RATE bit 2 for three cycles
-after the reset, and ``make eco-sim-reset-x-bad`` passes only when the run
-fails on it.
+``tests/cases/eco_settle_reset_clear.patch`` clears the settle count in core
+reset whatever the branch, which sets RATE bit 2 for three cycles after the
+reset, and ``make sim-reset-x-settle-bad`` passes only when the run fails on
+it.
 
 Scan shift
 ~~~~~~~~~~
