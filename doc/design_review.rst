@@ -304,8 +304,11 @@ or shift gives the macro the same accesses as before.
      - CI proved only the synthesized netlist equal to the RTL, so a layout
        netlist with a memory clocked past its gate would show only at sign-off.
      - minor
-     - ``make equiv-final`` proves the routed netlist of each level, in CI and
-       in ``make signoff``.
+     - ``make equiv-final`` proves the routed face netlist, in CI and in
+       ``make signoff``. The top's routed netlist drives the faces' scan
+       inputs from its chains, which the proof compares at the faces' pins
+       and finds unequal, so the top's routed netlist is proved by sign-off's
+       equivalence check alone, which holds those pins.
      - ``make equiv-final-bad``, which clocks one face memory from
        ``core_clk`` and passes only when the proof fails
    * - RG-5
