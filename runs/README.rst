@@ -7,7 +7,9 @@ sign-off runs on top-22 to top-28 in :doc:`top-22`, the flat timing of top-28
 in :doc:`flat-28`, the clean rebuild and sign-off of both levels on face-11
 and top-32 in :doc:`signoff-1`, the extraction of record in :doc:`top-33`, and
 the clean rebuild and sign-off on face-11 and top-33 in :doc:`signoff-2`, the
-face's functional ECO of release 1.1 (face-12) in :doc:`eco-01`, and the clean
+face's functional ECO of release 1.1 (face-12) in :doc:`eco-01`, the baseline
+of release 1.2's power and cells in :doc:`power-01`, release 1.2's face and
+top in :doc:`face-13` and :doc:`top-34`, and the clean
 rebuild and sign-off of release 1.1 in :doc:`signoff-3`.
 
 Each row is one layout of a level at the slow corner (SS), with the scan
@@ -510,6 +512,72 @@ over the core.
      - 0
      - 24,430
      - 62.6%
+   * - top-34a (:doc:`top-34`)
+     - crp_top
+     - top-33's netlist placed with repair to the limits: no 150 um length
+       limit, none of the router's crosstalk buffering
+     - +59.8
+     - 0
+     - not judged
+     - not checked
+     - not routed
+     - 174,549
+     - 81.1%
+   * - top-34b (:doc:`top-34`)
+     - crp_top
+     - as top-34a, with a trunk along the north strip and a tap for each
+       slice and for the east column; tree stage only
+     - +1.2
+     - 0
+     - -56.4 at FF on global routes
+     - not checked
+     - not routed
+     - 174,810
+     - 81.2%
+   * - face-13, first (:doc:`face-13`)
+     - crp_face
+     - release 1.2's RTL with the memories' clock gates, repair to the
+       limits, margins of release 1.1
+     - +3.0
+     - 0
+     - +10.8
+     - not read
+     - 0
+     - 24,403
+     - 62.5%
+   * - top-34, first (:doc:`top-34`)
+     - crp_top
+     - release 1.2's RTL on the first face-13, repair to the limits, hold
+       only on extracted wires with 10 ps in hand
+     - +16.2
+     - 0
+     - -6.3
+     - not read
+     - 0
+     - 174,867
+     - 81.2%
+   * - face-13 (:doc:`face-13`)
+     - crp_face
+     - as the first face-13, 5 ps of hold and 10 ps of setup in hand at
+       routing
+     - +14.8
+     - 0
+     - +8.8
+     - not read
+     - 0
+     - 24,408
+     - 62.5%
+   * - top-34 (:doc:`top-34`)
+     - crp_top
+     - on face-13, 20 ps of hold in hand at routing, ends under 3 ps on the
+       extraction of record buffered in the ECO stage
+     - +21.5
+     - 0
+     - +5.4
+     - not read
+     - 0
+     - 174,861
+     - 81.2%
 
 face-02, top-06 and top-18 were tried and dropped. At top-07 and top-08 the report
 gives 0.0 ps, which is lockup latches borrowing time at their D pins (see
