@@ -414,7 +414,7 @@ proc chain_sinks {net port} {
         lappend found [list latch $inst]
       } elseif {[is_macro $inst] && [string match scan_in* $pin]} {
         lappend found [list face $inst $pin]
-      } elseif {![is_macro $inst] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      } elseif {![is_macro $inst] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
         }

@@ -16,12 +16,13 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+\s|\S+?)\s*;", re.M)
 REPORT_LINE = re.compile(r"chain (\d+): (\d+) faces, (\d+) flops, (\d+) lockup latches")
 SCAN_IN = re.compile(r"scan_in\[(\d+)\]")
 
-# Cell kinds on a scan path: output pin, the input it follows, and whether it inverts
+# Cell kinds on a scan path: output pin, the input it follows, and whether it inverts. Repair also puts the kit's
+# clock inverters (CKINVDC) on data paths.
 PATH_CELLS = [
     (re.compile(r"^SDF[HL]x"), "QN", "SI", "flop", True),
     (re.compile(r"^(DLL|DHL)x"), "Q", "D", "latch", False),
     (re.compile(r"^(BUF|HB)"), "Y", "A", "buffer", False),
-    (re.compile(r"^INV"), "Y", "A", "inverter", True),
+    (re.compile(r"^(INV|CKINV)"), "Y", "A", "inverter", True),
 ]
 
 
@@ -84,7 +85,7 @@ def clock_inverted(netlist, net, port):
         cell, _, pins, _ = netlist.instances[netlist.outputs[net]]
         if re.match(r"^(BUF|HB)", cell):
             net = pins["A"]
-        elif re.match(r"^INV", cell):
+        elif re.match(r"^(INV|CKINV)", cell):
             inverted = not inverted
             net = pins["A"]
         elif re.match(r"^ICG", cell):
