@@ -156,26 +156,31 @@ $(TOP_DIR)/4_cts.odb: flow/top_cts.tcl $(TOP_DIR)/3_place.odb $(call level_sdc,c
 	$(call run_stage,crp_top,$<,4_cts,$(REPAIR_SETTINGS) CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 CTS_SETUP_MARGIN=10)
 
 # BOTH LEVELS
+# Every stage of the top reads the face's views, so they are inputs of each.
+level_views = $(if $(filter crp_top,$(1)),$(FACE_VIEWS))
+
 define level_stages
-$(BUILD)/$(1)/1_scan.odb: flow/scan_swap.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/1_floorplan.odb
+$(BUILD)/$(1)/1_scan.odb: flow/scan_swap.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/1_floorplan.odb $(call level_views,$(1))
 	$$(call run_stage,$(1),$$<,1_scan)
 
-$(BUILD)/$(1)/3_1_first_place.odb: flow/first_place.tcl $(BUILD)/$(1)/2_pdn.odb flow/$(if $(filter crp_top,$(1)),top,face)_regions.tcl
+$(BUILD)/$(1)/3_1_first_place.odb: flow/first_place.tcl $(BUILD)/$(1)/2_pdn.odb flow/$(if $(filter crp_top,$(1)),top,face)_regions.tcl \
+    $(call level_views,$(1))
 	$$(call run_stage,$(1),$$<,3_1_first_place)
 
-$(BUILD)/$(1)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/3_1_first_place.odb
+$(BUILD)/$(1)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(SCAN_SCRIPTS) $(BUILD)/$(1)/3_1_first_place.odb $(call level_views,$(1))
 	$$(call run_stage,$(1),$$<,3_2_scan_stitch)
 
-$(BUILD)/$(1)/3_place.odb: flow/place.tcl $(BUILD)/$(1)/3_2_scan_stitch.odb $(call level_sdc,$(1))
+$(BUILD)/$(1)/3_place.odb: flow/place.tcl $(BUILD)/$(1)/3_2_scan_stitch.odb $(call level_sdc,$(1)) $(call level_views,$(1))
 	$$(call run_stage,$(1),$$<,3_place)
 
-$(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.odb $(call level_sdc,$(1))
+$(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.odb $(call level_sdc,$(1)) $(call level_views,$(1))
 	$$(call run_stage,$(1),$$<,report_$$*,MODE=$$* MODE_SDC=$$(call mode_sdc,$(1),$$*))
 
-$(BUILD)/$(1)/5_route.odb: flow/$(if $(filter crp_top,$(1)),top_,)route.tcl $(BUILD)/$(1)/4_cts.odb $(call level_sdc,$(1))
+$(BUILD)/$(1)/5_route.odb: flow/$(if $(filter crp_top,$(1)),top_,)route.tcl $(BUILD)/$(1)/4_cts.odb $(call level_sdc,$(1)) \
+    $(call level_views,$(1))
 	$$(call run_stage,$(1),$$<,5_route,$(REPAIR_SETTINGS) ROUTE_SETUP_MARGIN=5 HOLD_MARGIN=$(if $(filter crp_top,$(1)),20,5))
 
-$(BUILD)/$(1)/6_final.odb: flow/final.tcl $(BUILD)/$(1)/$(if $(filter crp_top,$(1)),5_1_eco,5_route).odb
+$(BUILD)/$(1)/6_final.odb: flow/final.tcl $(BUILD)/$(1)/$(if $(filter crp_top,$(1)),5_1_eco,5_route).odb $(call level_views,$(1))
 	$$(call run_stage,$(1),$$<,6_final,$(if $(filter crp_top,$(1)),ROUTED_STAGE=5_1_eco),$$@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v)
 
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb
@@ -194,7 +199,7 @@ $(BUILD)/$(1)/6_final.gds: flow/merge_gds.py $(BUILD)/$(1)/6_final.def $(if $(fi
 # The routed level's report reads the extraction of record.
 $(BUILD)/$(1)/reports/6_final_timing.txt: $(BUILD)/$(1)/6_final.spef
 
-$(BUILD)/$(1)/reports/%_timing.txt: flow/report_timing.tcl $(BUILD)/$(1)/%.odb $(call level_sdc,$(1))
+$(BUILD)/$(1)/reports/%_timing.txt: flow/report_timing.tcl $(BUILD)/$(1)/%.odb $(call level_sdc,$(1)) $(call level_views,$(1))
 	$$(call run_stage,$(1),$$<,report_$$*,$(REPAIR_SETTINGS) STAGE=$$* \
 	    PARASITICS=$$(if $$(filter 6_final,$$*),extracted,placement) FUNC_LO_SDC=$$(call mode_sdc,$(1),FUNC_LO))
 
