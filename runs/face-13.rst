@@ -86,3 +86,44 @@ Before and after
 The face takes more repair than face-11, on a netlist that synthesis left at
 -112.7 ps by its own timing of the unbuffered netlist, against -78.3 ps for
 release 1.0's. The face's repair and hold cells are no target of release 1.2.
+
+Sign-off
+--------
+
+The whole sign-off of ``crp_face_1_2`` on face-13, run on the working build
+with ``--record`` (the first run, without a row in ``runs/signoff.csv``,
+failed only its record check), passes::
+
+  SIGNOFF PASS crp_face_1_2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - face-12 (release 1.1, ``runs/signoff-3.rst``)
+     - face-13 (release 1.2)
+   * - setup and hold slack at sign-off
+     - +35.0 ps, +12.8 ps
+     - +6.6 ps, +10.5 ps
+   * - workload power at TT
+     - 98.75 mW
+     - 55.22 mW
+   * - of it, the macros (Liberty and the fixed 2.0 mW each)
+     - 71.09 mW
+     - 27.54 mW
+   * - clock, sequential and combinational power
+     - 6.83, 18.03 and 2.79 mW
+     - 6.83, 18.05 and 2.80 mW
+   * - static IR drop
+     - 0.74%
+     - 0.56%
+   * - coverage of lines and branches
+     - 99.6% and 99.0%
+     - 99.6% and 99.0%
+   * - mutants, all and control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+Sign-off read the setup of the register-bus inputs 8 ps worse than the flow's
+report, again on another reference register. The setup margin of 10 ps at
+routing covers that on face-13, with 6.6 ps to spare, and not more.

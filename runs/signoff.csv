@@ -14,6 +14,21 @@ crp_face,setup_slack_ns,0.034492
 crp_face,synth_cells,41694
 crp_face,timed_endpoints,69717
 crp_face,wire_length_um,371830
+crp_face_1_2,bench_cycles,56771
+crp_face_1_2,bench_px_per_cycle,2
+crp_face_1_2,cell_area_um2,7388.88
+crp_face_1_2,core_area_um2,39032.6
+crp_face_1_2,die_area_um2,39978.8
+crp_face_1_2,excepted_endpoints,184
+crp_face_1_2,exceptions,13
+crp_face_1_2,hold_slack_ns,0.010503
+crp_face_1_2,max_delays_ns,0.7092
+crp_face_1_2,period_ns,0.7092
+crp_face_1_2,power_mw,55.2158
+crp_face_1_2,setup_slack_ns,0.006587
+crp_face_1_2,synth_cells,40369
+crp_face_1_2,timed_endpoints,69777
+crp_face_1_2,wire_length_um,373501
 crp_face_eco,bench_cycles,56771
 crp_face_eco,bench_px_per_cycle,2
 crp_face_eco,cell_area_um2,7411.7
