@@ -31,8 +31,9 @@ follows it. The build uses ``GRIDS = 4``, which gives 12 macros in a face and
 ``(32 * (g mod 2), 32 * (g div 2))`` pixels.
 
 At ``GRIDS = 4`` the block was estimated at about 255,000 cells as placed,
-55,000 in each face and 35,000 in the top. As built, with scan, buffers and
-clock trees and without taps and fill, it holds 250,905 (face-11 and top-33):
+55,000 in each face and 35,000 in the top. As built in release 1.2, with scan,
+buffers and clock trees and without taps and fill, it holds 238,775 (face-13
+and top-34):
 
 .. list-table::
    :header-rows: 1
@@ -43,26 +44,29 @@ clock trees and without taps and fill, it holds 250,905 (face-11 and top-33):
      - placed and routed
    * - ``crp_face``, each
      - 55,000
-     - 41,706
-     - 47,234
+     - 40,381
+     - 47,108
    * - ``crp_top`` alone
      - 35,000
-     - 41,064
-     - 61,969
+     - 40,897
+     - 50,343
    * - block
      - 255,000
-     - 207,888
-     - 250,905
+     - 202,421
+     - 238,775
 
-A face synthesizes to 24% fewer cells than estimated. Its bin counts stand in
+A face synthesizes to 27% fewer cells than estimated. Its bin counts stand in
 the twelve macros, and its 10,800 registers carry the pipeline, the FIFO's core
 side, the grids' tile state and the classifier, with less logic between them
-than the estimate allowed. Layout adds 5,500 cells to a face, mostly hold
-buffers at the macro inputs and repair. The top's own logic comes out 17%
-over its estimate, and layout adds 20,900 cells to it, of which 16,600 are
-repeaters and resized gates on the wires of up to 680 um between the faces'
-slices in the north strip and the east column. The block ends 2% under the
-estimate, with no function added or left out to reach it.
+than the estimate allowed. Layout adds 6,700 cells to a face, mostly hold
+buffers at the macro inputs and on the register-bus inputs, and repair. The
+top's own logic comes out 17% over its estimate, and layout adds 9,400 cells
+to it, 6,100 of them repeaters and resized gates on the wires between the
+faces' slices in the north strip and the east column and 3,700 hold buffers.
+Release 1.1 added 20,900 to the top, because its repair also cut every net to
+150 um and took the router's own buffering against crosstalk, and because hold
+was repaired on estimated wires (``runs/top-34.rst``). The block ends 6%
+under the estimate, with no function added or left out to reach it.
 
 Clocks and modes
 ----------------

@@ -567,10 +567,11 @@ over the core.
      - 0
      - 24,408
      - 62.5%
-   * - top-34 (:doc:`top-34`)
+   * - top-34, stale (:doc:`top-34`)
      - crp_top
-     - on face-13, 20 ps of hold in hand at routing, ends under 3 ps on the
-       extraction of record buffered in the ECO stage
+     - 20 ps of hold in hand at routing, ends under 3 ps on the extraction of
+       record buffered in the ECO stage; placed on the first face-13's views
+       and routed on face-13's
      - +21.5
      - 0
      - +5.4
@@ -578,6 +579,17 @@ over the core.
      - 0
      - 174,861
      - 81.2%
+   * - top-34 (:doc:`top-34`)
+     - crp_top
+     - as the stale top-34, every stage on face-13's views; equal byte for
+       byte to CI's build at 3a455a7
+     - +23.0
+     - 0
+     - +4.6
+     - not read
+     - 0
+     - 175,092
+     - 81.3%
 
 face-02, top-06 and top-18 were tried and dropped. At top-07 and top-08 the report
 gives 0.0 ps, which is lockup latches borrowing time at their D pins (see

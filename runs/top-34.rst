@@ -73,13 +73,21 @@ record reads under 3 ps a buffer at its pin, unless its setup is short of 35
 ps. On the first try without that condition, two stream inputs took one each
 and setup fell to +1.1 ps.
 
+The first top-34 that met hold was placed on the first face-13's views and
+routed on the final face-13's, because the top's placement stages read the
+face's views without listing them as inputs, and make kept the old
+placement. It held 8,336 repair and hold cells, with +21.5 ps of setup and
++5.4 ps of hold. CI's clean build of 3a455a7 placed the top on the final
+face-13 and gave the top below. Every top stage now depends on the face's
+views, and the working build rebuilt so is equal to CI's byte for byte.
+
 Before and after
 ----------------
 
 top-34 was built with ``make final equiv LEVEL=crp_top THREADS=4`` on
 face-13's views. The cell counts come from ``make cell-counts``::
 
-  PASS cell_counts: crp_top alone holds 8,336 repair and hold buffer cells, limit 10,500
+  PASS cell_counts: crp_top alone holds 9,810 repair and hold buffer cells, limit 10,500
 
 .. list-table::
    :header-rows: 1
@@ -92,23 +100,26 @@ face-13's views. The cell counts come from ``make cell-counts``::
      - 40,897
    * - timing and electrical repair cells
      - 16,630
-     - 6,520
+     - 6,119
    * - hold buffers
      - 4,517
-     - 1,816
+     - 3,691
    * - setup WNS at SS, extraction of record
      - +16.3 ps
-     - +21.5 ps
+     - +23.0 ps
    * - hold WNS at FF, every mode
      - +11.4 ps
-     - +5.4 ps
+     - +4.6 ps (SHIFT; +6.0 ps in FUNC_HI and FUNC_LO)
    * - design area with the macros and faces
      - 176,247 um2
-     - 174,861 um2
+     - 175,092 um2
    * - router markers
      - 0
      - 0
 
-Of top-34's hold buffers, 0 came from the ECO stage's step on the
-extraction of record, which found no end under its margin once routing kept
-20 ps in hand.
+The ECO stage's step on the extraction of record found no end under its
+margin, since routing kept 20 ps in hand. Nearly all of the 3,691 hold
+buffers went in during the routing stage's rounds on the router's extraction.
+The first top-34, routed with 10 ps in hand on the stale placement, held
+2,033, but its lockup latches then failed hold at sign-off. How many of the
+3,691 the 20 ps margin buys beyond sign-off's need was not measured.
