@@ -645,30 +645,36 @@ unchanged.
    * - 0
      - 1,345
      - 3
-     - 54
+     - 152
      - 1,346
      - yes
-   * - 1, 2, 4, 5, 6
+   * - 2, 4, 6
      - 1,345
      - 0
-     - 52, 28, 38, 18, 52
+     - 64, 72, 42
      - 1,345
      - yes
-   * - 3, 7
+   * - 1, 3, 5, 7
      - 1,346
      - 0
-     - 10, 12
+     - 60, 26, 48, 44
      - 1,346
      - no
+
+The figures are those of face-13 (release 1.2). The trace takes the kit's
+clock inverters (``CKINVDC``) as inverters too, since repair also puts them on
+data paths.
 
 At the top each chain runs from ``scan_in[k]`` through chain k of faces 0 to
 3, with a lockup latch after each face, and then through the top's own flops
 to ``scan_out[k]``. ``chains.py`` traces every chain through both netlists and
 compares it with both stitch reports. The top's lockup latches add no cycle,
 and chain 0 takes one extra cycle in each face, as above. The figures below
-come from the top of run top-33, as rebuilt by ``make signoff`` at b5e9cfc
-(``runs/signoff-2.rst``); top-32 gave the same.
-No chain of this top inverts.
+come from the top of run top-34 (release 1.2). No chain of this top inverts.
+On CI's build of top-34 three chains passed through ``CKINVDC`` cells, where
+the trace once stopped and chain 0 failed for a polarity that the trace had
+wrongly expected. With those cells taken as inverters, every chain shifts
+with no wrong bit.
 
 .. list-table::
    :header-rows: 1
@@ -681,11 +687,11 @@ No chain of this top inverts.
      - 6,774 (1,394)
      - 16
      - 6,778
-   * - 1, 2, 4, 5, 6
+   * - 2, 4, 6
      - 6,774 (1,394)
      - 4
      - 6,774
-   * - 3, 7
+   * - 1, 3, 5, 7
      - 6,778 (1,394)
      - 4
      - 6,778
