@@ -13,10 +13,19 @@ registers and packets are described in ``doc/interface.rst``.
 We hand over both levels as the files that ``make handoff`` collects under
 ``build/handoff``. These are the GDS, abstract LEF, Liberty at SS, TT and FF,
 routed netlist, parasitics and the resolved constraints of each mode, listed
-under Hand-off views below. The layout described here is the face of run
-face-11 in the top of run top-33 (``runs/face-11.rst``, ``runs/top-33.rst``),
-as rebuilt and signed off by ``make signoff`` at b5e9cfc
-(``runs/signoff-2.rst``).
+under Hand-off views below. The layout described here is release 1.2, the
+face of run face-13 in the top of run top-34 (``runs/face-13.rst``,
+``runs/top-34.rst``), with the whole sign-off runs of both levels on that
+build (``crp_face_1_2`` and ``crp_top_1_2``, in ``build/signoff``).
+
+Release 1.2 clocks every SRAM macro through a clock gate of its own
+(``doc/plan.rst``, Clocks and modes, and ``doc/floorplan.rst``, Clock trees),
+and both layouts were rebuilt with new repair and hold settings. Outline,
+pins, ports, constraints and function are those of release 1.1 (face-12,
+which is face-11 with the rate-switch ECO, in top-33). Releases 1.0 and 1.1
+are rebuilt from their own commits by ``make release-1.0`` and ``make
+release-1.1`` and signed off by ``make signoff RELEASE=1.0`` or
+``RELEASE=1.1`` (``Makefile``).
 
 Placing the block
 -----------------
@@ -64,14 +73,14 @@ places them and stops on a port that the list does not hold
 (``flow/top_floorplan.tcl``). Each pixel pin of the top stands directly below
 the matching pin of its face, and the remaining pins are spread evenly from
 2 um east of face 3 to 1 um inside the east core edge. The positions below are
-pin centres in the routed DEF of top-33 (``build/crp_top/6_final.def``).
+pin centres in the routed DEF of top-34 (``build/crp_top/6_final.def``).
 ``make pin-order`` writes every pin in the hub's order with its layer and
 centre (``build/crp_top/reports/pins.csv``, handed over as
 ``crp_top_pins.csv``) and fails unless each pin of the list stands in the DEF
 and in the top's LEF on the south edge, west to east in that order, with the
 same layer and centre in both, and no other signal pin stands in either
-(``scripts/pin_order.py``). ``make pin-order-bad`` shows it refusing a list
-with two pins swapped.
+(``scripts/pin_order.py``). On top-34 it places 467 of 467 hub pins with no
+miss. ``make pin-order-bad`` shows it refusing a list with two pins swapped.
 
 .. list-table::
    :header-rows: 1
@@ -314,23 +323,23 @@ netlist and parasitics under its instance, at SS, TT and FF
 those reports (``scripts/clock_table.py``, into ``doc/clock_table.rst``),
 naming the run and the commit. Insertion is the latest arrival at a register
 clock pin from the clock's pin, and skew is the latest less the earliest
-within the group. The memories are left out, because they are clocked one
-stage early on purpose. The ``core_clk`` figures are the same in FUNC_HI and
-FUNC_LO (the script stops if they differ), and the ``pix_clk`` figures of each
-face are taken from its camera pin through the root mux, ``pclk_hi`` in
-FUNC_HI and ``pclk_lo`` in FUNC_LO. Every row meets its limits
+within the group. The memories are left out, because their clock gates are
+fed one stage early on purpose. The ``core_clk`` figures are the same in
+FUNC_HI and FUNC_LO (the script stops if they differ), and the ``pix_clk``
+figures of each face are taken from its camera pin through the root mux,
+``pclk_hi`` in FUNC_HI and ``pclk_lo`` in FUNC_LO. Every row meets its limits
 (``scripts/clock_limits.txt``), which are 650 ps of ``core_clk`` insertion,
 120 ps of skew across the block and 60 ps within a face, and 750 ps of
 ``pix_clk`` insertion with 60 ps of skew. The script stops on a row that does
 not.
 
-All values are in ps. A face counts 10,179 ``core_clk`` registers and 617
-pixel registers. The rows top and block count the top's own 11,155 registers
-and the block's 51,871.
+All values are in ps, from ``make clock-figures`` on top-34. A face counts
+10,185 ``core_clk`` registers and 617 pixel registers. The rows top and block
+count the top's own 11,155 registers and the block's 51,895.
 
 .. include:: clock_table.rst
 
-The pixel insertion of about 134 to 246 ps lies well inside the 0 to about
+The pixel insertion of about 126 to 229 ps lies well inside the 0 to about
 1.5 ns of mux and tree latency for which the falling-edge capture keeps the
 sample inside the data eye (``doc/plan.rst``, Timing budgets).
 
@@ -393,8 +402,8 @@ A RATE write (face register 0x00, bit 0 at 0 for ``pclk_hi`` and 1 for
 ``pclk_lo``) whose select differs from the current one switches the face's mux
 at once. From the write the port accepts no word, the frame in progress is
 discarded and the words in the FIFO are dropped. The switch completes within
-64 ns of the write reaching the face (``doc/plan.rst``, Rate switch). With
-release 1.1 the hub changes the rate between frames in four steps.
+64 ns of the write reaching the face (``doc/plan.rst``, Rate switch). From
+release 1.1 on the hub changes the rate between frames in four steps.
 
 #. It ends the frame and holds ``pixN_valid`` low for about 30 ns, so that the
    FIFO drains before the write. Words still in the FIFO at the write belong
@@ -421,10 +430,11 @@ direction, then goes through the reversed points. It runs with the hub's fixed
 wait after each RATE write and with a hub that polls RATE and starts at once.
 The table gives release 1.0's figures from the ``make signoff`` run at b5e9cfc
 (``runs/signoff-2.rst``) and release 1.1's from the run at 7ed9ecf
-(``runs/signoff-3.rst``). Each run gave the same figures on the RTL and with
-the face's final netlist in face 2's place (``RATE_FACE=netlist``). A box
-counts as equal when the packet that holds it matches the reference model's
-beat for beat.
+(``runs/signoff-3.rst``). Release 1.2's come from ``make sim-rate-switch`` and
+``make sim-rate-poll``, and they equal release 1.1's. Each run gave the same
+figures on the RTL and with the face's final netlist in face 2's place
+(``RATE_FACE=netlist``, face-13 for release 1.2). A box counts as equal when
+the packet that holds it matches the reference model's beat for beat.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +443,11 @@ beat for beat.
      - release 1.0, fixed wait
      - release 1.1, fixed wait
      - release 1.1, polling hub
+     - release 1.2, fixed wait
+     - release 1.2, polling hub
    * - shortest ``pix_clk`` pulse of face 2, high and low
+     - 1.600 ns, 1.600 ns
+     - 1.600 ns, 1.600 ns
      - 1.600 ns, 1.600 ns
      - 1.600 ns, 1.600 ns
      - 1.600 ns, 1.600 ns
@@ -441,7 +455,11 @@ beat for beat.
      - 16.8 ns
      - 16.8 ns
      - 16.8 ns
+     - 16.8 ns
+     - 16.8 ns
    * - words sent and taken after the switches in mid-frame
+     - 8,192 and 8,192
+     - 8,192 and 8,192
      - 8,192 and 8,192
      - 8,192 and 8,192
      - 8,192 and 8,192
@@ -449,8 +467,12 @@ beat for beat.
      - 220 and 209
      - 254 and 238
      - 255 and 233
+     - 254 and 238
+     - 255 and 233
    * - words sent and taken in the reversed points
      - 13,728 and 13,728
+     - 15,744 and 15,744
+     - 15,616 and 15,616
      - 15,744 and 15,744
      - 15,616 and 15,616
    * - longest time to a clear status, from the second and from the first
@@ -458,16 +480,24 @@ beat for beat.
      - 19.1 ns and 35.5 ns
      - 21.3 ns and 41.1 ns
      - 21.3 ns and 41.1 ns
+     - 21.3 ns and 41.1 ns
+     - 21.3 ns and 41.1 ns
    * - ``pix_clk`` pulses skipped with the port open
      - 109, all from ``pclk_lo``
+     - 0
+     - 0
      - 0
      - 0
    * - words lost and duplicated
      - 0 and 0
      - 0 and 0
      - 0 and 0
+     - 0 and 0
+     - 0 and 0
    * - box packets and boxes of face 2 equal to the model
      - 432 and 3
+     - 495 and 3
+     - 491 and 3
      - 495 and 3
      - 491 and 3
 
@@ -537,19 +567,23 @@ views (``constraints/crp_top/functional.sdc``). The register is chosen on the
 extracted wires of the routed top in a session of each corner alone, as
 sign-off chooses it, and the maximum delays count from the SS session's
 register and the minimum ones from the FF session's (``runs/top-33.rst``).
-For top-33 these are ``g_face[1].relay_wdata[13]`` at SS, at 491.4 ps in
-FUNC_HI and FUNC_LO and 517.1 ps for ``scan_clk`` in SHIFT, and
-``g_face[1].u_close.label_behind[1]`` at FF, at 343.9 ps and 357.0 ps
-(``build/crp_top/reports/final_ports_MODE_CORNER.txt``). A hub register that
-launches into the command port or captures from the box port must therefore
-be clocked at about the block's mean arrival, or the difference comes out of
-the 320 ps.
+For top-34 these are ``g_face[3].u_region.cache[38]`` at SS, at 521.5 ps in
+FUNC_HI and FUNC_LO and 547.2 ps for ``scan_clk`` in SHIFT, and
+``u_regs.overflows[0]`` at FF, at 368.1 ps and 381.1 ps
+(``build/crp_top/reports/final_ports_MODE_CORNER.txt``). Flat timing with the
+faces' netlists and parasitics finds the same registers at the same arrivals
+(``make flat-timing``). A hub register that launches into the command port or
+captures from the box port must therefore be clocked at about the block's mean
+arrival, or the difference comes out of the 320 ps.
 
-Hold is the thinner side. At FF the stream inputs keep +18.7 ps
-(``cmd_tdata``) and +18.9 ps (``box_tready``) in FUNC_HI and FUNC_LO, and
-+17.2 ps and +17.4 ps in SHIFT, in the top alone and flat alike
-(``runs/top-33.rst``), so the SoC must not deliver these inputs earlier than
-the minimum delay of 0 after the reference.
+Hold is the thinner side. At FF the stream inputs of top-34 keep +6.8 ps
+(``cmd_tdata``) and +6.0 ps (``box_tready``) in FUNC_HI and FUNC_LO, and
++5.4 ps and +4.6 ps in SHIFT, in the top alone and flat alike
+(``build/crp_top/reports/final_ports_MODE_FF.txt`` and
+``flat_MODE_FF.txt``), so the SoC must not deliver these inputs earlier than
+the minimum delay of 0 after the reference. Their setup slack at SS is
++26.5 ps (``cmd_tdata``) and +23.0 ps (``box_tready``) in the functional
+modes.
 
 In the functional modes ``scan_en`` is 0, so setup from ``scan_in`` and to
 ``scan_out`` is removed and hold stays checked. The resets are bounded as
@@ -581,9 +615,10 @@ pins, so the SoC's drop up to the M9 pins comes on top of both.
      - 3%
      - the sum of both
 
-The top's grid reads 1.79% (12.6 mV) on VDD and 1.62% on VSS with the faces'
-power, and a face 0.74% and 0.70%, on face-11 and top-33
-(``runs/signoff-2.rst``). The study that set the grid's pitches fed the
+The top's grid reads 1.00% with the faces' power on top-34, and a face
+0.56% on face-13, each on the worse of VDD and VSS (``ir_drop_pct`` of
+the sign-off runs, ``build/signoff/crp_top_1_2/report.json`` and
+``crp_face_1_2/report.json``). The study that set the grid's pitches fed the
 block at sources along every M9 strap (``runs/top-22.rst``, Power grid), so
 these figures hold for a SoC grid that feeds each M9 strap.
 
@@ -609,9 +644,12 @@ The power figures take a fixed power for each memory macro.
      - 1.0 mW
      - ``signoff/crp_top.limits.toml``
 
-The sign-off run gives the workload power at TT: 98.7 mW for a face of
-face-11 and 501.5 mW for the block of top-33 with its four faces
-(``runs/signoff.csv``, ``runs/signoff-2.rst``).
+The sign-off run gives the workload power at TT: 55.2 mW for a
+face of face-13 and 266.2 mW for the block of top-34 with its four
+faces (``power_mw`` in the same reports). From release 1.2 on, each memory is
+clocked only in the cycles in which it is requested, so the memories' share of
+the workload power falls. Release 1.1 gave 501.5 mW for the block and
+98.75 mW a face (``runs/power-01.rst``).
 
 Scan
 ----
@@ -632,9 +670,11 @@ pixel port. A face's chains 0 to 3 enter and leave in its south strip and
 chains 4 to 7 in its north strip, on M4 at its west and east edges. The top's
 own flops hang from one tap of the trunk, so their part of each chain needs no
 latch. ``scan_en`` is wired to every SE pin and gets its buffer tree in
-placement.
+placement. It is also the test enable of every clock gate (14 in a face, 16
+in the top), so the memories are clocked on every edge in SHIFT
+(``build/LEVEL/reports/scan_swap.txt``).
 
-The stitch reports of top-33 and its face give these chains
+The stitch reports of top-34 and face-13 give these chains
 (``build/crp_top/reports/scan_stitch.txt``,
 ``build/crp_face/reports/scan_stitch.txt``).
 
@@ -651,27 +691,28 @@ The stitch reports of top-33 and its face give these chains
      - 1,394
      - 6,774
      - 16 (3 in each face, 4 at the top)
-   * - 1, 2, 4, 5, 6
+   * - 2, 4, 6
      - 1,345
      - 1,394
      - 6,774
      - 4
-   * - 3, 7
+   * - 1, 3, 5, 7
      - 1,346
      - 1,394
      - 6,778
      - 4
 
-Flops stay off the chains where the scan clock does not reach them (the
+Flops stay off the chains where the scan clock does not reach them (the four
 camera-side enable flops of the pixel clock mux) and inside the synchronizers,
 38 in a face and 3 in the top (``build/crp_face/reports/scan_swap.txt``,
 ``build/crp_top/reports/scan_swap.txt``).
 
 The scan shift simulation of the top traces each chain through both netlists
 and shifts a random pattern through all eight (``make sim-scan-shift-top``).
-On top-33 it measured 6,774 to 6,778 cycles through the eight chains, as
-expected, with every checked bit right (``runs/signoff-2.rst``,
-``doc/verification.rst``, Scan shift). In SHIFT every data port is timed at 1,500 ps against ``scan_clk``
+On top-34 it measured 6,774 to 6,778 cycles through the eight chains, and
+the face's own run on face-13 (``make sim-scan-shift``) 1,345 to 1,346, both
+as expected and with every checked bit right (``doc/verification.rst``, Scan
+shift). In SHIFT every data port is timed at 1,500 ps against ``scan_clk``
 (``constraints/crp_top/shift.sdc``). ``scan_mode`` and ``scan_en`` are held
 constant in every mode, so a change of ``scan_en`` between shift and capture
 is not timed by the block's constraints.
@@ -790,12 +831,13 @@ gives the sign-off state of each level. The following stand in
   set again for a few cycles. No word is lost while the hub keeps its wait of
   64 ns and 48 core cycles after every RATE write, but a hub that starts on the
   RATE bits alone can lose one. The rate-switch bench counts these points
-  (``FIGURE reverse_open_skips``). Release 1.1 mends it by the face's ECO.
-- Release 1.1: in the changed mux, two RATE writes in consecutive cycles of a
-  face's register bus would leave a branch's arm flop about 2 ns to resolve
-  from metastability before the status clears. Through the command port two
-  writes to a face are at least 9 core cycles apart (``doc/design_review.rst``,
-  RS-2).
+  (``FIGURE reverse_open_skips``). Release 1.1 mends it by the face's ECO,
+  and release 1.2 carries the change in its RTL.
+- Releases 1.1 and 1.2: in the changed mux, two RATE writes in consecutive
+  cycles of a face's register bus would leave a branch's arm flop about 2 ns
+  to resolve from metastability before the status clears. Through the command
+  port two writes to a face are at least 9 core cycles apart
+  (``doc/design_review.rst``, RS-2).
 - DR-1 (at most 9 cycles from a pair's FIFO read to its vote) needs the face's
   inner signals and is covered by an RTL assertion on every pair, not by the
   port-level bench.

@@ -59,6 +59,21 @@ crp_top,setup_slack_ns,0.016051
 crp_top,synth_cells,41044
 crp_top,timed_endpoints,71870
 crp_top,wire_length_um,637257
+crp_top_1_2,bench_cycles,56771
+crp_top_1_2,bench_px_per_cycle,2
+crp_top_1_2,cell_area_um2,7830.76
+crp_top_1_2,core_area_um2,215338
+crp_top_1_2,die_area_um2,217401
+crp_top_1_2,excepted_endpoints,214
+crp_top_1_2,exceptions,16
+crp_top_1_2,hold_slack_ns,0.000283
+crp_top_1_2,max_delays_ns,2.1276
+crp_top_1_2,period_ns,0.7092
+crp_top_1_2,power_mw,266.162
+crp_top_1_2,setup_slack_ns,0.026409
+crp_top_1_2,synth_cells,40877
+crp_top_1_2,timed_endpoints,71918
+crp_top_1_2,wire_length_um,597601
 crp_top_eco,bench_cycles,56771
 crp_top_eco,bench_px_per_cycle,2
 crp_top_eco,cell_area_um2,8985.64

@@ -123,3 +123,46 @@ buffers went in during the routing stage's rounds on the router's extraction.
 The first top-34, routed with 10 ps in hand on the stale placement, held
 2,033, but its lockup latches then failed hold at sign-off. How many of the
 3,691 the 20 ps margin buys beyond sign-off's need was not measured.
+
+Sign-off
+--------
+
+The whole sign-off of ``crp_top_1_2`` on top-34, run on the working build
+after ``crp_face_1_2`` had passed on face-13 and with ``--record``, passes,
+with its power goal::
+
+  figures: ... power_mw=266.16 ... setup_slack_ns=0.026409 hold_slack_ns=0.000283 ...
+  SIGNOFF PASS crp_top_1_2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-33 on face-12 (release 1.1, ``runs/signoff-3.rst``)
+     - top-34 on face-13 (release 1.2)
+   * - block power at the workload, TT
+     - 501.5 mW
+     - 266.2 mW
+   * - of it, the top's own logic and memories
+     - 106.5 mW
+     - 45.3 mW
+   * - setup and hold slack at sign-off
+     - +16.1 ps, +11.4 ps
+     - +26.4 ps, +0.3 ps
+   * - static IR drop with the faces' power
+     - 1.79%
+     - 1.00%
+   * - coverage of lines and branches
+     - 96.8% and 96.0%
+     - 96.8% and 96.0%
+   * - mutants, all and control
+     - 26 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+
+The worst hold is the ``box_tready`` input in SHIFT at FF, +0.3 ps, where the
+flow's report read +4.6 ps. Sign-off counted the minimum input delay from
+``g_face[1].u_close.u_sram0.read_data[19]`` at 345.0 ps, and the flow's port
+reference session chose ``u_regs.overflows[0]`` at 381.1 ps. The two sessions
+rank the registers' arrivals against their mean differently since release
+1.2, as face-13's register-bus inputs showed too, and the cause was not found.
+The input has nothing in hand beyond sign-off's limit.
