@@ -172,8 +172,10 @@ register file gave no error in 160 random runs. The ten reads taken while
 Rate switch ECO
 ---------------
 
-The change of release 1.1 to the camera clock mux (``eco/rate_switch.patch``)
-was reviewed before its layout by a reviewer who had no part in it and had the
+The change of release 1.1 to the camera clock mux (``eco/rate_switch.patch``
+in release 1.1's tree, carried in the RTL from release 1.2 on, where the
+``eco-*`` targets below are ``sim-reset-x``, ``sim-reset-x-settle-bad``,
+``sim-rate-poll`` and ``sim-scan-shift``) was reviewed before its layout by a reviewer who had no part in it and had the
 requirements, the plan's Rate switch and Resets sections and the patch. The
 review worked mode changes through cycle by cycle and ran them in a unit bench
 of the mux and a face bench of its own, outside the project: a reversal

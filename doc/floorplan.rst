@@ -633,7 +633,9 @@ Functional ECO of release 1.1
 
 Release 1.1 changes the routed face of release 1.0 in place
 (``eco/face_eco.tcl``, ``make eco-face``), and keeps every other part of both
-layouts. The stage reads ``build/crp_face/6_final.odb`` and writes the changed
+layouts. These files and targets stand in the tree of release 1.1's commit,
+which ``make release-1.1`` exports and builds. Release 1.2 carries the change
+in its RTL and builds its layouts anew. The stage reads ``build/crp_face/6_final.odb`` and writes the changed
 face, with its extraction, GDS, views and picture, to ``build/crp_face_eco/``.
 It finds the cells that the change joins from the registers and their nets:
 the status cell of the on flops, the select, the restart flop and the core
