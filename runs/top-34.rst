@@ -162,7 +162,13 @@ with its power goal::
 The worst hold is the ``box_tready`` input in SHIFT at FF, +0.3 ps, where the
 flow's report read +4.6 ps. Sign-off counted the minimum input delay from
 ``g_face[1].u_close.u_sram0.read_data[19]`` at 345.0 ps, and the flow's port
-reference session chose ``u_regs.overflows[0]`` at 381.1 ps. The two sessions
-rank the registers' arrivals against their mean differently since release
-1.2, as face-13's register-bus inputs showed too, and the cause was not found.
-The input has nothing in hand beyond sign-off's limit.
+reference session chose ``u_regs.overflows[0]`` at 381.1 ps. Both registers
+stand at the mean: the reference is chosen by the middle of each register's
+early and late clock arrival, and at FF in SHIFT that is 381.0 ps for the one
+and 381.15 ps for the other (early 345.0 and 349.3 ps, late 417.0 and 413.0
+ps, from a timing session of top-34 on its extraction of record). The hold
+check then counts from the chosen register's early arrival, so the two
+choices differ by 4.3 ps. Which of two such registers a session takes is a
+near tie that the flow cannot foresee, and face-13's register-bus inputs
+showed the same at 8 ps. The input has nothing in hand beyond sign-off's
+limit, and a margin for such a tie is not yet kept in the flow.
