@@ -581,7 +581,11 @@ Hold is the thinner side. At FF the stream inputs of top-34 keep +6.8 ps
 +5.4 ps and +4.6 ps in SHIFT, in the top alone and flat alike
 (``build/crp_top/reports/final_ports_MODE_FF.txt`` and
 ``flat_MODE_FF.txt``), so the SoC must not deliver these inputs earlier than
-the minimum delay of 0 after the reference. Their setup slack at SS is
+the minimum delay of 0 after the reference. Sign-off's own session at FF
+took another register at the mean in SHIFT,
+``g_face[1].u_close.u_sram0.read_data[19]``, whose early arrival comes 4.3 ps
+sooner, and read ``box_tready``'s hold there at +0.3 ps
+(``runs/top-34.rst``). Their setup slack at SS is
 +26.5 ps (``cmd_tdata``) and +23.0 ps (``box_tready``) in the functional
 modes.
 
