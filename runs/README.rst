@@ -583,7 +583,7 @@ over the core.
    * - top-34 (:doc:`top-34`)
      - crp_top
      - as the stale top-34, every stage on face-13's views; equal byte for
-       byte to CI's build at 3a455a7
+       byte to CI's build at 4fe8531
      - +23.0
      - 0
      - +4.6

@@ -1,7 +1,7 @@
 rebuild-1.1: release 1.1 rebuilt from its own commit
 ====================================================
 
-``make release-1.1 THREADS=4`` ran in the work tree at commit 5236521 with
+``make release-1.1 THREADS=4`` ran in the work tree at commit c04b549 with
 ``build/release-1.1`` removed first, so the export of commit 5f59969 and its
 build folder started empty. Nothing else heavy ran beside it. It took 18 min
 52 s of wall time and built face-11, top-33, the ECO's face-12 and the top on

@@ -77,7 +77,7 @@ The first top-34 that met hold was placed on the first face-13's views and
 routed on the final face-13's, because the top's placement stages read the
 face's views without listing them as inputs, and make kept the old
 placement. It held 8,336 repair and hold cells, with +21.5 ps of setup and
-+5.4 ps of hold. CI's clean build of 3a455a7 placed the top on the final
++5.4 ps of hold. CI's clean build of 4fe8531 placed the top on the final
 face-13 and gave the top below. Every top stage now depends on the face's
 views, and the working build rebuilt so is equal to CI's byte for byte.
 
