@@ -58,3 +58,31 @@ power-baseline-bad:
 	@if $(REPAIR_NETS) --def $(BASELINE_TOP)/6_final.def --stage place=$(BASELINE)/crp_top/3_place.def \
 	    > $(BASELINE_DIR)/bad/repair.log 2>&1; then echo "repair_nets passed cells that no stage DEF holds"; exit 1; fi
 	@grep -E '^repair_nets: [0-9]+ repair cells, such as .* are in no stage DEF' $(BASELINE_DIR)/bad/repair.log
+
+# RELEASE 1.2'S POWER TABLES
+# The same tables of power by group, class, flavour, macro and register bank for release 1.2's sign-off runs, whose
+# memories are clocked through their own clock gates. Only read: the runs of make signoff in $(BUILD)/signoff.
+POWER_RUNS ?= $(BUILD)/signoff
+POWER_DIR ?= $(BUILD)/power_1_2
+
+.PHONY: power-1.2 power-1.2-bad
+
+power-1.2:
+	@mkdir -p $(POWER_DIR)
+	$(POWER_BREAKDOWN) --gated-macros --face $(POWER_RUNS)/crp_face_1_2 --top $(POWER_RUNS)/crp_top_1_2 \
+	    --bank-list $(POWER_DIR)/banks.tsv > $(POWER_DIR)/power.rst
+	@echo "tables in $(POWER_DIR)/power.rst"
+
+# A gated clk pin may toggle less than core_clk, never more: a copy of the face's run whose grid 0 memories toggle
+# at twice their rate must be refused.
+power-1.2-bad:
+	@mkdir -p $(POWER_DIR)/bad/crp_face_1_2/activity
+	ln -sfn $(abspath $(POWER_RUNS)/crp_face_1_2/report.json) $(POWER_DIR)/bad/crp_face_1_2/report.json
+	ln -sfn $(abspath $(POWER_RUNS)/crp_face_1_2/power) $(POWER_DIR)/bad/crp_face_1_2/power
+	python3 -c 'import re, sys; \
+	    sys.stdout.write(re.sub(r"^(set \"::so::activity\(g_grid\\\[0\\\]\.u_grid\.u_sram_\w+\.u_macro\.clk\)\" \{)(\S+)", \
+	        lambda m: m.group(1) + repr(2 * 2.82008e9), open(sys.argv[1]).read(), flags=re.M))' \
+	    $(POWER_RUNS)/crp_face_1_2/activity/activity.tcl > $(POWER_DIR)/bad/crp_face_1_2/activity/activity.tcl
+	@if $(POWER_BREAKDOWN) --gated-macros --face $(POWER_DIR)/bad/crp_face_1_2 --top $(POWER_RUNS)/crp_top_1_2 \
+	    > $(POWER_DIR)/bad/power.log 2>&1; then echo "power_breakdown passed memories clocked above core_clk"; exit 1; fi
+	@grep -E "^power_breakdown: the histogram macros' clk pins toggle [0-9.]+% above core_clk" $(POWER_DIR)/bad/power.log

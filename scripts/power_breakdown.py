@@ -278,7 +278,9 @@ def flavour_table(face, top, faces):
     return table(["flavour", "face cells", "face mW", "top cells", "top mW", "block mW", "share of cell power"], rows)
 
 
-def macro_table(levels, faces):
+def macro_table(levels, faces, gated=False):
+    """Without gated, every macro's clk pin must toggle with core_clk, as release 1.1's ungated macros did. With it,
+    each clk pin toggles at most with core_clk, and the table gives the share of core edges that reach it."""
     rows = []
     for level, count in levels:
         libraries = macro_libraries(level.run)
@@ -299,22 +301,27 @@ def macro_table(levels, faces):
             enable = level.rates.get(f"{name}.ce_in")
             if enable is None:
                 fail(f"{level.run} gives no activity for {name}.ce_in")
-            entry = groups.setdefault((group, master), [0, 0.0, 0.0, [], level.macro_mw[master], 0.0])
+            entry = groups.setdefault((group, master), [0, 0.0, 0.0, [], level.macro_mw[master], 0.0, []])
             entry[0] += 1
             entry[1] += total
             entry[2] += clock_mw
             entry[3].append(enable[1])
-            entry[5] = max(entry[5], abs(level.rates[pin][0] / 2 - core) / core)
-        for (group, master), (number, liberty, clock, duties, fixed, offset) in groups.items():
+            ratio = level.rates[pin][0] / 2 / core
+            entry[5] = max(entry[5], ratio - 1 if gated else abs(ratio - 1))
+            entry[6].append(ratio)
+        for (group, master), (number, liberty, clock, duties, fixed, offset, ratios) in groups.items():
             if offset > 0.01:
-                fail(f"the {group} macros' clk pins toggle {100 * offset:.1f}% off core_clk")
+                fail(f"the {group} macros' clk pins toggle {100 * offset:.1f}% "
+                     f"{'above' if gated else 'off'} core_clk")
             instances_in_block = number * count
-            rows.append([group, f"{master} in {level.name}", f"{instances_in_block}",
-                         f"{100 * min(duties):.2f} to {100 * max(duties):.2f}%", mw(liberty / number),
-                         mw(clock / number), mw((liberty - clock) / number), mw(fixed),
-                         mw(count * (liberty + number * fixed))])
-    return table(["group", "macro", "in the block", "ce_in duty", "Liberty mW each", "clk pin mW each",
-                  "rest mW each", "fixed mW each", "block mW"], rows)
+            row = [group, f"{master} in {level.name}", f"{instances_in_block}",
+                   f"{100 * min(duties):.2f} to {100 * max(duties):.2f}%"]
+            if gated:
+                row.append(f"{100 * min(ratios):.2f} to {100 * max(ratios):.2f}%")
+            rows.append(row + [mw(liberty / number), mw(clock / number), mw((liberty - clock) / number), mw(fixed),
+                               mw(count * (liberty + number * fixed))])
+    header = ["group", "macro", "in the block", "ce_in duty"] + (["clk edges of core_clk"] if gated else [])
+    return table(header + ["Liberty mW each", "clk pin mW each", "rest mW each", "fixed mW each", "block mW"], rows)
 
 
 def register_banks(level):
@@ -412,6 +419,8 @@ def main():
     parser.add_argument("--faces", type=int, default=4)
     parser.add_argument("--banks", type=int, default=10, help="rows of each bank table")
     parser.add_argument("--bank-list", help="every bank of both levels, as a tab-separated file")
+    parser.add_argument("--gated-macros", action="store_true",
+                        help="the macros' clocks are gated: their clk pins may toggle less than core_clk")
     args = parser.parse_args()
 
     face = Level("crp_face", args.face, args.face_limits)
@@ -423,7 +432,7 @@ def main():
         ("POWER BY GROUP AND KIND", group_table(face, top, args.faces)),
         ("POWER BY CELL CLASS", class_table(face, top, args.faces)),
         ("POWER BY FLAVOUR", flavour_table(face, top, args.faces)),
-        ("MACROS", macro_table([(face, args.faces), (top, 1)], args.faces)),
+        ("MACROS", macro_table([(face, args.faces), (top, 1)], args.faces, args.gated_macros)),
         ("REGISTERS BY CLOCKING", clocking_table([(face, face_banks, args.faces), (top, top_banks, 1)])),
         ("FACE REGISTER BANKS", bank_table(face, face_banks, args.banks)),
         ("TOP REGISTER BANKS", bank_table(top, top_banks, args.banks)),
