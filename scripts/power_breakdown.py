@@ -97,6 +97,11 @@ def macro_libraries(run):
     with open(os.path.join(run, "power", "power.tcl")) as stream:
         text = stream.read()
     for path in re.findall(r'"([^"]+\.lib)"', text):
+        # Views that sign-off wrote into its run folder are found beside power.tcl, so that a copied run still reads.
+        if not os.path.exists(path) and os.path.basename(os.path.dirname(path)) == "power":
+            path = os.path.join(run, "power", os.path.basename(path))
+        if not os.path.exists(path):
+            fail(f"{run}/power/power.tcl reads {path}, which is missing")
         with open(path) as stream:
             cell = re.search(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)', stream.read())
         if cell and cell.group(1).startswith("fakeram"):
