@@ -10,8 +10,9 @@ the clean rebuild and sign-off on face-11 and top-33 in :doc:`signoff-2`, the
 face's functional ECO of release 1.1 (face-12) in :doc:`eco-01`, the baseline
 of release 1.2's power and cells in :doc:`power-01`, release 1.2's face and
 top in :doc:`face-13` and :doc:`top-34`, the rebuild of release 1.1 from its
-own commit in :doc:`rebuild-1.1`, and the clean
-rebuild and sign-off of release 1.1 in :doc:`signoff-3`.
+own commit in :doc:`rebuild-1.1`, the clean
+rebuild and sign-off of release 1.1 in :doc:`signoff-3`, and that of release
+1.2 in :doc:`signoff-4`.
 
 Each row is one layout of a level at the slow corner (SS), with the scan
 flops, lockup latches and clock gates in. A placed row is timed with placement
