@@ -69,14 +69,27 @@ place: floorplan
 final: place
 	$(MAKE) flow-final LEVEL=$(LEVEL) THREADS=$(THREADS)
 
+# DESIGN FILES
+# Sign-off reads each level's design file with core_clk at the period of the level's constraints, so that the one
+# value in constraints/LEVEL/core_clock.sdc sets the grade. The committed design files leave that period open.
+DESIGN_FILES := $(foreach level,$(LEVELS),$(BUILD)/designs/$(level).json)
+
+design-files: $(DESIGN_FILES)
+
+$(BUILD)/designs/%.json: designs/%.json constraints/%/core_clock.sdc scripts/core_period.py
+	@mkdir -p $(@D)
+	python3 scripts/core_period.py $* --design $< $@
+
+.PHONY: design-files
+
 # EARLY SIGN-OFF
 # Each level is judged on its placed DEF where the flow has written one, else on its synthesized netlist.
 PLACED_DEF_NAME ?= place.def
 early_input = $(firstword $(wildcard $(BUILD)/$(1)/$(PLACED_DEF_NAME)) $(BUILD)/$(1)/synth.v)
 
-early:
+early: design-files
 	@status=0; \
-	$(foreach level,$(LEVELS),signoff run signoff/$(level)_1_2.toml --early $(call early_input,$(level)) || status=1;) \
+	$(foreach level,$(LEVELS),signoff run signoff/$(level)_$(subst .,_,$(CURRENT_RELEASE)).toml --early $(call early_input,$(level)) || status=1;) \
 	exit $$status
 
 # CI FLOW
@@ -88,16 +101,18 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 # RELEASES
-# Releases 1.0 and 1.1 are rebuilt from their own commits, each exported to a folder of its own under the build folder,
-# by the make of that tree.
+# The tree builds release 1.3. Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits, each exported to a folder
+# of its own under the build folder, by the make of that tree.
+CURRENT_RELEASE := 1.3
 RELEASE_1.0_COMMIT := fa9a58f0492bc69860ad8efae7e4961f0b21c867
 RELEASE_1.1_COMMIT := 5f59969817cd097c655fb44f16c6534844f6b375
+RELEASE_1.2_COMMIT := 72686f06eacc93603efb22a461553866a6ad25b2
 release_dir = $(BUILD)/release-$(1)
 # $(call release_make,VERSION,MAKE ARGUMENTS) exports the release where needed, then runs its make with the arguments
 release_make = THREADS=$(THREADS) scripts/release.sh \
     $(or $(RELEASE_$(1)_COMMIT),$(error no commit is listed for release $(1))) $(call release_dir,$(1)) $(2)
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-1.2
 
 release-1.0:
 	$(call release_make,1.0,final equiv LEVEL=crp_face)
@@ -110,13 +125,19 @@ release-1.1:
 	$(call release_make,1.1,final equiv LEVEL=crp_top)
 	$(call release_make,1.1,eco eco-handoff)
 
+# Release 1.2's face and top, the 1.41 GHz grade, with their views
+release-1.2:
+	$(call release_make,1.2,final equiv LEVEL=crp_face)
+	$(call release_make,1.2,final equiv LEVEL=crp_top)
+	$(call release_make,1.2,handoff)
+
 # SIGN-OFF
 # Every level rebuilt from the committed files, signed off whole, with the project's own checks and the hand-off views.
-# RELEASE=1.0 and RELEASE=1.1 run the make signoff of that release's own tree.
-RELEASE ?= 1.2
+# RELEASE=1.0, 1.1 and 1.2 run the make signoff of that release's own tree.
+RELEASE ?= $(CURRENT_RELEASE)
 .PHONY: signoff
 signoff:
-ifeq ($(RELEASE),1.2)
+ifeq ($(RELEASE),$(CURRENT_RELEASE))
 	THREADS=$(THREADS) scripts/signoff.sh
 else
 	$(call release_make,$(RELEASE),signoff RELEASE=$(RELEASE))

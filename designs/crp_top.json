@@ -29,8 +29,8 @@
  "clocks": [
   {
    "port": "core_clk",
-   "period_ns": 0.7092,
-   "target_ns": 0.7092
+   "period_ns": null,
+   "target_ns": null
   },
   {
    "port": "pclk_hi0",

@@ -34,9 +34,10 @@ check() {
 # The sign-off function checks of both levels run beside the flow, each on its
 # own cores, since the mutants take most of an hour. Coverage counts from the
 # RTL freeze on.
+check design_files make design-files
 declare -A function_pid
 for level in $LEVELS; do
-  signoff run "signoff/${level}_1_2.toml" --only lock,design,bench,mutants,coverage \
+  signoff run "signoff/${level}_1_3.toml" --only lock,design,bench,mutants,coverage \
       --out "build/signoff/ci_$level" -j "$THREADS" > "$log_dir/signoff_function_$level.log" 2>&1 &
   function_pid[$level]=$!
 done

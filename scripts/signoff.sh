@@ -5,10 +5,10 @@ cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-4}"
 
-# Releases 1.0 and 1.1 are signed off in trees exported from their own commits, by make signoff RELEASE=1.0 or 1.1.
-case "${RELEASE:-1.2}" in
-  1.2) ;;
-  1.0 | 1.1) echo "release $RELEASE is signed off from its own commit: make signoff RELEASE=$RELEASE"; exit 2 ;;
+# Releases 1.0, 1.1 and 1.2 are signed off in trees exported from their own commits, by make signoff RELEASE=VERSION.
+case "${RELEASE:-1.3}" in
+  1.3) ;;
+  1.0 | 1.1 | 1.2) echo "release $RELEASE is signed off from its own commit: make signoff RELEASE=$RELEASE"; exit 2 ;;
   *) echo "unknown release $RELEASE"; exit 2 ;;
 esac
 
@@ -46,18 +46,19 @@ signoff_level() {
 }
 
 # FACE
+check design_files make design-files
 check flow_crp_face make final equiv LEVEL=crp_face THREADS="$THREADS"
 
 # The face's whole sign-off runs beside the top's layout, which reads only the face views.
-signoff_level crp_face_1_2 > "$log_dir/signoff_crp_face_1_2.log" 2>&1 &
+signoff_level crp_face_1_3 > "$log_dir/signoff_crp_face_1_3.log" 2>&1 &
 face_pid=$!
 check flow_crp_top make final equiv LEVEL=crp_top THREADS="$THREADS"
 wait "$face_pid"
-report signoff_crp_face_1_2 $?
+report signoff_crp_face_1_3 $?
 
 # TOP
 # The top's levels check needs the face's run to have passed on the same GDS and RTL.
-check signoff_crp_top_1_2 signoff_level crp_top_1_2
+check signoff_crp_top_1_3 signoff_level crp_top_1_3
 
 # OWN CHECKS
 for level in crp_face crp_top; do

@@ -2,6 +2,8 @@ include tools/sims.mk
 
 SIMS_DIR := $(BUILD)/sims
 SIM_ARGS ?=
+# The benches that run the core clock take the grade's period from the top's constraints.
+CORE_PERIOD_ARGS := +period_ns=$(shell python3 scripts/core_period.py crp_top)
 
 # CELL MODELS
 # The kit has RVT models only. The netlists mix flavours, so LVT and SLVT copies are written under build.
@@ -36,7 +38,7 @@ RATE_REVERSE_PATCH := tests/cases/rate_switch_reverse_arm.patch
 rate_bad = mkdir -p $(1) && cp rtl/crp_clk_mux.sv $(1)/crp_clk_mux.sv && patch -s $(1)/crp_clk_mux.sv $(2) && \
     $(call sim_list,$(1)/files.f,tests/rate_switch/face_rtl.f tests/rate_switch/top.f,\
       tests/rate_switch/bench.f,s|^rtl/crp_clk_mux.sv$$|$(1)/crp_clk_mux.sv|) && \
-    { $(call sim_run,$(1)/files.f,crp_rate_switch_tb, $(SIM_ARGS)) > $(1)/sim.log 2>&1; tests/verdict.sh $$? $(1)/sim.log $(3); }
+    { $(call sim_run,$(1)/files.f,crp_rate_switch_tb,$(CORE_PERIOD_ARGS)  $(SIM_ARGS)) > $(1)/sim.log 2>&1; tests/verdict.sh $$? $(1)/sim.log $(3); }
 
 .PHONY: sim-rate-switch-reverse-bad
 sims-bad: sim-rate-switch-reverse-bad
@@ -44,7 +46,7 @@ sims-bad: sim-rate-switch-reverse-bad
 sim-rate-switch: $(VT_MODELS)
 	@mkdir -p $(RATE_DIR)
 	$(call sim_list,$(RATE_DIR)/files.f,tests/rate_switch/face_$(RATE_FACE).f tests/rate_switch/top.f,tests/rate_switch/bench.f)
-	$(call sim_run,$(RATE_DIR)/files.f,crp_rate_switch_tb,$(RATE_FLAGS) $(SIM_ARGS)) > $(RATE_DIR)/sim.log 2>&1; \
+	$(call sim_run,$(RATE_DIR)/files.f,crp_rate_switch_tb,$(CORE_PERIOD_ARGS) $(RATE_FLAGS) $(SIM_ARGS)) > $(RATE_DIR)/sim.log 2>&1; \
 	    tests/verdict.sh $$? $(RATE_DIR)/sim.log
 
 sim-rate-switch-bad: $(VT_MODELS)
@@ -70,7 +72,7 @@ RATE_MISS_TREE = $(call release_dir,1.0)
 sim-rate-poll: $(VT_MODELS)
 	@mkdir -p $(RATE_POLL_DIR)
 	$(call sim_list,$(RATE_POLL_DIR)/files.f,tests/rate_switch/face_$(RATE_FACE).f tests/rate_switch/top.f,tests/rate_switch/bench.f)
-	$(call sim_run,$(RATE_POLL_DIR)/files.f,crp_rate_switch_tb,$(RATE_FLAGS) +hub=poll $(SIM_ARGS)) > $(RATE_POLL_DIR)/sim.log 2>&1; \
+	$(call sim_run,$(RATE_POLL_DIR)/files.f,crp_rate_switch_tb,$(CORE_PERIOD_ARGS) $(RATE_FLAGS) +hub=poll $(SIM_ARGS)) > $(RATE_POLL_DIR)/sim.log 2>&1; \
 	    tests/verdict.sh $$? $(RATE_POLL_DIR)/sim.log
 
 sim-rate-poll-release-miss: $(VT_MODELS)
@@ -78,7 +80,7 @@ sim-rate-poll-release-miss: $(VT_MODELS)
 	@mkdir -p $(RATE_MISS_DIR)
 	$(call sim_list,$(RATE_MISS_DIR)/files.f,$(RATE_MISS_TREE)/rtl/crp_face.f $(RATE_MISS_TREE)/tests/rate_switch/top.f,\
 	    tests/rate_switch/bench.f,s|^rtl/|$(RATE_MISS_TREE)/rtl/|)
-	$(call sim_run,$(RATE_MISS_DIR)/files.f,crp_rate_switch_tb,+hub=poll $(SIM_ARGS)) > $(RATE_MISS_DIR)/sim.log 2>&1; \
+	$(call sim_run,$(RATE_MISS_DIR)/files.f,crp_rate_switch_tb,$(CORE_PERIOD_ARGS) +hub=poll $(SIM_ARGS)) > $(RATE_MISS_DIR)/sim.log 2>&1; \
 	    tests/verdict.sh $$? $(RATE_MISS_DIR)/sim.log $(RATE_POLL_MISS)
 
 # FOUR-STATE RESET
@@ -88,7 +90,7 @@ RESET_PATCH := tests/cases/reset_x_skid_valid.patch
 sim-reset-x: $(VT_MODELS)
 	@mkdir -p $(RESET_DIR)
 	$(call sim_list,$(RESET_DIR)/files.f,rtl/crp_top.f,tests/reset_x/bench.f)
-	$(call sim_run,$(RESET_DIR)/files.f,crp_reset_x_tb, $(SIM_ARGS)) > $(RESET_DIR)/sim.log 2>&1; \
+	$(call sim_run,$(RESET_DIR)/files.f,crp_reset_x_tb,$(CORE_PERIOD_ARGS)  $(SIM_ARGS)) > $(RESET_DIR)/sim.log 2>&1; \
 	    tests/verdict.sh $$? $(RESET_DIR)/sim.log
 
 sim-reset-x-bad: $(VT_MODELS)
@@ -96,7 +98,7 @@ sim-reset-x-bad: $(VT_MODELS)
 	cp rtl/crp_box_out.sv $(RESET_DIR)_bad/crp_box_out.sv
 	patch -s $(RESET_DIR)_bad/crp_box_out.sv $(RESET_PATCH)
 	$(call sim_list,$(RESET_DIR)_bad/files.f,rtl/crp_top.f,tests/reset_x/bench.f,s|^rtl/crp_box_out.sv$$|$(RESET_DIR)_bad/crp_box_out.sv|)
-	$(call sim_run,$(RESET_DIR)_bad/files.f,crp_reset_x_tb, $(SIM_ARGS)) > $(RESET_DIR)_bad/sim.log 2>&1; \
+	$(call sim_run,$(RESET_DIR)_bad/files.f,crp_reset_x_tb,$(CORE_PERIOD_ARGS)  $(SIM_ARGS)) > $(RESET_DIR)_bad/sim.log 2>&1; \
 	    tests/verdict.sh $$? $(RESET_DIR)_bad/sim.log 'box_tvalid is'
 
 # The settle count of the rate switch cleared in core reset, with no regard to the branch, must fail the run on RATE
@@ -113,7 +115,7 @@ sim-reset-x-settle-bad: $(VT_MODELS)
 	patch -s $(RESET_SETTLE_DIR)/crp_clk_mux.sv $(RESET_SETTLE_PATCH)
 	$(call sim_list,$(RESET_SETTLE_DIR)/files.f,rtl/crp_top.f,\
 	    tests/reset_x/bench.f,s|^rtl/crp_clk_mux.sv$$|$(RESET_SETTLE_DIR)/crp_clk_mux.sv|)
-	$(call sim_run,$(RESET_SETTLE_DIR)/files.f,crp_reset_x_tb, $(SIM_ARGS)) > $(RESET_SETTLE_DIR)/sim.log 2>&1; \
+	$(call sim_run,$(RESET_SETTLE_DIR)/files.f,crp_reset_x_tb,$(CORE_PERIOD_ARGS)  $(SIM_ARGS)) > $(RESET_SETTLE_DIR)/sim.log 2>&1; \
 	    tests/verdict.sh $$? $(RESET_SETTLE_DIR)/sim.log 'RATE bit 2 is'
 
 # SCAN SHIFT

@@ -1,5 +1,6 @@
 # CORE CLOCK
-create_clock -name core_clk -period 709.2 [get_ports core_clk]
+source [file join [file dirname [info script]] core_clock.sdc]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 21.3 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -33,14 +34,14 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*] scan_in[*]}]
 set core_outputs [get_ports {reg_ack reg_rdata[*] res_* scan_out[*]}]
-set_input_delay {*}$core_outside -max 425.5 $core_inputs
+set_input_delay {*}$core_outside -max [expr {0.6 * $core_period}] $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 425.5 $core_outputs
+set_output_delay {*}$core_outside -max [expr {0.6 * $core_period}] $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # RESETS
 # Each reset passes a synchronizer in every domain it reaches, so only the wire to the first stages is bounded.
-set_max_delay 709.2 -ignore_clock_latency -from [get_ports {core_rst_n pix_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n pix_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pix_rst_n}]
 
 # CROSSINGS
@@ -50,7 +51,7 @@ foreach launch $domains {
     foreach capture $domains {
         if {$launch eq $capture} continue
         # Paths between domains end in synchronizers, or carry FIFO words that are read only after their Gray pointer has passed one. One core period bounds both.
-        set_max_delay 709.2 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
         # The synchronizers resolve any hold violation, and the FIFO word is stable for the pointer's synchronizer delay.
         set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
     }

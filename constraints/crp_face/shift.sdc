@@ -1,4 +1,5 @@
 # SCAN CLOCK
+source [file join [file dirname [info script]] core_clock.sdc]
 # In shift the top drives scan_clk onto every face's core_clk pin.
 create_clock -name scan_clk -period 5000 [get_ports core_clk]
 set_clock_uncertainty -setup 150 [get_clocks scan_clk]
@@ -32,7 +33,7 @@ set_output_delay {*}$scan_outside -min 0 $shift_outputs
 
 # RESETS
 # Each reset passes a synchronizer in every domain it reaches, so only the wire to the first stages is bounded.
-set_max_delay 709.2 -ignore_clock_latency -from [get_ports {core_rst_n pix_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n pix_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pix_rst_n}]
 
 # CROSSINGS
@@ -41,7 +42,7 @@ foreach launch $domains {
     foreach capture $domains {
         if {$launch eq $capture} continue
         # Only the glitch-free mux's synchronizers and its status synchronizers connect the camera clocks to the rest in shift. One core period bounds them as in the functional modes.
-        set_max_delay 709.2 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
         # The synchronizers resolve any hold violation.
         set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
     }

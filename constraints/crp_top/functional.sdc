@@ -1,5 +1,6 @@
 # CORE CLOCK
-create_clock -name core_clk -period 709.2 [get_ports core_clk]
+source [file join [file dirname [info script]] core_clock.sdc]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 21.3 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -71,10 +72,10 @@ set_false_path -setup -to [get_pins {u_face*/scan_in[*]}]
 
 # RESETS
 # Every reset passes a synchronizer in each domain it reaches, at the top or inside a face, so only the wire to the first stages is bounded.
-set_max_delay 709.2 -ignore_clock_latency -from [get_ports {pix*_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {pix*_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pix*_rst_n}]
 
 # core_rst_n runs about 900 um from its pin to the north edge of face 0, and about 300 um more inside to the face's
 # synchronizers. Two core periods let a face leave reset up to three cycles after the top's decoder. A command takes
 # at least five cycles from its first beat to a face's register bus, so no access can reach a face still in reset.
-set_max_delay 1418.4 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]

@@ -1,4 +1,5 @@
 # SCAN CLOCK
+source [file join [file dirname [info script]] core_clock.sdc]
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 set_clock_uncertainty -setup 150 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
@@ -52,8 +53,8 @@ set_output_delay {*}$scan_early -min 0 $shift_outputs
 
 # RESETS
 # Every reset passes a synchronizer in each domain it reaches, at the top or inside a face, so only the wire to the first stages is bounded.
-set_max_delay 709.2 -ignore_clock_latency -from [get_ports {pix*_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {pix*_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pix*_rst_n}]
 
 # core_rst_n takes the bound of the functional modes, two core periods, for its 1,200 um to the synchronizers of face 0.
-set_max_delay 1418.4 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]

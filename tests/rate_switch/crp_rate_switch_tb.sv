@@ -17,7 +17,7 @@ module crp_rate_switch_tb;
   localparam real LO_OFFSET_NS = 2.4;
 
   // CLOCKS
-  real core_period = 0.7092;
+  real core_period;              // from +period_ns=
   logic core_clk = 1'b0;
   logic scan_clk = 1'b0;
   logic pclk_hi [4];
@@ -81,6 +81,7 @@ module crp_rate_switch_tb;
   // CORE CLOCK
   initial begin : core_clock
     longint edges;
+    if (!$value$plusargs("period_ns=%f", core_period)) $fatal(1, "the run names no core period (+period_ns=)");
     edges = 0;
     forever begin
       edges++;
@@ -886,6 +887,7 @@ module crp_rate_switch_tb;
       stream_on[f] = 1'b0;
       streaming[f] = 1'b0;
     end
+    void'($value$plusargs("period_ns=%f", core_period));
     scoreboard = new();
     monitor_rng = new(rng.next());
     command_rng = new(rng.next());

@@ -7,7 +7,7 @@ module crp_reset_x_tb;
   localparam int CONTROLS = 11;
 
   // CLOCKS
-  real core_period = 0.7092;
+  real core_period;              // from +period_ns=
   logic core_clk = 1'b0;
   logic pclk_hi [4];
   logic pclk_lo [4];
@@ -52,17 +52,21 @@ module crp_reset_x_tb;
   crp_random command_rng;
   crp_random face_rng [4];
 
-  always #(core_period / 2.0) begin
-    core_clk = ~core_clk;
-    if (drivers_on && core_clk) begin
-      monitor.step();
-      command.rise();
-    end else if (drivers_on) begin
-      command.fall();
-      cmd_tdata = command.tdata;
-      cmd_tvalid = command.tvalid;
-      cmd_tlast = command.tlast;
-      box_tready = monitor.ready;
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", core_period)) $fatal(1, "the run names no core period (+period_ns=)");
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+      if (drivers_on && core_clk) begin
+        monitor.step();
+        command.rise();
+      end else if (drivers_on) begin
+        command.fall();
+        cmd_tdata = command.tdata;
+        cmd_tvalid = command.tvalid;
+        cmd_tlast = command.tlast;
+        box_tready = monitor.ready;
+      end
     end
   end
 
@@ -216,6 +220,7 @@ module crp_reset_x_tb;
   initial begin : main
     crp_image image;
     crp_pixel_job job;
+    void'($value$plusargs("period_ns=%f", core_period));
     rng = new(7);
     monitor_rng = new(rng.next());
     command_rng = new(rng.next());

@@ -16,7 +16,7 @@ foreach face {0 1 2 3} {
         foreach capture $domains {
             if {$launch eq $capture} continue
             # Only the glitch-free mux's synchronizers and its status synchronizers join the camera clocks to the rest.
-            set_max_delay 709.2 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+            set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
             set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
         }
     }

@@ -1,5 +1,5 @@
 include = "signoff/crp_top.limits.toml"
-design = "designs/crp_top.json"
+design = "build/designs/crp_top.json"
 patience = 4
 
 [files]
@@ -12,7 +12,7 @@ name = "crp_face"
 lef = "build/crp_face/crp_face.lef"
 gds = "build/crp_face/6_final.gds"
 lib = { slow = "build/crp_face/crp_face_SS.lib", typical = "build/crp_face/crp_face_TT.lib", fast = "build/crp_face/crp_face_FF.lib" }
-report = "build/signoff/crp_face_1_2/report.json"
+report = "build/signoff/crp_face_1_3/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -72,7 +72,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain leaves a face or passes between clock trees or from rising to falling edges"
 
-# POWER, 5% under release 1.1's 501.5 mW at the same workload, period and corner
+# POWER
+# Release 1.2's bar, 5% under release 1.1's 501.5 mW at the workload and the
+# typical corner, now at the faster clock.
 [[goal]]
 figure = "power_mw"
 max = 476.0
+
+# SPEED GRADE
+# Release 1.3 is the 1.5 GHz part.
+[[goal]]
+figure = "period_ns"
+max = 0.6667

@@ -1,5 +1,5 @@
 include = "signoff/crp_face.limits.toml"
-design = "designs/crp_face.json"
+design = "build/designs/crp_face.json"
 patience = 3
 
 [files]
@@ -26,7 +26,7 @@ sdc = ["constraints/crp_face/shift.sdc"]
 # PORT BUDGETS
 # The first matching entry binds, so the pixel ports come first. The face
 # takes 40% of the core period at each register-bus and result port, and the
-# top the other 60%.
+# top the other 60%, so the budgets follow the speed grade.
 [[timing.port]]
 name = ["pix_data", "pix_valid", "pix_sol", "pix_eof"]
 modes = ["FUNC_HI"]
@@ -42,8 +42,8 @@ against = "pin"
 [[timing.port]]
 name = "*"
 modes = ["FUNC_HI", "FUNC_LO"]
-input_ns = [0.0, 0.4255]
-output_ns = [0.0, 0.4255]
+input_pct = [0, 60]
+output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
@@ -118,3 +118,9 @@ reason = "no face register has bits 31:24, so those write-data bits are unread"
 [[retimed]]
 registers = ["u_gradient.boundary*"]
 reason = "synthesis folds constant and shared bits of the boundary compare registers, and the equivalence check proves the netlist equal to the RTL"
+
+# SPEED GRADE
+# Release 1.3 is the 1.5 GHz part.
+[[goal]]
+figure = "period_ns"
+max = 0.6667
