@@ -20,6 +20,7 @@ include tests/tests.mk
 CI_STAGES := synth floorplan place final
 -include flow/flow.mk
 -include scripts/power.mk
+-include scripts/speed.mk
 
 .PHONY: synth equiv floorplan place final early ci-flow clean
 
@@ -72,15 +73,19 @@ final: place
 # DESIGN FILES
 # Sign-off reads each level's design file with core_clk at the period of the level's constraints, so that the one
 # value in constraints/LEVEL/core_clock.sdc sets the grade. The committed design files leave that period open.
-DESIGN_FILES := $(foreach level,$(LEVELS),$(BUILD)/designs/$(level).json)
+# They are written on every call, because CORE_PERIOD_PS in the environment moves the period too.
+design-files:
+	@mkdir -p $(BUILD)/designs
+	$(foreach level,$(LEVELS),python3 scripts/core_period.py $(level) --design designs/$(level).json $(BUILD)/designs/$(level).json &&) true
 
-design-files: $(DESIGN_FILES)
+# The bad case gives the face and the top different periods, and passes only when the script refuses them.
+design-files-bad:
+	@mkdir -p $(BUILD)/pnr
+	@if python3 scripts/core_period.py crp_top --constraints tests/cases/core_period_mismatch \
+	    > $(BUILD)/pnr/core_period_bad.log 2>&1; then echo "core_period passed two periods"; exit 1; fi
+	@grep -E '^core_period: the levels set different core periods' $(BUILD)/pnr/core_period_bad.log
 
-$(BUILD)/designs/%.json: designs/%.json constraints/%/core_clock.sdc scripts/core_period.py
-	@mkdir -p $(@D)
-	python3 scripts/core_period.py $* --design $< $@
-
-.PHONY: design-files
+.PHONY: design-files design-files-bad
 
 # EARLY SIGN-OFF
 # Each level is judged on its placed DEF where the flow has written one, else on its synthesized netlist.

@@ -43,6 +43,7 @@ for level in $LEVELS; do
 done
 
 check model_selftest scripts/model_selftest.sh
+check design_files_refuse_bad_case make design-files-bad
 check sim_rate_switch_rtl make sim-rate-switch
 check sim_rate_switch_refuses_bad_mux make sim-rate-switch-bad
 check sim_rate_switch_refuses_bad_reverse make sim-rate-switch-reverse-bad

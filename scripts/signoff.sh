@@ -90,6 +90,7 @@ check sim_rate_switch_refuses_bad_reverse make sim-rate-switch-reverse-bad
 check sim_reset_x_refuses_bad_reset make sim-reset-x-bad
 check sim_reset_x_refuses_reset_clear make sim-reset-x-settle-bad
 check cell_counts_refuse_bad_case make cell-counts-bad
+check design_files_refuse_bad_case make design-files-bad
 check equiv_final_refuses_ungated_memory make equiv-final-bad THREADS="$THREADS"
 check handoff_sdc_refuses_bad_ports make handoff-sdc-bad THREADS="$THREADS"
 check pin_order_refuses_bad_list make pin-order-bad THREADS="$THREADS"

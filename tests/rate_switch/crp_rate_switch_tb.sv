@@ -81,7 +81,7 @@ module crp_rate_switch_tb;
   // CORE CLOCK
   initial begin : core_clock
     longint edges;
-    if (!$value$plusargs("period_ns=%f", core_period)) $fatal(1, "the run names no core period (+period_ns=)");
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) $fatal(1, "the run names no core period (+period_ns=)");
     edges = 0;
     forever begin
       edges++;

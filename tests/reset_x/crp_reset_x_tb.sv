@@ -53,7 +53,7 @@ module crp_reset_x_tb;
   crp_random face_rng [4];
 
   initial begin : core_clock
-    if (!$value$plusargs("period_ns=%f", core_period)) $fatal(1, "the run names no core period (+period_ns=)");
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) $fatal(1, "the run names no core period (+period_ns=)");
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;

@@ -1,0 +1,2 @@
+# CORE PERIOD
+set core_period 666.7
