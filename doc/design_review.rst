@@ -324,3 +324,75 @@ or shift gives the macro the same accesses as before.
        (``runs/top-34.rst``) and its own notes (``doc/floorplan.rst``,
        Stages).
      - this review's table
+
+Speed grade of release 1.3
+--------------------------
+
+Release 1.3 runs ``core_clk`` at 666.7 ps. Its changes to the timing budgets
+and the flow were reviewed by a reviewer who had no part in them and had the
+requirements, the plan (Timing budgets, Clocks and modes), the change and
+the files it touches. The review traced every driver of a face's register
+bus on release 1.2's netlist (each a ``g_face[f].relay_*`` register through
+one inverter, none gated or combinational), timed the face's bus inputs at FF
+in sessions of its own, checked that no port margin reaches sign-off, the
+hand-off constraints, the flat timing or the views, and recomputed the
+budgets of the plan, which hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RT-1
+     - The face's constraints, its sign-off configuration and the plan said
+       that the top's timing of the face views holds the top to the 40 ps
+       minimum bus delay. The views keep the bus inputs' hold arcs but carry
+       no derate on them, and the top's derates do not scale check arcs. On
+       release 1.2's face at FF, ``reg_addr[3]`` to
+       ``u_regs.request_addr[3]`` reads 13.4 ps easier through the view than
+       in the face with its derates.
+     - serious
+     - The documents now say that flat timing checks these paths, which it
+       does in full. The top's own registers reach a face's bus inputs 62 to
+       88 ps after that face's mean clock arrival on release 1.2.
+     - ``make flat-timing``, hold at FF in every mode, paths across the
+       faces' pins
+   * - RT-2
+     - The new ECO step at the stream inputs never looked at setup, and could
+       stop at its buffer limit with an endpoint still short of hold while the
+       stage passed.
+     - minor
+     - The stage now stops with an error on an endpoint that keeps less than
+       the margin. Setup of every endpoint is printed and judged by the
+       routed top's report and sign-off.
+     - the ECO stage's log, ``reports/6_final_timing.txt`` and sign-off slack
+   * - RT-3
+     - The flat bad case cut ``core_clk`` to a literal 650 ps, only 16.7 ps
+       under the new period, which a top that closes with margin would meet.
+     - minor
+     - It now cuts the grade's period by 10%.
+     - ``make flat-timing-bad``
+   * - RT-4
+     - ``CORE_PERIOD_PS`` moved the constraints' period but not the design
+       files or the benches, and nothing held the face's and the top's
+       periods equal.
+     - minor
+     - ``scripts/core_period.py`` takes ``CORE_PERIOD_PS`` too and refuses
+       levels whose periods differ.
+     - ``make design-files-bad``
+   * - RT-5
+     - The bench's bad cases ran at the bench's own default period, 709.2 ps.
+     - minor
+     - They take the grade's period from the constraints as the other
+       core-clock benches do, and those benches stop when no period is
+       named.
+     - ``make bench-bad``
+   * - RT-6
+     - The plan and the flow cited run records that did not exist yet.
+     - minor
+     - The records are part of the release.
+     - ``runs/speed-01.rst``, ``runs/face-14.rst``, ``runs/top-35.rst``

@@ -294,9 +294,9 @@ Commands are carried out in packet order. A read returns the value after every
 earlier write, including a write to the same address just before it. The
 decoder holds up to four command beats ahead of its register bus and up to four
 read replies. ``cmd_tready`` is low while either is full, and beats already
-taken wait in the buffer while the reply queue is full. With the two registers
-of the box output, at most ten reads are taken while ``box_tready`` is held
-low.
+taken wait in the buffer while the reply queue is full. With the two entries
+of the box output's buffer, at most ten reads are taken while ``box_tready``
+is held low.
 
 Box stream
 ----------

@@ -451,12 +451,21 @@ pass has started, the region builder waits for it to finish.
 
 We derive the time the sorter has from the shortest case, 64-line frames of
 64-pixel lines back to back on all four faces at 2.5 Gpix/s. A line then takes
-25.6 ns and a frame 1.638 us (2,310 core cycles). The frame's only lattice row
+25.6 ns and a frame 1.638 us (2,457 core cycles at 666.7 ps, 2,310 at 709.2
+ps). The frame's only lattice row
 is closed at its end, so the next frame needs the table one frame later. The
 sorter's pass takes one cycle for each allocated entry and at most 256, and the
 packet at most 33 beats, so four faces ending together need at most about
 1,200 cycles. A frame is therefore dropped only while ``box_tready`` is held
-low for longer than about 1,100 cycles.
+low for longer than about 1,250 cycles (1,100 at 709.2 ps).
+
+The box output holds two beats in a buffer of two entries, written in turn
+whenever one is free and sent in turn. ``box_tready`` moves only the buffer's
+read pointer and count, and the port shows the entry at the read pointer, so
+the stream's ready input reaches four registers (the pointer, the count and
+the packet count's) instead of the 129 bits of an output register (``runs/top-35.rst``). A box packet starts only into an empty
+buffer, so a reply queued while the last beat before it waits at the port goes
+first.
 
 Command decoder
 ~~~~~~~~~~~~~~~
@@ -551,22 +560,52 @@ most 8 core cycles after ``core_rst_n`` is released.
 Timing budgets
 --------------
 
+The core period is one value for each level, ``core_period`` in
+``constraints/LEVEL/core_clock.sdc``, and every bound below that counts in
+core periods follows it. Release 1.3 takes 666.7 ps (1.5 GHz). Release 1.2
+took 709.2 ps (1.41 GHz), and its figures are given beside.
+
 - Every face port on the register bus and the result bus is registered inside
-  the face near its pin. Of the 709.2 ps core period, the top takes 60%
-  (425.5 ps, the face's input and output delay) and the face 40% (283.7 ps).
+  the face near its pin. Of the core period, the top takes 60% (400.0 ps, the
+  face's input and output delay; 425.5 ps at 709.2) and the face 40%
+  (266.7 ps; 283.7 ps).
+- The top drives the register bus into a face from its own registers, over
+  300 um of wire and more, so a bus input changes no earlier than 40 ps after
+  the mean clock arrival of the face's registers. The face's minimum input
+  delay on the bus is 40 ps in every mode. The flat timing of the top with its
+  faces checks these paths in full (``make flat-timing``), because the hold
+  arcs of the face views carry no derate and read them about 13 ps easier at
+  FF. On release 1.2's flat block the earliest bus input came 62 to 88 ps
+  after that mean at FF. Counted from 0, the bus
+  registers at the face's north edge, whose clock comes 40 to 50 ps after the
+  mean at FF with the derates, took five hold buffers an input, and those left
+  the bus the face's worst setup path (``runs/speed-01.rst``).
+- The streams keep the hub's 320 ps input and output delay, 48% of the core
+  period at 666.7 ps. They count from the mean clock arrival of the top's
+  registers, with the 5% derates on both clock trees and no common path
+  between them, so a stream input needs about 75 ps of hold delay at FF and
+  has about 210 ps at SS (``runs/top-35.rst``).
 - Pixel ports are timed against the camera clock at the pin, valid by 40% of
   its period and held 100 ps. The falling-edge capture puts the sample inside
   the data eye for any mux and tree latency from 0 to about 1.5 ns.
 - Crossings between ``core_clk`` and ``pix_clk`` (FIFO pointers and data, the
-  mux's status and the port control) are bounded to one core period (709.2 ps)
-  with no hold check. The Gray pointers then keep their one-bit steps.
+  mux's status and the port control) are bounded to one core period with no
+  hold check. The Gray pointers then keep their one-bit steps.
 - ``core_rst_n`` feeds only reset synchronizers. It is bounded to two core
-  periods (1,418.4 ps) across the die, because a face may leave reset up to
-  three cycles after the decoder and a command needs at least five cycles to
-  reach a face's register bus.
+  periods (1,333.4 ps; 1,418.4 ps) across the die, because a face may leave
+  reset up to three cycles after the decoder and a command needs at least five
+  cycles to reach a face's register bus. Each ``pixN_rst_n`` is bounded to
+  one.
 - The accumulate loop (clock to Q, a 16-bit saturating add of a 5-bit
-  increment, the load select and setup) must fit 709.2 ps less 21.3 ps of
-  uncertainty and the 5% derate at SS.
+  increment, the load select and setup) must fit the core period less 21.3 ps
+  of uncertainty and the 5% derate at SS. The uncertainty stays at release
+  1.2's 21.3 ps, which is more than 3% of 666.7 ps.
+- Layout keeps a port margin in hand at every port budget, because its
+  sessions time both corners together and can count from another register at
+  the mean arrival than sign-off, which times each corner alone: 10 ps at the
+  face's ports, over the 5 to 8 ps measured at its register-bus inputs on
+  face-13, and 5 ps at the top's ECO stage, over the 4.3 ps measured at
+  ``box_tready`` on top-34. Sign-off reads the constraints with no margin.
 - In the functional modes ``scan_en`` is 0, and the scan links between the
   faces (each face's ``scan_out`` through a lockup latch into the next face's
   ``scan_in``) and the top's scan ports carry no setup check. Every such path

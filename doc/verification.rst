@@ -15,8 +15,9 @@ models and the model, and goes after ``rtl/crp_top.f`` on a command line.
 Stimulus
 --------
 
-The clocks keep their exact periods, 0.7092 ns for ``core_clk`` (or the value
-of ``+period_ns``), 3.2 ns for ``pclk_hiN`` and 6.4 ns for ``pclk_loN``. The
+The clocks keep their exact periods, the value of ``+period_ns`` for
+``core_clk`` (sign-off and the project's runs pass the grade's period, 0.6667
+ns for release 1.3, and the bench's own default is 0.7092 ns), 3.2 ns for ``pclk_hiN`` and 6.4 ns for ``pclk_loN``. The
 one exception is the end of ``test=rate``, where ``pclk_hi1`` runs at 2.0 ns
 so that the FIFO of face 1 can fill. Each
 face has its own phase, drawn from the seed, and faces 1 and 3 run half a
@@ -197,7 +198,8 @@ waited at the port with ``box_tready`` low, so that a reply queued after that
 came only after the whole box packet. ``test=box_order`` failed on it in 14 of
 its 90 trials, each with the reply queued in or after the cycle the header was
 ready. A box packet now starts only into an empty output register, and the run
-passes. Three bad copies of the RTL (``make bench-bad``) put that box output
+passes. Release 1.3 keeps that rule in its two-entry output buffer, which
+starts a box packet only when both entries are free. Three bad copies of the RTL (``make bench-bad``) put that box output
 back, serve tied frame ends to the higher face, and ignore RATE writes during a
 switch, and each fails its run.
 
@@ -212,7 +214,7 @@ cells that the RTL instantiates::
     -f rtl/crp_top.f -f tb/crp_tb.f \
     -v $S/asap7sc7p5t_AO_RVT_TT_201020.v -v $S/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
     -v $S/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $S/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-  obj_dir/crp_tb +test=workload +period_ns=0.7092
+  obj_dir/crp_tb +test=workload +period_ns=0.6667
 
 ``+seed=N`` draws other images, phases and stalls, and
 ``+verilator+error+limit+N`` lets a run go on past its first failed check. The
@@ -414,7 +416,7 @@ RATE with the other select and then the old select back. The first write is
 queued on one of the ten core edges after a rising ``pclk_lo`` edge. The second
 is queued a number of core cycles after the first was taken, and that number
 grows by one from 0 until RATE bit 2 has cleared before the second write lands.
-One core cycle (0.709 ns) is shorter than the 0.8 ns between the camera edges of
+One core cycle (0.667 ns, 0.709 ns in release 1.2) is shorter than the 0.8 ns between the camera edges of
 face 2, so the second write meets every state of ``hi_arm``, ``hi_on``,
 ``lo_arm`` and ``lo_on`` that the port can reach, in every phase of both camera
 clocks.
@@ -709,9 +711,9 @@ Bad inputs
    * - ``rate_switch_no_cross.patch``
      - ``crp_clk_mux`` enables each branch from the select alone
      - 0.8 ns low pulses on face 2 at the switch back to ``pclk_hi``
-   * - ``reset_x_skid_valid.patch``
-     - ``crp_box_out`` leaves ``skid_valid`` out of its reset
-     - ``box_tvalid`` unknown 2.7 ns after the release, ``cmd_tready`` 7.7 ns
+   * - ``reset_x_count.patch``
+     - ``crp_box_out`` leaves the output buffer's count out of its reset
+     - ``box_tvalid`` unknown 2.2 ns after the release, ``cmd_tready`` 7.5 ns
        after it
    * - ``scan_shift_swap.txt``
      - flops 100 and 400 of chain 3 trade scan inputs

@@ -103,6 +103,8 @@ detailed_placement
 # the tree stands, so the constraints are read again. SHIFT joins the
 # functional mode, because only there do the scan paths have a hold check.
 set ::clock_tree_built 1
+# Port paths keep PORT_MARGIN in hand over their budgets (port_margin in the constraints).
+set ::port_margin $::env(PORT_MARGIN)
 read_modes [list FUNC_HI $::env(FLOW_SDC) SHIFT $::env(SHIFT_SDC)]
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]

@@ -39,7 +39,11 @@ GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 # hold in hand: with 10 ps the register-bus inputs took a sixth hold buffer, which left them 2 ps short of setup at
 # sign-off on face-13, and hold still came out over 10 ps on the extraction of record. The top's routing stage keeps
 # 20 ps, for the difference between the router's extraction and the extraction of record.
-REPAIR_SETTINGS := CORNERS='SS FF' HOLD_MARGIN=10
+# The face's port paths keep 10 ps more in hand (PORT_MARGIN), over the spread of 5 to 8 ps between sign-off's
+# reference register and the flow's at its register-bus inputs on face-13. The top's keep 5 ps at the ECO stage,
+# over the 4.3 ps at box_tready on top-34, and none before it, because its sessions of two corners count from
+# other registers than sign-off and the ECO stage does (runs/top-35.rst).
+REPAIR_SETTINGS := CORNERS='SS FF' HOLD_MARGIN=10 PORT_MARGIN=10
 
 # Run a stage script: $(call run_stage,LEVEL,SCRIPT,LOG,MORE SETTINGS,OUTPUTS).
 # A stage runs again only when the content of a prerequisite, the settings or the command change, never for a
@@ -111,8 +115,27 @@ $(TOP_DIR)/reports/eco_ports_%.sdc: scripts/port_reference.tcl $(TOP_DIR)/5_rout
 
 $(TOP_DIR)/5_1_eco.odb: flow/top_eco.tcl flow/ports.tcl $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef $(call level_sdc,crp_top) $(ECO_PORTS) \
     $(ECO_PORTS_MIN)
-	$(call run_stage,crp_top,$<,5_1_eco,$(REPAIR_SETTINGS) ECO_SETUP_TARGET=35 ECO_BUFFER_DELAY=12 ECO_PORTS='$(ECO_PORTS)' \
+	$(call run_stage,crp_top,$<,5_1_eco,$(REPAIR_SETTINGS) PORT_MARGIN=5 ECO_SETUP_TARGET=35 ECO_BUFFER_DELAY=12 ECO_PORTS='$(ECO_PORTS)' \
 	    ECO_PORTS_MIN='$(ECO_PORTS_MIN)' ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=15 ECO_RECORD_HOLD_MARGIN=3)
+
+# The trim stage reads the ECO's stream hold buffers on the extraction of record of the ECO's routed top, counting
+# the port budgets from the registers that its own sessions of one corner choose.
+TRIM_PORTS := $(foreach mode,FUNC_HI SHIFT,$(TOP_DIR)/reports/trim_ports_$(mode)_SS.sdc)
+TRIM_PORTS_MIN := $(foreach mode,FUNC_HI SHIFT,$(TOP_DIR)/reports/trim_ports_$(mode)_FF.sdc)
+
+$(TOP_DIR)/5_1_eco.spef: flow/extract.tcl $(TOP_DIR)/5_1_eco.odb $(FACE_DIR)/crp_face.lef
+	$(call run_extract,crp_top,$(TOP_DIR)/5_1_eco.def,$@)
+
+$(TOP_DIR)/reports/trim_ports_%.sdc: scripts/port_reference.tcl $(TOP_DIR)/5_1_eco.odb $(TOP_DIR)/5_1_eco.spef \
+    $(call level_sdc,crp_top) $(FACE_VIEWS)
+	$(call run_stage,crp_top,$<,trim_ports_$*,STAGE=5_1_eco MODE=$(call port_mode,$*) CORNER=$(call port_corner,$*) \
+	    MODE_SDC=$(call mode_sdc,crp_top,$(call port_mode,$*)) \
+	    PORT_DELAYS=$@ PORT_SLACKS=$(TOP_DIR)/reports/trim_ports_$*.txt,$@ $(TOP_DIR)/reports/trim_ports_$*.txt)
+
+$(TOP_DIR)/5_2_trim.odb: flow/top_trim.tcl flow/ports.tcl $(TOP_DIR)/5_1_eco.odb $(TOP_DIR)/5_1_eco.spef $(call level_sdc,crp_top) \
+    $(TRIM_PORTS) $(TRIM_PORTS_MIN)
+	$(call run_stage,crp_top,$<,5_2_trim,$(REPAIR_SETTINGS) PORT_MARGIN=5 TRIM_PORTS='$(TRIM_PORTS)' \
+	    TRIM_PORTS_MIN='$(TRIM_PORTS_MIN)' TRIM_SETUP_TARGET=35 TRIM_HOLD_MARGIN=0)
 
 # The routed top's report counts its port budgets as the ECO stage does. The hand-off constraints of either level
 # take their port delays from the same sessions of one corner.
@@ -153,7 +176,7 @@ $(TOP_DIR)/2_pdn.odb: flow/top_pdn.tcl $(TOP_DIR)/1_scan.odb
 
 # The trunk is padded to the face view's latency, so the stage follows the slow view.
 $(TOP_DIR)/4_cts.odb: flow/top_cts.tcl $(TOP_DIR)/3_place.odb $(call level_sdc,crp_top) $(FACE_DIR)/crp_face_SS.lib
-	$(call run_stage,crp_top,$<,4_cts,$(REPAIR_SETTINGS) CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 CTS_SETUP_MARGIN=10)
+	$(call run_stage,crp_top,$<,4_cts,$(REPAIR_SETTINGS) PORT_MARGIN=0 CTS_MAX_SKEW=40 CTS_MAX_SLEW=60 CTS_SETUP_MARGIN=10)
 
 # BOTH LEVELS
 # Every stage of the top reads the face's views, so they are inputs of each.
@@ -178,10 +201,10 @@ $(BUILD)/$(1)/reports/place_%.txt: flow/report_place.tcl $(BUILD)/$(1)/3_place.o
 
 $(BUILD)/$(1)/5_route.odb: flow/$(if $(filter crp_top,$(1)),top_,)route.tcl $(BUILD)/$(1)/4_cts.odb $(call level_sdc,$(1)) \
     $(call level_views,$(1))
-	$$(call run_stage,$(1),$$<,5_route,$(REPAIR_SETTINGS) ROUTE_SETUP_MARGIN=5 HOLD_MARGIN=$(if $(filter crp_top,$(1)),20,5))
+	$$(call run_stage,$(1),$$<,5_route,$(REPAIR_SETTINGS) ROUTE_SETUP_MARGIN=5 HOLD_MARGIN=$(if $(filter crp_top,$(1)),20 PORT_MARGIN=0,5))
 
-$(BUILD)/$(1)/6_final.odb: flow/final.tcl $(BUILD)/$(1)/$(if $(filter crp_top,$(1)),5_1_eco,5_route).odb $(call level_views,$(1))
-	$$(call run_stage,$(1),$$<,6_final,$(if $(filter crp_top,$(1)),ROUTED_STAGE=5_1_eco),$$@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v)
+$(BUILD)/$(1)/6_final.odb: flow/final.tcl $(BUILD)/$(1)/$(if $(filter crp_top,$(1)),5_2_trim,5_route).odb $(call level_views,$(1))
+	$$(call run_stage,$(1),$$<,6_final,$(if $(filter crp_top,$(1)),ROUTED_STAGE=5_2_trim),$$@ $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v)
 
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb
 

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 4_cts
 set ::clock_tree_built 1
+# Port paths keep PORT_MARGIN in hand over their budgets (port_margin in the constraints).
+set ::port_margin $::env(PORT_MARGIN)
 read_modes [list FUNC_HI $::env(FLOW_SDC) SHIFT $::env(SHIFT_SDC)]
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}

@@ -63,6 +63,14 @@ set root_x [expr {[microns [$pin_box xMin]] - 3.0}]
 set row_y 1.08
 set mux [$block findInst u_core_root.u_mux]
 $mux setLocation [ord::microns_to_dbu $root_x] [ord::microns_to_dbu $row_y]
+
+# The root mux starts every clock path of the block. At a stream port the path
+# counts from the reference register's clock with no common part, so the
+# derates act on the whole insertion there, the mux's 79 ps at SS in the RTL's
+# RVT cell among it. The SLVT cell of the same footprint takes about half.
+if {![$mux swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]]} {
+  error "the root mux can't take AO22x2_ASAP7_75t_SL"
+}
 [$block findInst u_core_root.u_select_inv] setLocation [ord::microns_to_dbu [expr {$root_x - 2.0}]] \
   [ord::microns_to_dbu $row_y]
 set root_net [[$mux findITerm Y] getNet]
@@ -223,6 +231,8 @@ detailed_placement
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
+# Port paths keep PORT_MARGIN in hand over their budgets (port_margin in the constraints).
+set ::port_margin $::env(PORT_MARGIN)
 read_modes [list FUNC_HI $::env(FLOW_SDC) SHIFT $::env(SHIFT_SDC)]
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]

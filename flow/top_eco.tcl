@@ -11,6 +11,8 @@ set ::clock_tree_built 1
 # than a session at FF alone on top-32.
 source $::env(FLOW_DIR)/ports.tcl
 read_port_references $::env(ECO_PORTS) $::env(ECO_PORTS_MIN)
+# Port paths keep PORT_MARGIN in hand over their budgets (port_margin in the constraints).
+set ::port_margin $::env(PORT_MARGIN)
 read_modes [list FUNC_HI $::env(FLOW_SDC) SHIFT $::env(SHIFT_SDC)]
 
 # With the reference given, the constraints no longer propagate the clocks of
@@ -29,6 +31,69 @@ read_spef $level_dir/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end
+
+# STREAM INPUT HOLD
+# Timing of a stream input counts from the reference register's clock and ends
+# at a register's, with the derates on both trees and no common path between
+# them, so hold at FF needs about 90 ps of delay on the command inputs, which
+# have no logic. The routing stage put that delay in as RVT buffers counted from
+# the registers that its sessions of two corners chose, which read the stream
+# inputs up to 46 ps short of hold on the extraction of record on the first
+# layout at 666.7 ps. Here every gate and buffer behind a stream input takes
+# the SLVT cell of its size, whose wires and parasitics stay, and each
+# register behind them that then misses hold gets SLVT buffers at its
+# pin, one at a time, until hold keeps the margin of the extraction of record,
+# on top of the port margin that the constraints add. An SLVT buffer costs
+# about 1.6 times its delay at FF in setup at SS, against 1.75 for the RVT
+# one. Buffers taken out instead left their merged nets without parasitics,
+# which read hold 10 to 13 ps worse than the extraction of record afterwards.
+set stream_inputs [get_ports {cmd_tdata[*] cmd_tvalid cmd_tlast box_tready}]
+set stream_swapped 0
+foreach cell [get_fanout -from $stream_inputs -only_cells] {
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {$name eq "" || [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || ![regexp {^(.+)_ASAP7_75t_[RL]$} $master -> base]} {
+    continue
+  }
+  if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] ne "NULL"} {
+    replace_cell $name ${base}_ASAP7_75t_SL
+    incr stream_swapped
+  }
+}
+puts "$stream_swapped cells behind the stream inputs made SLVT"
+set touched {}
+global_route -start_incremental
+
+set record_margin $::env(ECO_RECORD_HOLD_MARGIN)
+set stream_added 0
+set stream_ends [get_fanout -from $stream_inputs -endpoints_only]
+set ranked {}
+foreach pin $stream_ends {
+  set hold [get_property $pin slack_min]
+  if {$hold ne "" && $hold < $record_margin} {
+    lappend ranked [list [get_full_name $pin] $hold]
+  }
+}
+foreach entry [lsort -real -index 1 $ranked] {
+  set name [lindex $entry 0]
+  set pin [get_pins $name]
+  set inst [get_name [get_property $pin instance]]
+  for {set count 0} {$count < 12 && [get_property $pin slack_min] < $record_margin} {incr count} {
+    lassign [[$block findInst $inst] getLocation] x y
+    set buffer hold_record_port_$stream_added
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    lappend touched ${buffer}_net
+    incr stream_added
+    set pin [get_pins $name]
+  }
+  puts [format "%s: %d SLVT buffers, hold %.1f ps, setup %.1f ps" $name $count [get_property $pin slack_min] \
+          [get_property $pin slack_max]]
+  if {[get_property $pin slack_min] < $record_margin} {
+    error "$name keeps [format %.1f [get_property $pin slack_min]] ps of hold after $count buffers"
+  }
+}
+puts "$stream_added SLVT hold buffers behind the stream inputs"
 
 # SURPLUS HOLD BUFFERS
 # The hold buffers go in at the tree, on placement wires and with the
@@ -52,8 +117,6 @@ foreach inst [$block getInsts] {
   }
 }
 set removed {}
-set touched {}
-global_route -start_incremental
 foreach candidate [lsort -real -index 1 $candidates] {
   set name [lindex $candidate 0]
   set pin [get_pins $name/A]
@@ -135,7 +198,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_p
 }
 puts "$hold_added hold buffers on the extraction of record"
 # Only the new buffers move in legalization, so every other cell keeps its wires.
-if {$hold_added > 0} {
+if {$hold_added + $stream_added > 0} {
   set held {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_record_* [$inst getName]]} {
@@ -152,7 +215,7 @@ if {$hold_added > 0} {
 # ROUTES
 # The nets that a removal merged or a hold buffer cut keep no old wire, so the
 # router takes them again from new global routes.
-if {[llength $removed] > 0 || $hold_added > 0} {
+if {[llength $removed] > 0 || $hold_added + $stream_added > 0} {
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {

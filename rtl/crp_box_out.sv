@@ -32,17 +32,17 @@ module crp_box_out
 
   // PACKET CHOICE
   // A reply is only picked between packets, so a box packet once started runs to its end. A box packet starts only
-  // into an empty output register, so that a reply queued while the last beat before it waits at the port goes first.
+  // into an empty output buffer, so that a reply queued while the last beat before it waits at the port goes first.
   logic         in_box;
   logic         out_valid;
-  logic         skid_valid;
+  logic         full;
   logic         use_reply;
   logic         push;
   logic [127:0] push_data;
   logic         push_last;
 
   assign use_reply = !in_box && reply_valid;
-  assign push = !skid_valid && (use_reply || (box_valid && (in_box || !out_valid)));
+  assign push = !full && (use_reply || (box_valid && (in_box || !out_valid)));
   assign reply_pop = push && use_reply;
   assign box_take = push && !use_reply;
   assign push_data = use_reply
@@ -58,52 +58,53 @@ module crp_box_out
     end
   end
 
-  // OUTPUT AND SKID REGISTERS
+  // OUTPUT BUFFER
+  // Two entries, written in turn and sent in turn. box_tready moves only the read pointer and the count, so it
+  // reaches none of the 129 entry bits, and the port shows the entry that the read pointer selects. A beat is taken
+  // whenever an entry is free, whatever box_tready does.
   logic         out_fire;
-  logic [127:0] skid_data;
-  logic         skid_last;
+  logic [127:0] entry_data [2];
+  logic         entry_last [2];
+  logic         write_pointer;
+  logic         read_pointer;
+  logic [1:0]   count;
 
+  assign out_valid = count != 2'd0;
+  assign full = count == 2'd2;
   assign out_fire = out_valid && box_tready;
   assign box_tvalid = out_valid & ~rst;
+  assign box_tdata = entry_data[read_pointer];
+  assign box_tlast = entry_last[read_pointer];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      count <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
-      if (skid_valid) begin
-        if (out_fire) begin
-          skid_valid <= 1'b0;
-        end
-      end else if (push && out_valid && !out_fire) begin
-        skid_valid <= 1'b1;
+      count <= count + 2'(push) - 2'(out_fire);
+      if (push) begin
+        write_pointer <= !write_pointer;
       end
-      if (!out_valid || out_fire) begin
-        out_valid <= skid_valid || push;
+      if (out_fire) begin
+        read_pointer <= !read_pointer;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_data[write_pointer] <= push_data;
+    end
+  end
+
+  // box_tlast is known from reset on, as every control output is.
   always_ff @(posedge clk) begin
     if (rst) begin
-      box_tdata <= '0;
-      box_tlast <= 1'b0;
-    end else if (!out_valid || out_fire) begin
-      if (skid_valid) begin
-        box_tdata <= skid_data;
-        box_tlast <= skid_last;
-      end else if (push) begin
-        box_tdata <= push_data;
-        box_tlast <= push_last;
-      end
-    end
-  end
-
-  // The skid data is loaded without regard to box_tready, which only needs to reach skid_valid.
-  always_ff @(posedge clk) begin
-    if (push && out_valid) begin
-      skid_data <= push_data;
-      skid_last <= push_last;
+      entry_last[0] <= 1'b0;
+      entry_last[1] <= 1'b0;
+    end else if (push) begin
+      entry_last[write_pointer] <= push_last;
     end
   end
 

@@ -39,6 +39,20 @@ modes = ["FUNC_LO"]
 input_ns = [0.1, 2.56]
 against = "pin"
 
+# The top drives the register bus from its own registers, so a bus input
+# changes no earlier than 40 ps after the mean clock arrival of the face's
+# registers, in every mode. The flat timing of the top with its faces checks
+# those paths, because the hold arcs of the face views carry no derate.
+[[timing.port]]
+name = ["reg_valid", "reg_write", "reg_addr", "reg_wdata"]
+modes = ["FUNC_HI", "FUNC_LO"]
+input_pct = [6.0, 60]
+
+[[timing.port]]
+name = ["reg_valid", "reg_write", "reg_addr", "reg_wdata"]
+modes = ["SHIFT"]
+input_ns = [0.04, 1.5]
+
 [[timing.port]]
 name = "*"
 modes = ["FUNC_HI", "FUNC_LO"]

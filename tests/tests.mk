@@ -85,7 +85,7 @@ sim-rate-poll-release-miss: $(VT_MODELS)
 
 # FOUR-STATE RESET
 RESET_DIR := $(SIMS_DIR)/reset_x
-RESET_PATCH := tests/cases/reset_x_skid_valid.patch
+RESET_PATCH := tests/cases/reset_x_count.patch
 
 sim-reset-x: $(VT_MODELS)
 	@mkdir -p $(RESET_DIR)
@@ -179,7 +179,7 @@ BENCH_BAD_DIR = $(SIMS_DIR)/bench_bad
 bench_bad = rm -rf $(BENCH_BAD_DIR)/$(1) && mkdir -p $(BENCH_BAD_DIR)/$(1)/rtl && cp rtl/*.sv $(BENCH_BAD_DIR)/$(1)/rtl/ && \
     patch -s -p1 -d $(BENCH_BAD_DIR)/$(1)/rtl < $(2) && \
     $(call sim_list,$(BENCH_BAD_DIR)/$(1)/files.f,rtl/crp_top.f,tb/crp_tb.f,s|^rtl/|$(BENCH_BAD_DIR)/$(1)/rtl/|) && \
-    { $(call sim_run,$(BENCH_BAD_DIR)/$(1)/files.f,crp_tb,+test=$(3) $(SIM_ARGS)) > $(BENCH_BAD_DIR)/$(1)/sim.log 2>&1; \
+    { $(call sim_run,$(BENCH_BAD_DIR)/$(1)/files.f,crp_tb,+test=$(3) $(CORE_PERIOD_ARGS) $(SIM_ARGS)) > $(BENCH_BAD_DIR)/$(1)/sim.log 2>&1; \
       tests/verdict.sh $$? $(BENCH_BAD_DIR)/$(1)/sim.log $(4); }
 
 .PHONY: bench-bad
@@ -188,6 +188,6 @@ sims-bad: bench-bad
 # The box output loads a packet's header behind a waiting reply, ties between frame ends go to the higher face, and
 # RATE writes during a switch are ignored.
 bench-bad: $(VT_MODELS)
-	$(call bench_bad,box_order,tests/cases/box_order_header_in_skid.patch,box_order,'header of face .* after a read was taken')
+	$(call bench_bad,box_order,tests/cases/box_order_header_not_empty.patch,box_order,'header of face .* after a read was taken')
 	$(call bench_bad,same_end,tests/cases/same_end_tie_high.patch,same_end,'served in face order')
 	$(call bench_bad,rate_reverse,tests/cases/rate_reverse_ignored.patch,rate,'read reply differs.* address 0x00 ')

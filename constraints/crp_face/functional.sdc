@@ -32,12 +32,22 @@ set_input_delay -clock $camera -min 100 $pixel_inputs
 # REGISTER BUS, RESULTS AND SCAN
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
+# Layout keeps port_margin in hand at every port budget, because its sessions of two corners can count from another
+# register at the mean arrival than sign-off, which times each corner in a session of its own. Sign-off leaves it at 0.
+set port_margin [expr {[info exists ::port_margin] ? $::port_margin : 0}]
+set bus_inputs [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
 set core_inputs [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*] scan_in[*]}]
 set core_outputs [get_ports {reg_ack reg_rdata[*] res_* scan_out[*]}]
-set_input_delay {*}$core_outside -max [expr {0.6 * $core_period}] $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max [expr {0.6 * $core_period}] $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
+set_input_delay {*}$core_outside -max [expr {0.6 * $core_period + $port_margin}] $core_inputs
+set_input_delay {*}$core_outside -min [expr {-$port_margin}] [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max [expr {0.6 * $core_period + $port_margin}] $core_outputs
+set_output_delay {*}$core_outside -min [expr {-$port_margin}] $core_outputs
+
+# The top drives the register bus from its own registers, over 300 um of wire and more, so a bus input changes no
+# earlier than 40 ps after the mean clock arrival of the face's registers. Counted from the mean arrival, the
+# registers at the north edge would otherwise take hold buffers on every bus input. The top's timing of the face
+# views holds the top to the 40 ps.
+set_input_delay {*}$core_outside -min [expr {40 - $port_margin}] $bus_inputs
 
 # RESETS
 # Each reset passes a synchronizer in every domain it reaches, so only the wire to the first stages is bounded.

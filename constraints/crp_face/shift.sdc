@@ -24,12 +24,18 @@ source [file join [file dirname [info script]] environment.sdc]
 # PORTS
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
+# As in the functional modes, layout keeps port_margin in hand, and sign-off leaves it at 0.
+set port_margin [expr {[info exists ::port_margin] ? $::port_margin : 0}]
+set bus_inputs [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
 set shift_inputs [get_ports {pix_data[*] pix_valid pix_sol pix_eof reg_valid reg_write reg_addr[*] reg_wdata[*] scan_in[*]}]
 set shift_outputs [all_outputs]
-set_input_delay {*}$scan_outside -max 1500 $shift_inputs
-set_input_delay {*}$scan_outside -min 0 $shift_inputs
-set_output_delay {*}$scan_outside -max 1500 $shift_outputs
-set_output_delay {*}$scan_outside -min 0 $shift_outputs
+set_input_delay {*}$scan_outside -max [expr {1500 + $port_margin}] $shift_inputs
+set_input_delay {*}$scan_outside -min [expr {-$port_margin}] [get_ports {pix_data[*] pix_valid pix_sol pix_eof scan_in[*]}]
+set_output_delay {*}$scan_outside -max [expr {1500 + $port_margin}] $shift_outputs
+set_output_delay {*}$scan_outside -min [expr {-$port_margin}] $shift_outputs
+
+# The top's registers drive the register bus in shift too, so its inputs keep the 40 ps of the functional modes.
+set_input_delay {*}$scan_outside -min [expr {40 - $port_margin}] $bus_inputs
 
 # RESETS
 # Each reset passes a synchronizer in every domain it reaches, so only the wire to the first stages is bounded.

@@ -53,12 +53,15 @@ if {[info exists ::port_reference]} {
     set core_late [at_mean_arrival core_clk]
     set core_early $core_late
 }
+# Layout keeps port_margin in hand at every port budget, for the spread between the reference register of its own
+# sessions and the one that sign-off, on the final layout, counts from. Sign-off leaves it at 0.
+set port_margin [expr {[info exists ::port_margin] ? $::port_margin : 0}]
 set core_inputs [get_ports {cmd_tdata[*] cmd_tvalid cmd_tlast box_tready scan_in[*]}]
 set core_outputs [get_ports {cmd_tready box_tdata[*] box_tvalid box_tlast scan_out[*]}]
-set_input_delay {*}$core_late -max 320 $core_inputs
-set_input_delay {*}$core_early -min 0 $core_inputs
-set_output_delay {*}$core_late -max 320 $core_outputs
-set_output_delay {*}$core_early -min 0 $core_outputs
+set_input_delay {*}$core_late -max [expr {320 + $port_margin}] $core_inputs
+set_input_delay {*}$core_early -min [expr {-$port_margin}] $core_inputs
+set_output_delay {*}$core_late -max [expr {320 + $port_margin}] $core_outputs
+set_output_delay {*}$core_early -min [expr {-$port_margin}] $core_outputs
 
 # scan_en is 0 here, so scan_in reaches only scan inputs that no flop selects, and scan_out carries the chain ends,
 # which no functional path uses. Setup from and to these ports is therefore removed, and hold stays checked.

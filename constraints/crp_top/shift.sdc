@@ -46,10 +46,12 @@ if {[info exists ::port_reference]} {
 }
 set shift_inputs [get_ports {pix*_data[*] pix*_valid pix*_sol pix*_eof cmd_tdata[*] cmd_tvalid cmd_tlast box_tready scan_in[*]}]
 set shift_outputs [all_outputs]
-set_input_delay {*}$scan_late -max 1500 $shift_inputs
-set_input_delay {*}$scan_early -min 0 $shift_inputs
-set_output_delay {*}$scan_late -max 1500 $shift_outputs
-set_output_delay {*}$scan_early -min 0 $shift_outputs
+# As in the functional modes, layout keeps port_margin in hand, and sign-off leaves it at 0.
+set port_margin [expr {[info exists ::port_margin] ? $::port_margin : 0}]
+set_input_delay {*}$scan_late -max [expr {1500 + $port_margin}] $shift_inputs
+set_input_delay {*}$scan_early -min [expr {-$port_margin}] $shift_inputs
+set_output_delay {*}$scan_late -max [expr {1500 + $port_margin}] $shift_outputs
+set_output_delay {*}$scan_early -min [expr {-$port_margin}] $shift_outputs
 
 # RESETS
 # Every reset passes a synchronizer in each domain it reaches, at the top or inside a face, so only the wire to the first stages is bounded.
