@@ -396,3 +396,90 @@ budgets of the plan, which hold.
      - minor
      - The records are part of the release.
      - ``runs/speed-01.rst``, ``runs/face-14.rst``, ``runs/top-35.rst``
+   * - RT-7
+     - The first form of the ECO step at the stream inputs put SLVT buffers on
+       the pin of every register behind ``box_tready``, 129 output register
+       bits among them, and never looked at setup. On that layout the box
+       stream missed setup by 66.5 ps at SS, with up to 26 ps of hold left
+       over at FF. No count of buffers at those pins meets both.
+     - serious
+     - ``box_tready`` reaches four registers in the two-entry output buffer
+       of the box output (Box output buffer, below), so only those need hold
+       delay.
+     - the routed top's report and sign-off slack of ``crp_top_1_3``
+   * - RT-8
+     - The step took the hold buffers out before it timed the registers, and
+       the merged nets had no parasitics, so it read hold 6 to 14 ps worse
+       than the extraction of record did after routing and stacked one or
+       two buffers too many at each command input, 13.2 ps short of setup at
+       SS.
+     - serious
+     - The step now keeps every buffer and gate and swaps them to SLVT, whose
+       wires and parasitics stay, and a trim stage takes out surplus buffers
+       on the extraction of the ECO's routed top (``flow/top_trim.tcl``).
+     - the routed top's port slacks, ``reports/final_ports_*.txt``
+   * - RT-9
+     - The top's root mux was swapped to the SLVT cell in layout. The review
+       found the selection in SHIFT, the clock slew, the SLVT share (9.2% at
+       the top) and the GDS merge sound, and the face's pixel root mux
+       untouched.
+     - none
+     - None needed.
+     - ``make clock-figures``, sign-off clocks and electrical checks
+
+Box output buffer
+-----------------
+
+The box output of release 1.3 holds two beats in an output buffer of two
+entries in place of an output register and a skid register. It was reviewed
+by a reviewer who had no part in it, with the requirements, the plan's
+sections on the top level, resets and timing budgets, the interface
+description and the change. The review proved the old module equal to the new
+one whenever ``box_tvalid`` is high by k-induction with reset free in every
+cycle, saw the proof fail on the box-order bad patch, and ran the bench's
+``box_order``, ``workload``, ``drops``, ``commands`` and ``core_reset`` on the
+RTL and on the synthesized top at 666.7 ps, with cycle counts equal to the
+old RTL's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB-1
+     - ``box_tdata`` now passes a 2-to-1 mux between the registers and the
+       port, whose select drives 129 bits, and the output had only 55 to
+       83 ps of setup at SS on the layout before.
+     - serious if it misses
+     - The routed top keeps +36.8 ps at ``box_tdata``, +51.9 at
+       ``box_tlast`` and +53.6 at ``box_tvalid``.
+     - the routed top's port slacks and sign-off slack of ``crp_top_1_3``
+   * - RB-2
+     - While ``box_tvalid`` is low the port shows the other entry or, after
+       a reset, unknown data, where the old register showed 0 after reset.
+       A check that read idle data would see a difference.
+     - minor
+     - The interface description says that ``box_tdata`` and ``box_tlast``
+       carry no meaning while ``box_tvalid`` is low. No check reads them
+       then, and ``box_tlast`` is known from reset on.
+     - ``make sim-reset-x``
+   * - RB-3
+     - A mutant that changes only idle ``box_tdata`` or ``box_tlast`` would
+       survive the bench.
+     - minor
+     - None unless the draw takes one. The top caught 27 of 30 mutants in
+       release 1.2 against the bar of 26.
+     - sign-off mutants of ``crp_top_1_3``
+   * - RB-4
+     - The RTL's comments left ``sent_q`` out of the registers that
+       ``box_tready`` reaches, and said a beat is taken whenever an entry is
+       free, where a box header needs both.
+     - minor
+     - Not yet corrected. A change of the RTL's text can move synthesis, so
+       the correction waits for the next full build of release 1.3, and the
+       layouts of ``runs/signoff-5.rst`` keep the RTL as it stands.
+     - this review's table

@@ -478,7 +478,10 @@ Top
 ~~~
 
 The core clock trunk is built by ``top_cts.tcl``. The root mux
-(``u_core_root``) stands at the ``core_clk`` pin at the east end, and a line
+(``u_core_root``) stands at the ``core_clk`` pin at the east end and takes the
+SLVT cell of the RTL's ``AO22x2`` in layout, which halves its 79 ps at SS. It
+starts every clock path of the block, and at the stream ports, whose timing
+has no common clock path, the derates act on it in full. A line
 of ``INVx11`` cells, about 71 um apart, runs west along the south margin with
 a node at the x of each face's ``core_clk`` pin. At each node a tap cell (a
 buffer or an inverter, to restore the polarity) drives the face pin and the
@@ -538,16 +541,23 @@ DEF to ``build/LEVEL/``.
        check, detailed route, setup and hold repair on extracted wires
    * - ``5_1_eco`` (top)
      - ``top_eco.tcl``
-     - on the routed top and its extraction of record: hold buffers taken out
-       or made SLVT on short setup paths, then setup and hold repair on
-       extracted wires with 30 ps and 15 ps in hand
+     - on the routed top and its extraction of record: the gates and buffers
+       behind the stream inputs made SLVT and SLVT hold buffers put in at
+       their registers, hold buffers taken out or made SLVT on short setup
+       paths, then setup and hold repair on extracted wires with 30 ps and
+       15 ps in hand
+   * - ``5_2_trim`` (top)
+     - ``top_trim.tcl``
+     - on the ECO's routed top and its extraction of record: surplus hold
+       buffers at the stream inputs' registers taken out where setup is short
    * - ``6_final``
      - ``final.tcl``
      - fill, checks and netlist (``6_final.v``)
    * - extraction
      - ``extract.tcl``
-     - parasitics of record (``5_route.spef`` of the top for its ECO stage,
-       ``6_final.spef`` of each level) from the DEF, with the kit's
+     - parasitics of record (``5_route.spef`` and ``5_1_eco.spef`` of the top
+       for its ECO and trim stages, ``6_final.spef`` of each level) from the
+       DEF, with the kit's
        resistance per via, as sign-off extracts
 
 Placement repairs setup against the FUNC_HI constraints, with 20 ps of margin

@@ -3,8 +3,8 @@ Chip integration notes
 
 ``crp_top`` is the code-region proposal engine as one hard block. It takes
 pixels from four line-scan cameras, is configured through command packets on a
-32-bit stream and returns boxes on a 128-bit stream, at a 1.41 GHz core clock
-in ASAP7. Inside it stand four instances of the hardened face partition
+32-bit stream and returns boxes on a 128-bit stream, at a 1.5 GHz core clock
+in ASAP7 (release 1.3). Inside it stand four instances of the hardened face partition
 ``crp_face`` (``u_face0`` to ``u_face3``, west to east) and 64 SRAM macros.
 Each face holds 12 ``fakeram_256x128``, and the top holds 12
 ``fakeram7_128x64`` and 4 ``fakeram_256x64`` (``doc/plan.rst``). Ports,
@@ -13,19 +13,47 @@ registers and packets are described in ``doc/interface.rst``.
 We hand over both levels as the files that ``make handoff`` collects under
 ``build/handoff``. These are the GDS, abstract LEF, Liberty at SS, TT and FF,
 routed netlist, parasitics and the resolved constraints of each mode, listed
-under Hand-off views below. The layout described here is release 1.2, the
-face of run face-13 in the top of run top-34 (``runs/face-13.rst``,
-``runs/top-34.rst``), with the whole sign-off runs of both levels on that
-build (``crp_face_1_2`` and ``crp_top_1_2``, in ``build/signoff``).
+under Hand-off views below. The layout described here is release 1.3, the
+face of run face-14 in the top of run top-35 (``runs/face-14.rst``,
+``runs/top-35.rst``), with the whole sign-off runs of both levels on that
+build (``crp_face_1_3`` and ``crp_top_1_3``, in ``build/signoff``).
 
-Release 1.2 clocks every SRAM macro through a clock gate of its own
-(``doc/plan.rst``, Clocks and modes, and ``doc/floorplan.rst``, Clock trees),
-and both layouts were rebuilt with new repair and hold settings. Outline,
-pins, ports, constraints and function are those of release 1.1 (face-12,
-which is face-11 with the rate-switch ECO, in top-33). Releases 1.0 and 1.1
-are rebuilt from their own commits by ``make release-1.0`` and ``make
-release-1.1`` and signed off by ``make signoff RELEASE=1.0`` or
-``RELEASE=1.1`` (``Makefile``).
+Speed grades
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``core_clk``
+     - serves
+     - layouts
+   * - 1.3
+     - 666.7 ps (1.5 GHz)
+     - the 1.5 GHz part, and the 1.41 GHz part (timed at 709.2 ps in every
+       mode, ``runs/signoff-5.rst``)
+     - face-14, top-35
+   * - 1.2
+     - 709.2 ps (1.41 GHz)
+     - the 1.41 GHz part
+     - face-13, top-34
+   * - 1.1
+     - 709.2 ps (1.41 GHz)
+     - the 1.41 GHz part
+     - face-12, top-33
+   * - 1.0
+     - 709.2 ps (1.41 GHz)
+     - the 1.41 GHz part, with the fixed wait after every RATE write
+     - face-11, top-33
+
+Release 1.3 is the 1.5 GHz grade on release 1.2's function, outline and pins.
+The box output holds its beats in a two-entry buffer (``doc/plan.rst``,
+Sorter and box output), which the port shows the same whenever ``box_tvalid``
+is high. Release 1.2 clocks every SRAM macro through a clock gate of its own
+(``doc/plan.rst``, Clocks and modes, and ``doc/floorplan.rst``, Clock trees).
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits by ``make
+release-1.0``, ``make release-1.1`` and ``make release-1.2``, and signed off by
+``make signoff RELEASE=1.0``, ``1.1`` or ``1.2`` (``Makefile``).
 
 Placing the block
 -----------------
@@ -73,13 +101,13 @@ places them and stops on a port that the list does not hold
 (``flow/top_floorplan.tcl``). Each pixel pin of the top stands directly below
 the matching pin of its face, and the remaining pins are spread evenly from
 2 um east of face 3 to 1 um inside the east core edge. The positions below are
-pin centres in the routed DEF of top-34 (``build/crp_top/6_final.def``).
+pin centres in the routed DEF of top-35 (``build/crp_top/6_final.def``).
 ``make pin-order`` writes every pin in the hub's order with its layer and
 centre (``build/crp_top/reports/pins.csv``, handed over as
 ``crp_top_pins.csv``) and fails unless each pin of the list stands in the DEF
 and in the top's LEF on the south edge, west to east in that order, with the
 same layer and centre in both, and no other signal pin stands in either
-(``scripts/pin_order.py``). On top-34 it places 467 of 467 hub pins with no
+(``scripts/pin_order.py``). On top-35 it places 467 of 467 hub pins with no
 miss. ``make pin-order-bad`` shows it refusing a list with two pins swapped.
 
 .. list-table::
@@ -206,7 +234,7 @@ Clocks
      - uncertainty, setup and hold
      - reaches
    * - ``core_clk``
-     - 0.7092 ns (1.41 GHz)
+     - 0.6667 ns (1.5 GHz)
      - port ``core_clk``
      - 21.3 ps, 8 ps
      - the top and every face's core logic, through ``u_core_root``
@@ -333,13 +361,13 @@ figures of each face are taken from its camera pin through the root mux,
 ``pix_clk`` insertion with 60 ps of skew. The script stops on a row that does
 not.
 
-All values are in ps, from ``make clock-figures`` on top-34. A face counts
+All values are in ps, from ``make clock-figures`` on top-35. A face counts
 10,185 ``core_clk`` registers and 617 pixel registers. The rows top and block
-count the top's own 11,155 registers and the block's 51,895.
+count the top's own 11,157 registers and the block's 51,897.
 
 .. include:: clock_table.rst
 
-The pixel insertion of about 126 to 229 ps lies well inside the 0 to about
+The pixel insertion of about 130 to 235 ps lies well inside the 0 to about
 1.5 ns of mux and tree latency for which the falling-edge capture keeps the
 sample inside the data eye (``doc/plan.rst``, Timing budgets).
 
@@ -391,8 +419,8 @@ as follows.
   written, even where the camera already runs on ``pclk_hi``, because the reset
   value of the select cannot know which camera is attached.
 
-Inside the block, ``core_rst_n`` is bounded to two core periods (1,418.4 ps)
-from its pin to the synchronizers, and each ``pixN_rst_n`` to one (709.2 ps).
+Inside the block, ``core_rst_n`` is bounded to two core periods (1,333.4 ps)
+from its pin to the synchronizers, and each ``pixN_rst_n`` to one (666.7 ps).
 Both have no hold check (``constraints/crp_top/functional.sdc``).
 
 Rate switch
@@ -430,10 +458,12 @@ direction, then goes through the reversed points. It runs with the hub's fixed
 wait after each RATE write and with a hub that polls RATE and starts at once.
 The table gives release 1.0's figures from the ``make signoff`` run at b5e9cfc
 (``runs/signoff-2.rst``) and release 1.1's from the run at 7ed9ecf
-(``runs/signoff-3.rst``). Release 1.2's come from ``make sim-rate-switch`` and
-``make sim-rate-poll``, and they equal release 1.1's. Each run gave the same
-figures on the RTL and with the face's final netlist in face 2's place
-(``RATE_FACE=netlist``, face-13 for release 1.2). A box counts as equal when
+(``runs/signoff-3.rst``). Release 1.2's equalled release 1.1's. Release 1.3's
+come from ``make sim-rate-switch`` and ``make sim-rate-poll`` at 666.7 ps on
+the working build of ``runs/signoff-5.rst``. The shorter core cycle gives the
+reversed switch more points. Each run gave the same figures on the RTL and
+with the face's final netlist in face 2's place (``RATE_FACE=netlist``,
+face-14 for release 1.3). A box counts as equal when
 the packet that holds it matches the reference model's beat for beat.
 
 .. list-table::
@@ -443,8 +473,8 @@ the packet that holds it matches the reference model's beat for beat.
      - release 1.0, fixed wait
      - release 1.1, fixed wait
      - release 1.1, polling hub
-     - release 1.2, fixed wait
-     - release 1.2, polling hub
+     - release 1.3, fixed wait
+     - release 1.3, polling hub
    * - shortest ``pix_clk`` pulse of face 2, high and low
      - 1.600 ns, 1.600 ns
      - 1.600 ns, 1.600 ns
@@ -467,21 +497,21 @@ the packet that holds it matches the reference model's beat for beat.
      - 220 and 209
      - 254 and 238
      - 255 and 233
-     - 254 and 238
-     - 255 and 233
+     - 269 and 243
+     - 271 and 244
    * - words sent and taken in the reversed points
      - 13,728 and 13,728
      - 15,744 and 15,744
      - 15,616 and 15,616
-     - 15,744 and 15,744
-     - 15,616 and 15,616
+     - 16,384 and 16,384
+     - 16,480 and 16,480
    * - longest time to a clear status, from the second and from the first
        write of a reversed switch
      - 19.1 ns and 35.5 ns
      - 21.3 ns and 41.1 ns
      - 21.3 ns and 41.1 ns
-     - 21.3 ns and 41.1 ns
-     - 21.3 ns and 41.1 ns
+     - 21.3 ns and 40.7 ns
+     - 21.3 ns and 40.7 ns
    * - ``pix_clk`` pulses skipped with the port open
      - 109, all from ``pclk_lo``
      - 0
@@ -567,27 +597,25 @@ views (``constraints/crp_top/functional.sdc``). The register is chosen on the
 extracted wires of the routed top in a session of each corner alone, as
 sign-off chooses it, and the maximum delays count from the SS session's
 register and the minimum ones from the FF session's (``runs/top-33.rst``).
-For top-34 these are ``g_face[3].u_region.cache[38]`` at SS, at 521.5 ps in
-FUNC_HI and FUNC_LO and 547.2 ps for ``scan_clk`` in SHIFT, and
-``u_regs.overflows[0]`` at FF, at 368.1 ps and 381.1 ps
+For top-35 these are ``g_face[3].u_close.word[113]`` at SS, at 479.8 ps in
+FUNC_HI and FUNC_LO and 505.5 ps for ``scan_clk`` in SHIFT, and
+``g_face[3].u_close.raw_waiting[1]`` at FF, at 344.2 ps and 357.6 ps
 (``build/crp_top/reports/final_ports_MODE_CORNER.txt``). Flat timing with the
 faces' netlists and parasitics finds the same registers at the same arrivals
 (``make flat-timing``). A hub register that launches into the command port or
 captures from the box port must therefore be clocked at about the block's mean
 arrival, or the difference comes out of the 320 ps.
 
-Hold is the thinner side. At FF the stream inputs of top-34 keep +6.8 ps
-(``cmd_tdata``) and +6.0 ps (``box_tready``) in FUNC_HI and FUNC_LO, and
-+5.4 ps and +4.6 ps in SHIFT, in the top alone and flat alike
-(``build/crp_top/reports/final_ports_MODE_FF.txt`` and
-``flat_MODE_FF.txt``), so the SoC must not deliver these inputs earlier than
-the minimum delay of 0 after the reference. Sign-off's own session at FF
-took another register at the mean in SHIFT,
-``g_face[1].u_close.u_sram0.read_data[19]``, whose early arrival comes 4.3 ps
-sooner, and read ``box_tready``'s hold there at +0.3 ps
-(``runs/top-34.rst``). Their setup slack at SS is
-+26.5 ps (``cmd_tdata``) and +23.0 ps (``box_tready``) in the functional
-modes.
+Hold is the thinner side. At FF the stream inputs of top-35 keep +11.0 ps
+(``cmd_tdata``) and +10.9 ps (``box_tready``) in FUNC_HI and FUNC_LO, and
++8.9 ps and +8.8 ps in SHIFT (``build/crp_top/reports/final_ports_MODE_FF.txt``),
+so the SoC must not deliver these inputs earlier than the minimum delay of 0
+after the reference. Sign-off's own sessions chose other registers at the
+mean and read the same hold within 0.2 ps (``runs/signoff-5.rst``). About
+90 ps of hold delay stands on each stream input, because the derates act on
+both clock trees in full there (``runs/top-35.rst``). Their setup slack at
+SS is +40.9 ps (``cmd_tdata``) and +32.8 ps (``box_tready``) in the
+functional modes, and that of the box outputs +36.8 ps (``box_tdata``).
 
 In the functional modes ``scan_en`` is 0, so setup from ``scan_in`` and to
 ``scan_out`` is removed and hold stays checked. The resets are bounded as
@@ -619,10 +647,10 @@ pins, so the SoC's drop up to the M9 pins comes on top of both.
      - 3%
      - the sum of both
 
-The top's grid reads 1.00% with the faces' power on top-34, and a face
-0.56% on face-13, each on the worse of VDD and VSS (``ir_drop_pct`` of
-the sign-off runs, ``build/signoff/crp_top_1_2/report.json`` and
-``crp_face_1_2/report.json``). The study that set the grid's pitches fed the
+The top's grid reads 1.38% with the faces' power on top-35, and a face
+0.56% on face-14, each on the worse of VDD and VSS (``ir_drop_pct`` of
+the sign-off runs, ``build/signoff/crp_top_1_3/report.json`` and
+``crp_face_1_3/report.json``). The top read 1.00% at 709.2 ps in release 1.2. The study that set the grid's pitches fed the
 block at sources along every M9 strap (``runs/top-22.rst``, Power grid), so
 these figures hold for a SoC grid that feeds each M9 strap.
 
@@ -648,9 +676,10 @@ The power figures take a fixed power for each memory macro.
      - 1.0 mW
      - ``signoff/crp_top.limits.toml``
 
-The sign-off run gives the workload power at TT: 55.2 mW for a
-face of face-13 and 266.2 mW for the block of top-34 with its four
-faces (``power_mw`` in the same reports). From release 1.2 on, each memory is
+The sign-off run gives the workload power at TT: 55.9 mW for a
+face of face-14 and @BLOCKMW@ mW for the block of top-35 with its four
+faces (``power_mw`` in the same reports), at 666.7 ps. Release 1.2 gave
+55.2 mW and 266.2 mW at 709.2 ps. From release 1.2 on, each memory is
 clocked only in the cycles in which it is requested, so the memories' share of
 the workload power falls. Release 1.1 gave 501.5 mW for the block and
 98.75 mW a face (``runs/power-01.rst``).
@@ -678,7 +707,7 @@ placement. It is also the test enable of every clock gate (14 in a face, 16
 in the top), so the memories are clocked on every edge in SHIFT
 (``build/LEVEL/reports/scan_swap.txt``).
 
-The stitch reports of top-34 and face-13 give these chains
+The stitch reports of top-35 and face-14 give these chains
 (``build/crp_top/reports/scan_stitch.txt``,
 ``build/crp_face/reports/scan_stitch.txt``).
 
@@ -700,10 +729,15 @@ The stitch reports of top-34 and face-13 give these chains
      - 1,394
      - 6,774
      - 4
-   * - 1, 3, 5, 7
+   * - 1, 5
      - 1,346
      - 1,394
      - 6,778
+     - 4
+   * - 3, 7
+     - 1,346
+     - 1,395
+     - 6,779
      - 4
 
 Flops stay off the chains where the scan clock does not reach them (the four
@@ -713,8 +747,8 @@ camera-side enable flops of the pixel clock mux) and inside the synchronizers,
 
 The scan shift simulation of the top traces each chain through both netlists
 and shifts a random pattern through all eight (``make sim-scan-shift-top``).
-On top-34 it measured 6,774 to 6,778 cycles through the eight chains, and
-the face's own run on face-13 (``make sim-scan-shift``) 1,345 to 1,346, both
+On top-35 it measured 6,774 to 6,779 cycles through the eight chains, and
+the face's own run on face-14 (``make sim-scan-shift``) 1,345 to 1,346, both
 as expected and with every checked bit right (``doc/verification.rst``, Scan
 shift). In SHIFT every data port is timed at 1,500 ps against ``scan_clk``
 (``constraints/crp_top/shift.sdc``). ``scan_mode`` and ``scan_en`` are held
@@ -837,11 +871,24 @@ gives the sign-off state of each level. The following stand in
   RATE bits alone can lose one. The rate-switch bench counts these points
   (``FIGURE reverse_open_skips``). Release 1.1 mends it by the face's ECO,
   and release 1.2 carries the change in its RTL.
-- Releases 1.1 and 1.2: in the changed mux, two RATE writes in consecutive
+- Releases 1.1 to 1.3: in the changed mux, two RATE writes in consecutive
   cycles of a face's register bus would leave a branch's arm flop about 2 ns
   to resolve from metastability before the status clears. Through the command
-  port two writes to a face are at least 9 core cycles apart
-  (``doc/design_review.rst``, RS-2).
+  port two writes to a face are at least 9 core cycles apart, 6.0 ns at
+  666.7 ps (``doc/design_review.rst``, RS-2).
+- Release 1.3: each stream input carries about 90 ps of SLVT hold delay,
+  because its timing counts from the reference register's clock with the
+  derates on both trees and no common path. Hold at FF is the thin side
+  (+8.6 ps in SHIFT at sign-off, ``runs/signoff-5.rst``).
+- Release 1.3: the face's own layout report (``reports/6_final_timing.txt``)
+  counts its port budgets from a register that a session of both corners
+  chooses before the extraction is read, so at the ports it can differ from
+  sign-off. The sessions of one corner (``reports/final_ports_*``) give
+  sign-off's figures within 0.2 ps on face-14 and top-35.
+- Release 1.3: two comments in ``rtl/crp_box_out.sv`` leave the packet count's
+  register out of what ``box_tready`` reaches and the empty-buffer rule out of
+  when a beat is taken (``doc/design_review.rst``, RB-4). They are corrected
+  with the next full build.
 - DR-1 (at most 9 cycles from a pair's FIFO read to its vote) needs the face's
   inner signals and is covered by an RTL assertion on every pair, not by the
   port-level bench.

@@ -304,7 +304,8 @@ Box stream
 The box stream carries two kinds of packet, never interleaved: box packets and
 read replies. Between packets a queued read reply goes first. A packet, once
 started, is finished before the next one. ``box_tvalid`` and the data stay
-stable while ``box_tready`` is low.
+stable while ``box_tready`` is low. While ``box_tvalid`` is low,
+``box_tdata`` and ``box_tlast`` carry no meaning, after a reset too.
 
 Every beat has its type in bits 127:124.
 

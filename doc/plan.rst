@@ -9,7 +9,8 @@ four offset grids and classifies every tile. The top closes gaps in each face's
 tile map, grows regions into boxes, keeps the 32 best boxes of each frame and
 sends them out on a 128-bit stream.
 
-The block is built in ASAP7 at a 1.41 GHz core clock, as two levels:
+The block is built in ASAP7 at a 1.5 GHz core clock (release 1.3, 666.7 ps;
+releases up to 1.2 ran at 1.41 GHz, 709.2 ps), as two levels:
 
 - ``crp_face`` is one hardened partition, placed four times (``u_face0`` to
   ``u_face3``, west to east). It holds 12 ``fakeram_256x128`` macros.
@@ -31,9 +32,9 @@ follows it. The build uses ``GRIDS = 4``, which gives 12 macros in a face and
 ``(32 * (g mod 2), 32 * (g div 2))`` pixels.
 
 At ``GRIDS = 4`` the block was estimated at about 255,000 cells as placed,
-55,000 in each face and 35,000 in the top. As built in release 1.2, with scan,
-buffers and clock trees and without taps and fill, it holds 238,775 (face-13
-and top-34):
+55,000 in each face and 35,000 in the top. As built in release 1.3, with scan,
+buffers and clock trees and without taps and fill, it holds 239,856 (face-14
+and top-35):
 
 .. list-table::
    :header-rows: 1
@@ -44,25 +45,27 @@ and top-34):
      - placed and routed
    * - ``crp_face``, each
      - 55,000
-     - 40,381
-     - 47,108
+     - 41,732
+     - 47,373
    * - ``crp_top`` alone
      - 35,000
-     - 40,897
-     - 50,343
+     - 40,658
+     - 50,364
    * - block
      - 255,000
-     - 202,421
-     - 238,775
+     - 207,586
+     - 239,856
 
 A face synthesizes to 27% fewer cells than estimated. Its bin counts stand in
 the twelve macros, and its 10,800 registers carry the pipeline, the FIFO's core
 side, the grids' tile state and the classifier, with less logic between them
-than the estimate allowed. Layout adds 6,700 cells to a face, mostly hold
-buffers at the macro inputs and on the register-bus inputs, and repair. The
-top's own logic comes out 17% over its estimate, and layout adds 9,400 cells
-to it, 6,100 of them repeaters and resized gates on the wires between the
-faces' slices in the north strip and the east column and 3,700 hold buffers.
+than the estimate allowed. Layout adds 5,600 cells to a face, mostly hold
+buffers at the macro inputs and repair. The top's own logic comes out 16% over
+its estimate, and layout adds 9,700 cells to it, 7,100 of them repeaters and
+resized gates on the wires between the faces' slices in the north strip and
+the east column and 3,100 hold buffers, many of them the stream inputs' hold
+delay. At 709.2 ps (release 1.2) a face synthesized to 40,381 cells and the
+top to 40,897.
 Release 1.1 added 20,900 to the top, because its repair also cut every net to
 150 um and took the router's own buffering against crosstalk, and because hold
 was repaired on estimated wires (``runs/top-34.rst``). The block ends 6%
@@ -79,7 +82,7 @@ Clocks and modes
      - source
      - reaches
    * - ``core_clk``
-     - 0.7092 ns
+     - 0.6667 ns (0.7092 ns up to release 1.2)
      - port ``core_clk``
      - the top and every face's core logic
    * - ``pclk_hiN``

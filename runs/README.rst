@@ -12,7 +12,9 @@ of release 1.2's power and cells in :doc:`power-01`, release 1.2's face and
 top in :doc:`face-13` and :doc:`top-34`, the rebuild of release 1.1 from its
 own commit in :doc:`rebuild-1.1`, the clean
 rebuild and sign-off of release 1.1 in :doc:`signoff-3`, and that of release
-1.2 in :doc:`signoff-4`.
+1.2 in :doc:`signoff-4`, release 1.2's layouts timed at 666.7 ps by path
+class in :doc:`speed-01`, and release 1.3's face and top in :doc:`face-14` and
+:doc:`top-35`.
 
 Each row is one layout of a level at the slow corner (SS), with the scan
 flops, lockup latches and clock gates in. A placed row is timed with placement
@@ -591,6 +593,58 @@ over the core.
      - not read
      - 0
      - 175,092
+     - 81.3%
+   * - face-14, first (:doc:`face-14`)
+     - crp_face
+     - release 1.2's RTL, constraints and flow at 666.7 ps
+     - +12.0
+     - 0
+     - +7.6
+     - not read
+     - 0
+     - not read
+     - not read
+   * - face-14 (:doc:`face-14`)
+     - crp_face
+     - 40 ps minimum delay on the register bus, 10 ps port margin in layout
+     - +21.3
+     - 0
+     - +8.3
+     - not read
+     - 0
+     - 24,390
+     - 62.5%
+   * - top-35, first (:doc:`top-35`)
+     - crp_top
+     - release 1.2's RTL, constraints and flow at 666.7 ps, on the first
+       face-14
+     - -25.9
+     - -602.5
+     - +27.3 at SS, hold at FF not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - top-35a to top-35e (:doc:`top-35`)
+     - crp_top
+     - port margins, SLVT hold delay at the stream inputs, SLVT root mux,
+       trim stage, on face-14
+     - -66.5 to -23.9
+     - not read
+     - +4.5 to +6.0
+     - not read
+     - 0
+     - not read
+     - not read
+   * - top-35 (:doc:`top-35`)
+     - crp_top
+     - two-entry box output buffer, new synthesis, with the steps of top-35e
+     - +22.1
+     - 0
+     - +6.3
+     - not read
+     - 0
+     - 175,008
      - 81.3%
 
 face-02, top-06 and top-18 were tried and dropped. At top-07 and top-08 the report

@@ -245,9 +245,10 @@ What each class leads to
   puts that delay in as SLVT buffers against the registers that sign-off
   counts from, the stream input buffers become SLVT, and the root mux, which
   the whole insertion carries, becomes the SLVT cell (``runs/top-35.rst``).
-- ``box_tready`` also reaches the enables of all 128 bits of the output
-  register, and the reset term of each bit stood on that path. The data
-  register no longer has a reset (``doc/design_review.rst``).
+- ``box_tready`` also reached the enables of all 129 bits of the output
+  register, each of which then needed its own hold delay. The box output now
+  holds its beats in a two-entry buffer whose read pointer and count are all
+  that ``box_tready`` reaches (``doc/design_review.rst``, Box output buffer).
 - Ingest read, gradient, accumulate loop, grid position, classifier, region
   and the slice buses. These are logic depth with a few hold buffers, 8 to
   20 ps short. Synthesis and repair at the new period closed all of them on

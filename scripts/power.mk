@@ -18,7 +18,9 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py --face-limits signoff/crp_f
 REPAIR_NETS = python3 scripts/repair_nets.py $(addprefix --lef ,$(BASELINE_LEFS))
 
 # $(call hold_session,LEVEL,LEVEL DIR,OUTPUT) lists the hold path of every hold buffer chain, as the routed level's
-# own report times it: extracted wires, every mode, the slow and the fast corner together.
+# own report times it: extracted wires, every mode, the slow and the fast corner together. It reads this tree's
+# constraints, which now time release 1.3's period and budgets, so the hold tables of runs/power-01.rst come again
+# only from release 1.2's own tree.
 hold_session = env FLOW_DIR=flow LEVEL=$(1) LEVEL_DIR=$(2) CORNERS='SS FF' HOLD_CORNER=FF THREADS=$(THREADS) \
     MAX_ROUTING_LAYER=$(if $(filter crp_top,$(1)),M7,M6) FLOW_SDC=$(call mode_sdc,$(1),FUNC_HI) \
     FUNC_LO_SDC=$(call mode_sdc,$(1),FUNC_LO) SHIFT_SDC=$(call mode_sdc,$(1),SHIFT) HOLD_PATHS=$(3) \
@@ -59,30 +61,39 @@ power-baseline-bad:
 	    > $(BASELINE_DIR)/bad/repair.log 2>&1; then echo "repair_nets passed cells that no stage DEF holds"; exit 1; fi
 	@grep -E '^repair_nets: [0-9]+ repair cells, such as .* are in no stage DEF' $(BASELINE_DIR)/bad/repair.log
 
-# RELEASE 1.2'S POWER TABLES
-# The same tables of power by group, class, flavour, macro and register bank for release 1.2's sign-off runs, whose
-# memories are clocked through their own clock gates. Only read: the runs of make signoff in $(BUILD)/signoff.
-POWER_RUNS ?= $(BUILD)/signoff
-POWER_DIR ?= $(BUILD)/power_1_2
+# POWER TABLES OF RELEASES 1.2 AND 1.3
+# The same tables of power by group, class, flavour, macro and register bank for the sign-off runs of releases 1.2
+# and 1.3, whose memories are clocked through their own clock gates. Only read: release 1.3's runs of make signoff in
+# $(BUILD)/signoff, and release 1.2's in its own tree, as make signoff RELEASE=1.2 leaves them.
+POWER_RUNS_1.2 ?= $(BUILD)/release-1.2/build/signoff
+POWER_RUNS_1.3 ?= $(BUILD)/signoff
+# $(call power_tables,VERSION) writes the tables of one release's runs
+power_tables = mkdir -p $(BUILD)/power_$(subst .,_,$(1)) && \
+    $(POWER_BREAKDOWN) --gated-macros --face $(POWER_RUNS_$(1))/crp_face_$(subst .,_,$(1)) \
+    --top $(POWER_RUNS_$(1))/crp_top_$(subst .,_,$(1)) --bank-list $(BUILD)/power_$(subst .,_,$(1))/banks.tsv \
+    > $(BUILD)/power_$(subst .,_,$(1))/power.rst && echo "tables in $(BUILD)/power_$(subst .,_,$(1))/power.rst"
 
-.PHONY: power-1.2 power-1.2-bad
+.PHONY: power-1.2 power-1.3 power-1.3-bad
 
 power-1.2:
-	@mkdir -p $(POWER_DIR)
-	$(POWER_BREAKDOWN) --gated-macros --face $(POWER_RUNS)/crp_face_1_2 --top $(POWER_RUNS)/crp_top_1_2 \
-	    --bank-list $(POWER_DIR)/banks.tsv > $(POWER_DIR)/power.rst
-	@echo "tables in $(POWER_DIR)/power.rst"
+	@$(call power_tables,1.2)
+
+power-1.3:
+	@$(call power_tables,1.3)
 
 # A gated clk pin may toggle less than core_clk, never more: a copy of the face's run whose grid 0 memories toggle
-# at twice their rate must be refused.
-power-1.2-bad:
-	@mkdir -p $(POWER_DIR)/bad/crp_face_1_2/activity
-	ln -sfn $(abspath $(POWER_RUNS)/crp_face_1_2/report.json) $(POWER_DIR)/bad/crp_face_1_2/report.json
-	ln -sfn $(abspath $(POWER_RUNS)/crp_face_1_2/power) $(POWER_DIR)/bad/crp_face_1_2/power
+# at twice the core clock's rate must be refused.
+POWER_DIR := $(BUILD)/power_1_3
+CORE_TOGGLES := $(shell python3 -c 'import sys; print(repr(2.0e9 / float(sys.argv[1])))' $(shell python3 scripts/core_period.py crp_face))
+
+power-1.3-bad:
+	@mkdir -p $(POWER_DIR)/bad/crp_face_1_3/activity
+	ln -sfn $(abspath $(POWER_RUNS_1.3)/crp_face_1_3/report.json) $(POWER_DIR)/bad/crp_face_1_3/report.json
+	ln -sfn $(abspath $(POWER_RUNS_1.3)/crp_face_1_3/power) $(POWER_DIR)/bad/crp_face_1_3/power
 	python3 -c 'import re, sys; \
 	    sys.stdout.write(re.sub(r"^(set \"::so::activity\(g_grid\\\[0\\\]\.u_grid\.u_sram_\w+\.u_macro\.clk\)\" \{)(\S+)", \
-	        lambda m: m.group(1) + repr(2 * 2.82008e9), open(sys.argv[1]).read(), flags=re.M))' \
-	    $(POWER_RUNS)/crp_face_1_2/activity/activity.tcl > $(POWER_DIR)/bad/crp_face_1_2/activity/activity.tcl
-	@if $(POWER_BREAKDOWN) --gated-macros --face $(POWER_DIR)/bad/crp_face_1_2 --top $(POWER_RUNS)/crp_top_1_2 \
+	        lambda m: m.group(1) + repr(2 * float(sys.argv[2])), open(sys.argv[1]).read(), flags=re.M))' \
+	    $(POWER_RUNS_1.3)/crp_face_1_3/activity/activity.tcl $(CORE_TOGGLES) > $(POWER_DIR)/bad/crp_face_1_3/activity/activity.tcl
+	@if $(POWER_BREAKDOWN) --gated-macros --face $(POWER_DIR)/bad/crp_face_1_3 --top $(POWER_RUNS_1.3)/crp_top_1_3 \
 	    > $(POWER_DIR)/bad/power.log 2>&1; then echo "power_breakdown passed memories clocked above core_clk"; exit 1; fi
 	@grep -E "^power_breakdown: the histogram macros' clk pins toggle [0-9.]+% above core_clk" $(POWER_DIR)/bad/power.log

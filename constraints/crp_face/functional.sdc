@@ -45,8 +45,8 @@ set_output_delay {*}$core_outside -min [expr {-$port_margin}] $core_outputs
 
 # The top drives the register bus from its own registers, over 300 um of wire and more, so a bus input changes no
 # earlier than 40 ps after the mean clock arrival of the face's registers. Counted from the mean arrival, the
-# registers at the north edge would otherwise take hold buffers on every bus input. The top's timing of the face
-# views holds the top to the 40 ps.
+# registers at the north edge would otherwise take hold buffers on every bus input. The flat timing of the top
+# with its faces checks these paths in full, because the hold arcs of the face views carry no derate.
 set_input_delay {*}$core_outside -min [expr {40 - $port_margin}] $bus_inputs
 
 # RESETS
