@@ -116,6 +116,16 @@ session, and read the port paths within 0.2 ps of each other. On release
 from a register chosen in a session of both corners, and before the
 extraction was read.
 
+CI's clean build
+----------------
+
+``.ci/run`` at 8b77bcf, the commit that records this run, from a clone of its
+own with an empty build and ``HOME`` and nothing else heavy beside it, passed
+37 of 37 in 2,266 s (05:39 to 06:17 UTC). The DEFs and routed netlists that
+its flow built at both levels equal the working build's byte for byte, and
+their extracted parasitics differ in the date line alone, so the sign-off runs
+above stand for a build from the committed files.
+
 Own checks
 ----------
 
