@@ -479,7 +479,6 @@ old RTL's.
        ``box_tready`` reaches, and said a beat is taken whenever an entry is
        free, where a box header needs both.
      - minor
-     - Not yet corrected. A change of the RTL's text can move synthesis, so
-       the correction waits for the next full build of release 1.3, and the
-       layouts of ``runs/signoff-5.rst`` keep the RTL as it stands.
+     - The comments are corrected. Synthesis of the top with them gives the
+       netlist of ``runs/signoff-5.rst`` byte for byte.
      - this review's table

@@ -885,10 +885,6 @@ gives the sign-off state of each level. The following stand in
   chooses before the extraction is read, so at the ports it can differ from
   sign-off. The sessions of one corner (``reports/final_ports_*``) give
   sign-off's figures within 0.2 ps on face-14 and top-35.
-- Release 1.3: two comments in ``rtl/crp_box_out.sv`` leave the packet count's
-  register out of what ``box_tready`` reaches and the empty-buffer rule out of
-  when a beat is taken (``doc/design_review.rst``, RB-4). They are corrected
-  with the next full build.
 - DR-1 (at most 9 cycles from a pair's FIFO read to its vote) needs the face's
   inner signals and is covered by an RTL assertion on every pair, not by the
   port-level bench.

@@ -59,9 +59,10 @@ module crp_box_out
   end
 
   // OUTPUT BUFFER
-  // Two entries, written in turn and sent in turn. box_tready moves only the read pointer and the count, so it
-  // reaches none of the 129 entry bits, and the port shows the entry that the read pointer selects. A beat is taken
-  // whenever an entry is free, whatever box_tready does.
+  // Two entries, written in turn and sent in turn. box_tready moves only the read pointer, the count and the packet
+  // count's register, so it reaches none of the 129 entry bits, and the port shows the entry that the read pointer
+  // selects. A reply or a beat inside a box packet is taken whenever an entry is free, and the first beat of a box
+  // packet only into an empty buffer, whatever box_tready does.
   logic         out_fire;
   logic [127:0] entry_data [2];
   logic         entry_last [2];
