@@ -14,7 +14,8 @@ own commit in :doc:`rebuild-1.1`, the clean
 rebuild and sign-off of release 1.1 in :doc:`signoff-3`, and that of release
 1.2 in :doc:`signoff-4`, release 1.2's layouts timed at 666.7 ps by path
 class in :doc:`speed-01`, and release 1.3's face and top in :doc:`face-14` and
-:doc:`top-35`.
+:doc:`top-35`, their sign-off on the working build in :doc:`signoff-5`, and
+the rebuild of release 1.2 from its own commit in :doc:`rebuild-1.2`.
 
 Each row is one layout of a level at the slow corner (SS), with the scan
 flops, lockup latches and clock gates in. A placed row is timed with placement
