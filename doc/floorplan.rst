@@ -296,8 +296,8 @@ The stream logic (``u_cmd``, ``u_box_out``, the core clock root and reset
 synchronizer) has a region of its own over the lowest 80 um of the east
 column, beside the stream pins, and the register file and sorter take the rest
 of the column. With the clock tree in place, the budgets of the stream ports
-lose about 60 ps to the derates over the tree's latency, so these paths cannot
-also cross the column.
+lose about 100 ps at SS to the derates over both trees' latency
+(``runs/top-35.rst``), so these paths cannot also cross the column.
 
 Logic that the east column's registers drive stays in the east region, even
 where it feeds only stream registers. The box output takes its data from the
