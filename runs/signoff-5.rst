@@ -171,3 +171,32 @@ that of 666.7 ps (+8.3 and +6.2 ps), since the period does not enter the hold
 checks within a clock. Release 1.2's layouts had +6.6 and +26.4 ps of setup
 at 709.2 ps (:doc:`signoff-4`), so release 1.3's layout serves the
 1.41 GHz part with more margin than release 1.2's.
+
+Release runs on the working build
+---------------------------------
+
+After CI and the rebuild of release 1.2, ``signoff run --release`` ran on the
+same build at each level, one after the other, at eight threads, each with
+its own ``--out``. These are not the release runs of release 1.3, which
+follow its clean run.
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS crp_face_1_3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail crp_face: build/signoff/crp_face_1_3/report.json says PASS, but changed since: rtl/crp_box_out.sv
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF FAIL crp_top_1_3 (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The top failed its levels check alone. Its inputs had changed since the
+face's whole run above, which had read ``rtl/crp_box_out.sv`` in its bench
+before 4e2e83b corrected that file's comments. The top's synthesized netlist
+is the same byte for byte with the corrected file, and every other check of
+the top passed with the same figures as its whole run. The face's levels
+check counts only for a run after the change, so the clean run of release 1.3
+settles it. Every figure of both release runs equals the whole runs' above,
+and their record checks compared them with the committed rows.
