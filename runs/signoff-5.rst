@@ -196,7 +196,7 @@ The top failed its levels check alone. Its inputs had changed since the
 face's whole run above, which had read ``rtl/crp_box_out.sv`` in its bench
 before 4e2e83b corrected that file's comments. The top's synthesized netlist
 is the same byte for byte with the corrected file, and every other check of
-the top passed with the same figures as its whole run. The face's levels
-check counts only for a run after the change, so the clean run of release 1.3
-settles it. Every figure of both release runs equals the whole runs' above,
+the top passed with the same figures as its whole run. Only a face run made
+after the change can pass the top's levels check, and the clean run of release
+1.3 makes one. Every figure of both release runs equals the whole runs' above,
 and their record checks compared them with the committed rows.
