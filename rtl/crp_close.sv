@@ -23,8 +23,12 @@ module crp_close
   output logic [8:0]             req_above_left,
   output logic [8:0]             req_above,
   output logic [8:0]             req_above_right,
+  output logic [15:0]            req_frame,
   input  logic                   ack,
-  input  logic [8:0]             ack_label
+  input  logic [8:0]             ack_label,
+
+  // COUNTERS
+  output logic                   lost_pulse
 );
 
   // GEOMETRY
@@ -36,7 +40,8 @@ module crp_close
   localparam int DMASK_LSB = 3 * CELL_BITS;
   localparam int LABEL_LSB = DMASK_LSB + 3;
   localparam int SRAM_LATENCY = 3;          // wrapper input to registered output
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   localparam logic [1:0] EV_TILE = 2'd0;
   localparam logic [1:0] EV_ROW = 2'd1;
@@ -53,7 +58,7 @@ module crp_close
     logic [1:0]           grid;
     logic [7:0]           col;
     logic [1:0]           slot;             // raw ring slot of a tile
-    logic                 discard;          // END of a discarded frame
+    logic                 discard;          // END of a discarded frame, or of one not kept
     logic                 ended;            // START of a frame that has already ended
     logic [CELL_BITS-1:0] value;
   } event_t;
@@ -106,31 +111,76 @@ module crp_close
   endfunction
 
   // EVENT QUEUE
-  // The face never stalls, so events wait here while a pass runs. A pass ends
-  // long before the next lattice row's tiles arrive, which keeps the queue shallow.
+  // The face never stalls, so events wait here while a pass runs. With frames of
+  // one width a pass ends long before the next lattice row's tiles arrive. The
+  // end pass of a wide frame can outlast several narrow frames behind it, and
+  // those are dropped when the queue runs out of room.
   state_t                 state;
   event_t                 queue [QUEUE_DEPTH];
-  logic [1:0]             queue_write;
-  logic [1:0]             queue_read;
-  logic [2:0]             queue_level;
+  logic [QUEUE_BITS-1:0]  queue_write;
+  logic [QUEUE_BITS-1:0]  queue_read;
+  logic [QUEUE_BITS:0]    queue_level;
   logic                   queue_pop;
   logic                   queue_push;
   logic                   queue_cancel;
   logic                   queue_fold;
+  logic                   queue_room;       // two entries free
   logic                   start_waiting;
   logic                   newest_start;     // the last entry written is a START
   event_t                 head;
 
-  // A frame that ends while its START still waits in the queue has no rows. A
-  // discarded one leaves nothing behind, so its END takes the START out, and a
-  // normal one folds into the START entry. Frames without rows then take one
+  // FRAME ADMISSION
+  // A START and the events of its rows are queued only while two entries are
+  // free, so the END of a queued frame always finds room. A frame that misses
+  // an event is not kept. Its END then aborts it in the region builder, or
+  // finds nothing to abort if the START was refused, and a normal END counts
+  // the drop. Every normal END advances the frame number, which the START of
+  // the next frame carries.
+  logic                   frame_open;       // the START of the arriving frame is queued
+  logic                   frame_kept;       // and every event of it since
+  logic [15:0]            frames_ended;     // normal frame ends so far
+  logic                   event_end;
+  logic                   normal_end;
+
+  assign queue_room = queue_level < (QUEUE_BITS+1)'(QUEUE_DEPTH - 1);
+  assign event_end = res_kind == EV_END;
+  assign normal_end = event_end && !res_row[0];
+
+  always_ff @(posedge clk) begin
+    lost_pulse <= res_valid && normal_end && !frame_kept;
+    if (rst) begin
+      frame_open <= 1'b0;
+      frame_kept <= 1'b0;
+      frames_ended <= '0;
+      lost_pulse <= 1'b0;
+    end else if (res_valid) begin
+      if (event_end) begin
+        frame_open <= 1'b0;
+        frame_kept <= 1'b0;
+      end else if (res_kind == EV_START) begin
+        frame_open <= queue_room;
+        frame_kept <= queue_room;
+      end else if (!queue_room) begin
+        frame_kept <= 1'b0;
+      end
+      if (normal_end) begin
+        frames_ended <= frames_ended + 16'd1;
+      end
+    end
+  end
+
+  // A frame that ends while its START still waits in the queue has no rows. One
+  // that is not kept leaves nothing behind, so its END takes the START out, and
+  // a kept one folds into the START entry. Frames without rows then take one
   // entry at most, even when they come faster than a pass.
   assign start_waiting = newest_start
-                      && (queue_level[2:1] != '0 || (queue_level[0] && state != S_IDLE));
-  assign queue_cancel = res_valid && res_kind == EV_END && res_row[0] && start_waiting;
-  assign queue_fold = res_valid && res_kind == EV_END && !res_row[0] && start_waiting;
+                      && (queue_level > (QUEUE_BITS+1)'(1) || (queue_level[0] && state != S_IDLE));
+  assign queue_cancel = res_valid && event_end && frame_open && start_waiting
+                     && (res_row[0] || !frame_kept);
+  assign queue_fold = res_valid && normal_end && frame_kept && start_waiting;
   assign queue_push = res_valid && !queue_cancel && !queue_fold
-                   && queue_level != 3'(QUEUE_DEPTH);
+                   && (event_end ? frame_open
+                                 : queue_room && (res_kind == EV_START || frame_kept));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -140,28 +190,39 @@ module crp_close
       newest_start <= 1'b0;
     end else begin
       if (queue_push) begin
-        queue_write <= queue_write + 2'd1;
+        queue_write <= queue_write + 1'b1;
         newest_start <= res_kind == EV_START;
       end else if (queue_cancel) begin
-        queue_write <= queue_write - 2'd1;
+        queue_write <= queue_write - 1'b1;
         newest_start <= 1'b0;
       end else if (queue_fold) begin
         newest_start <= 1'b0;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read + 1'b1;
       end
-      queue_level <= queue_level + 3'(queue_push) - 3'(queue_cancel) - 3'(queue_pop);
+      queue_level <= queue_level + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(queue_cancel)
+                   - (QUEUE_BITS+1)'(queue_pop);
+    end
+  end
+
+  // A START keeps its frame number where a tile keeps its grid, slot and cell.
+  event_t                 arriving;
+
+  always_comb begin
+    arriving = '{kind: res_kind, grid: res_grid, col: res_col,
+                 slot: mod3(Y_STEP == 2 ? {res_row, res_grid[1]} : {1'b0, res_row}),
+                 discard: res_row[0] || !frame_kept, ended: 1'b0, value: res_cell};
+    if (res_kind == EV_START) begin
+      {arriving.grid, arriving.slot, arriving.value} = frames_ended;
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue[queue_write] <= '{kind: res_kind, grid: res_grid, col: res_col,
-                              slot: mod3(Y_STEP == 2 ? {res_row, res_grid[1]} : {1'b0, res_row}),
-                              discard: res_row[0], ended: 1'b0, value: res_cell};
+      queue[queue_write] <= arriving;
     end else if (queue_fold) begin
-      queue[queue_write - 2'd1].ended <= 1'b1;
+      queue[queue_write - 1'b1].ended <= 1'b1;
     end
   end
 
@@ -354,7 +415,7 @@ module crp_close
   assign dilated_below = dilated_waiting[1];
   assign need_dilate = ended ? raw_waiting != '0 : raw_below;
   assign need_close = ended ? dilated_waiting != '0 : dilated_below;
-  assign queue_pop = state == S_IDLE && queue_level != 3'd0 && !(word_open && head.kind != EV_TILE);
+  assign queue_pop = state == S_IDLE && queue_level != '0 && !(word_open && head.kind != EV_TILE);
 
   always_ff @(posedge clk) begin
     mem_ce <= 1'b0;
@@ -365,7 +426,7 @@ module crp_close
 
     case (state)
       S_IDLE: begin
-        if (word_open && (queue_level == 3'd0 || head.kind != EV_TILE)) begin
+        if (word_open && (queue_level == '0 || head.kind != EV_TILE)) begin
           state <= S_FLUSH;
         end else if (queue_pop) begin
           case (head.kind)
@@ -382,6 +443,7 @@ module crp_close
               columns <= X_STEP == 2 ? {head.col, 1'b1} : {1'b0, head.col} + 9'd1;
               last_word <= X_STEP == 2 ? head.col[7:1] : 7'((9'(head.col)) >> 2);
               start_ended <= head.ended;
+              req_frame <= {head.grid, head.slot, head.value};
               request_kind <= REQ_START;
               req_valid <= 1'b1;
               state <= S_REQUEST;
@@ -646,5 +708,29 @@ module crp_close
   end
 
   assign req_kind = request_kind;
+
+  // QUEUE CHECKS
+  // An event that the queue leaves out marks its frame as not kept, the END of
+  // a kept frame always finds room, and the normal end of a frame not kept is
+  // counted as a drop. The synchronized reset is unknown at first, so the
+  // checks wait until it reads 0.
+  property refused_frame_not_kept;
+    @(posedge clk) disable iff (rst !== 1'b0)
+      res_valid && !(queue_push || queue_cancel || queue_fold) |=> !frame_kept;
+  endproperty
+
+  property kept_end_has_room;
+    @(posedge clk) disable iff (rst !== 1'b0)
+      res_valid && event_end && frame_open |-> queue_push || queue_cancel || queue_fold;
+  endproperty
+
+  property lost_frame_counted;
+    @(posedge clk) disable iff (rst !== 1'b0)
+      res_valid && normal_end && !frame_kept |=> lost_pulse;
+  endproperty
+
+  assert property (refused_frame_not_kept);
+  assert property (kept_end_has_room);
+  assert property (lost_frame_counted);
 
 endmodule

@@ -15,6 +15,7 @@ module crp_region
   input  logic [8:0]             req_above_left,
   input  logic [8:0]             req_above,
   input  logic [8:0]             req_above_right,
+  input  logic [15:0]            req_frame,
   output logic                   ack,
   output logic [8:0]             ack_label,
 
@@ -118,8 +119,6 @@ module crp_region
   logic                   cache_valid;
   logic [7:0]             cache_index;
   entry_t                 cache;
-  logic [15:0]            frame_number;     // normal frame ends so far
-  logic                   publish;
   logic                   table_taken;
   logic                   take_accepted;    // take came while table_ready was high
 
@@ -308,7 +307,6 @@ module crp_region
     ack_label <= '0;
     drop_pulse <= 1'b0;
     overflow_pulse <= 1'b0;
-    publish <= 1'b0;
     load_cell <= 1'b0;
     load_table <= 1'b0;
     load_merged <= 1'b0;
@@ -602,7 +600,6 @@ module crp_region
             table_ready <= 1'b0;
             state <= R_END_DROP;
           end else begin
-            publish <= 1'b1;
             state <= R_PUBLISH;
           end
         end
@@ -613,7 +610,6 @@ module crp_region
           state <= R_GATE_END;
         end else begin
           drop_pulse <= 1'b1;
-          publish <= 1'b1;
           state <= R_PUBLISH;
         end
       end
@@ -622,7 +618,7 @@ module crp_region
         table_ready <= 1'b1;
         table_count <= count;
         table_overflow <= overflow;
-        table_frame <= frame_number;
+        table_frame <= req_frame;
         count <= '0;
         overflow <= 1'b0;
         left_valid <= 1'b0;
@@ -648,7 +644,6 @@ module crp_region
       overflow <= 1'b0;
       left_valid <= 1'b0;
       cache_valid <= 1'b0;
-      publish <= 1'b0;
       load_cell <= 1'b0;
       load_table <= 1'b0;
       load_merged <= 1'b0;
@@ -658,26 +653,6 @@ module crp_region
       table_frame <= '0;
       table_taken <= 1'b0;
       take_accepted <= 1'b0;
-    end
-  end
-
-  // FRAME NUMBER
-  // The upper byte takes its carry a cycle late, long before the next frame end
-  // reads the number.
-  logic frame_carry;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      frame_number <= '0;
-      frame_carry <= 1'b0;
-    end else begin
-      frame_carry <= publish && frame_number[7:0] == 8'hFF;
-      if (publish) begin
-        frame_number[7:0] <= frame_number[7:0] + 8'd1;
-      end
-      if (frame_carry) begin
-        frame_number[15:8] <= frame_number[15:8] + 8'd1;
-      end
     end
   end
 

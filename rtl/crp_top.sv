@@ -232,6 +232,7 @@ module crp_top
   logic [FACES-1:0]         entry_live;
   logic [FACES-1:0]         table_release;
   logic [FACES-1:0]         drop_pulse;
+  logic [FACES-1:0]         lost_pulse;
   logic [FACES-1:0]         overflow_pulse;
 
   for (genvar f = 0; f < FACES; f++) begin : g_face
@@ -322,6 +323,7 @@ module crp_top
     logic [8:0]             req_above_left;
     logic [8:0]             req_above;
     logic [8:0]             req_above_right;
+    logic [15:0]            req_frame;
     logic                   ack;
     logic [8:0]             ack_label;
 
@@ -343,8 +345,10 @@ module crp_top
       .req_above_left(req_above_left),
       .req_above(req_above),
       .req_above_right(req_above_right),
+      .req_frame(req_frame),
       .ack(ack),
-      .ack_label(ack_label)
+      .ack_label(ack_label),
+      .lost_pulse(lost_pulse[f])
     );
 
     // TABLE READ RELAY
@@ -376,21 +380,14 @@ module crp_top
     assign entry_live[f] = relay_entry_live;
 
     // MAP CHECKS
-    // The close's event queue never overflows, and the region builder never
-    // touches its table while the sorter holds it. The checks wait for the
-    // reset port as well, because the synchronized reset is unknown until the
-    // port's level has reached it.
-    property close_queue_room;
-      @(posedge clk) disable iff (core_rst_n !== 1'b1 || rst_n !== 1'b1)
-        u_close.res_valid |-> u_close.queue_push || u_close.queue_cancel || u_close.queue_fold;
-    endproperty
-
+    // The region builder never touches its table while the sorter holds it.
+    // The check waits for the reset port as well, because the synchronized
+    // reset is unknown until the port's level has reached it.
     property table_held_by_sorter;
       @(posedge clk) disable iff (core_rst_n !== 1'b1 || rst_n !== 1'b1)
         !(u_region.own_ce && u_region.sorter_read);
     endproperty
 
-    assert property (close_queue_room);
     assert property (table_held_by_sorter);
 
     crp_region u_region (
@@ -405,6 +402,7 @@ module crp_top
       .req_above_left(req_above_left),
       .req_above(req_above),
       .req_above_right(req_above_right),
+      .req_frame(req_frame),
       .ack(ack),
       .ack_label(ack_label),
       .table_ready(table_ready[f]),
@@ -521,6 +519,7 @@ module crp_top
     .rdata(top_rdata),
     .cmd_error(cmd_error),
     .drop_pulse(drop_pulse),
+    .lost_pulse(lost_pulse),
     .overflow_pulse(overflow_pulse),
     .packet_sent(packet_sent)
   );

@@ -12,6 +12,7 @@ module crp_top_regs
 
   input  logic                       cmd_error,
   input  logic [FACES-1:0]           drop_pulse,
+  input  logic [FACES-1:0]           lost_pulse,
   input  logic [FACES-1:0]           overflow_pulse,
   input  logic [FACES-1:0]           packet_sent
 );
@@ -19,8 +20,12 @@ module crp_top_regs
   localparam logic [31:0] BLOCK_ID = 32'h4352_5001;
 
   // EVENT REGISTERS
+  // A table dropped in the region builder and a frame lost at the close can
+  // come in one cycle, and the second is then counted a cycle later. Each
+  // source pulses at most once a frame, so one held pulse a face is enough.
   logic             cmd_error_q;
   logic [FACES-1:0] drop_q;
+  logic [FACES-1:0] drop_held;
   logic [FACES-1:0] overflow_q;
   logic [FACES-1:0] packet_q;
 
@@ -28,11 +33,13 @@ module crp_top_regs
     if (rst) begin
       cmd_error_q <= 1'b0;
       drop_q <= '0;
+      drop_held <= '0;
       overflow_q <= '0;
       packet_q <= '0;
     end else begin
       cmd_error_q <= cmd_error;
-      drop_q <= drop_pulse;
+      drop_q <= drop_pulse | lost_pulse | drop_held;
+      drop_held <= drop_pulse & lost_pulse;
       overflow_q <= overflow_pulse;
       packet_q <= packet_sent;
     end
