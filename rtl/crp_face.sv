@@ -55,10 +55,13 @@ module crp_face
 
   // RESETS
   // A core reset also resets the pixel side, and the core side of the FIFO
-  // follows the pixel side's own reset in both directions.
+  // follows the pixel side's own reset in both directions. The pixel reset
+  // pin also enters the core directly, so that a RATE write is withdrawn
+  // only if it came before the reset, however slow the pixel clock.
   logic core_gate_n;
   logic pix_reset_n;
   logic pix_reset_seen_n;
+  logic pix_reset_early_n;
 
   crp_reset_sync #(
     .COPIES (2)
@@ -80,11 +83,20 @@ module crp_face
     .rst_n_out (pix_reset_seen_n)
   );
 
+  crp_reset_sync u_pix_reset_early_sync (
+    .clk       (core_clk),
+    .rst_n_in  (pix_rst_n),
+    .rst_n_out (pix_reset_early_n)
+  );
+
   // REGISTERS
   logic        rate_write;
   logic [7:0]  width;
   logic [23:0] classify;
-  logic        port_open;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        port_open;       // core-side level, kept for probes
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        port_ready;
   logic        count_busy;
   logic        count_frame;
   logic        count_discard;
@@ -101,7 +113,7 @@ module crp_face
     .reg_wdata     (reg_wdata),
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
-    .port_open     (port_open),
+    .port_ready    (port_ready),
     .switching     (switching),
     .count_busy    (count_busy),
     .count_frame   (count_frame),
@@ -142,12 +154,14 @@ module crp_face
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .pix_rst_seen_n (pix_reset_seen_n),
+    .pix_rst_pin_n  (pix_reset_early_n),
     .rate_write     (rate_write),
     .rate_change    (rate_change),
     .switching      (switching),
     .width          (width),
     .classify       (classify),
     .port_open      (port_open),
+    .port_ready     (port_ready),
     .count_busy     (count_busy),
     .count_frame    (count_frame),
     .count_discard  (count_discard),

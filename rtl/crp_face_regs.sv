@@ -17,7 +17,7 @@ module crp_face_regs
   output logic [REG_DATA_BITS-1:0] reg_rdata,
 
   // STATUS
-  input  logic                     port_open,
+  input  logic                     port_ready,
   input  logic                     switching,
 
   // COUNTER EVENTS
@@ -117,7 +117,7 @@ module crp_face_regs
 
   always_comb begin
     case (request_addr)
-      ADDR_RATE: read_value = {29'd0, switching, port_open, rate_select};
+      ADDR_RATE: read_value = {29'd0, switching, port_ready, rate_select};
       ADDR_WIDTH: read_value = {24'd0, width};
       ADDR_CLASSIFY: read_value = {8'd0, classify};
       ADDR_PIXELS: read_value = {busy[30:0], 1'b0};

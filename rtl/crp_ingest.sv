@@ -14,6 +14,7 @@ module crp_ingest
   input  logic        clk,
   input  logic        rst_n,
   input  logic        pix_rst_seen_n,     // pixel-side reset as seen by the core
+  input  logic        pix_rst_pin_n,      // pixel reset pin, synchronized into the core
 
   // CONTROL
   input  logic        rate_write,
@@ -22,6 +23,7 @@ module crp_ingest
   input  logic [7:0]  width,
   input  logic [23:0] classify,
   output logic        port_open,
+  output logic        port_ready,         // port open, and the pixel side takes words
 
   // COUNTER EVENTS
   output logic        count_busy,
@@ -193,14 +195,17 @@ module crp_ingest
 
   // PORT
   // A RATE write with a new select closes the port at once. It opens again
-  // once the mux runs on the selected clock and the FIFO has drained. A
-  // pixel reset withdraws the request as it starts, so a RATE write that
-  // comes while the pixel side is still in reset opens the port after it.
+  // once the mux runs on the selected clock alone, the FIFO has drained and
+  // the pixel side has seen the port closed. A pixel reset withdraws the
+  // request as soon as the core sees the reset pin fall, without waiting for
+  // the pixel side's acknowledgement, so that a RATE write reaching the face
+  // after that opens the port after the reset.
   logic open_request;
-  logic pix_rst_seen_q;
+  logic open_seen;
+  logic pix_rst_pin_q;
 
   always_ff @(posedge clk) begin
-    pix_rst_seen_q <= pix_rst_seen_n;
+    pix_rst_pin_q <= pix_rst_pin_n;
   end
 
   always_ff @(posedge clk) begin
@@ -208,16 +213,29 @@ module crp_ingest
       open_request <= 1'b0;
       port_open <= 1'b0;
     end else begin
-      if (pix_rst_seen_q && !pix_rst_seen_n)
+      if (pix_rst_pin_q && !pix_rst_pin_n)
         open_request <= 1'b0;
       if (rate_write)
         open_request <= 1'b1;
       if (rate_change || !pix_rst_seen_n)
         port_open <= 1'b0;
-      else if (open_request && !switching && fifo_empty)
+      else if (open_request && !switching && fifo_empty && !open_seen)
         port_open <= 1'b1;
     end
   end
+
+  // RATE bit 1 waits for the pixel side's copy of the port level to come
+  // back, because the hub may send its first word on that read and the pixel
+  // side writes the FIFO only on its own copy. Waiting for that copy to fall
+  // before the port opens again keeps a copy left high by a stopped pix_clk
+  // from being read as the new opening.
+  crp_sync u_open_seen_sync (
+    .clk (clk),
+    .d   (open_synced),
+    .q   (open_seen)
+  );
+
+  assign port_ready = port_open & open_seen;
 
   // FRAMING STATE
   logic        in_frame;

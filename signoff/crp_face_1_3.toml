@@ -79,7 +79,7 @@ reason = "scan flops, chains and lockup latches are added in layout"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "pix_rst_n"]
-to = ["u_core_reset_sync.u_sync.stage", "u_pix_reset_sync.u_sync.stage"]
+to = ["u_core_reset_sync.u_sync.stage", "u_pix_reset_sync.u_sync.stage", "u_pix_reset_early_sync.u_sync.stage"]
 modes = ["FUNC_HI", "FUNC_LO"]
 reason = "outside resets, synchronized on assertion and release in each domain"
 
@@ -97,8 +97,8 @@ reason = "Gray pointers of the pixel FIFO, one bit changing a step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingest.port_open", "u_ingest.overrun_toggle"]
-reason = "port-open level into the pixel side, overrun toggle into the core"
+from = ["u_ingest.port_open", "u_ingest.u_open_sync.q", "u_ingest.overrun_toggle"]
+reason = "port-open level into the pixel side and its copy back to the core, overrun toggle into the core"
 
 [[crossing]]
 scheme = "synchroniser"
