@@ -182,8 +182,12 @@ face (at most one new region per eight lattice cells).
        ``pclk_hi`` moves a face by a whole number of core periods. 64x64
        frames end in one core cycle on two faces and on all four, and one and
        two cycles apart, with one image on every face and with four scenes of
-       one size (13 cases). Frames that end in one cycle are served lower
-       face first, the others in the order of their ends.
+       one size (13 cases). The bench checks that each EOF word is taken in
+       its planned core cycle. With one image on every face the tables take
+       equally long to complete, so the packets must come in the order of
+       those cycles, lower face first within one cycle. With four scenes
+       they may come in any order, and the bench checks that every face is
+       served once.
      -
 
 The end of ``test=rate`` reverses every face's switch. Each ``pclk_lo`` has a
@@ -199,9 +203,45 @@ came only after the whole box packet. ``test=box_order`` failed on it in 14 of
 its 90 trials, each with the reply queued in or after the cycle the header was
 ready. A box packet now starts only into an empty output register, and the run
 passes. Release 1.3 keeps that rule in its two-entry output buffer, which
-starts a box packet only when both entries are free. Three bad copies of the RTL (``make bench-bad``) put that box output
-back, serve tied frame ends to the higher face, and ignore RATE writes during a
-switch, and each fails its run.
+starts a box packet only when both entries are free.
+
+Three runs are left out of the sign-off bench for their length and run with
+``make sim-faults`` on the RTL, in CI and in ``make signoff``. Each takes about
+4 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus and checks
+   * - ``test=short_frames``
+     - Face 0 sends a 2,048 x 64 frame of twelve textured patches with WIDTH
+       written to 0 during it, then 40 one-line frames of 64 pixels with no
+       gap, ``box_tready`` high. After the traffic drains, FRAMES must equal
+       PACKETS plus DROPS, the frame numbers missing from the packets must
+       number DROPS, and every packet must match the model. It runs again
+       with one tile grid, from a copy of the package.
+   * - ``test=rate_in_reset``
+     - 80 pixel resets of 102.4 ns over the four faces, each with a RATE
+       write (the same select or the other) taken 0.4 to 40 ns after the
+       reset falls. RATE must read the port open with the written select
+       within 198 ns of the release, and a 64 x 8 frame sent then must give
+       its packet and grow PIXELS by exactly its pixels.
+   * - ``test=first_word``
+     - 200 rounds of a 64 x 4 frame whose SOL word goes out on the first
+       camera edge after a RATE read shows (0, 1): 160 after a pixel reset
+       with the RATE write 60 ns before to 10 ns after its release, 24 after
+       a rate switch and 16 after a core reset. Polling starts 0 to 9 cycles
+       late, and half the rounds launch the data 2.56 ns after the
+       ``pclk_lo`` edge, the latest that the port budget allows. PIXELS must
+       grow by exactly the frame's pixels and the packet must match the
+       model.
+
+Six bad copies of the RTL (``make bench-bad``) put the old box output back,
+serve tied frame ends to the higher face, ignore RATE writes during a switch,
+leave a frame that the close could not queue uncounted, withdraw a RATE write
+until the pixel side acknowledges a pixel reset, and read the port open before
+the pixel side takes words. Each fails its run.
 
 Running
 -------

@@ -48,6 +48,7 @@ check sim_rate_switch_rtl make sim-rate-switch
 check sim_rate_switch_refuses_bad_mux make sim-rate-switch-bad
 check sim_rate_switch_refuses_bad_reverse make sim-rate-switch-reverse-bad
 check sim_rate_poll_rtl make sim-rate-poll
+check sim_faults_rtl make sim-faults
 check bench_refuses_bad_rtl make bench-bad
 check sim_reset_x make sim-reset-x
 check sim_reset_x_refuses_bad_reset make sim-reset-x-bad

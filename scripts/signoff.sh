@@ -78,6 +78,7 @@ check sim_rate_poll_face_netlist make sim-rate-poll RATE_FACE=netlist
 # The late arm flops are forced in the RTL only.
 check sim_rate_poll_late_resolution make sim-rate-poll SIM_ARGS=+meta_ns=3.0 SIMS_DIR=build/sims_late
 check sim_reset_x make sim-reset-x
+check sim_faults_rtl make sim-faults
 check sim_scan_shift_face make sim-scan-shift
 check sim_scan_shift_top make sim-scan-shift-top
 check flat_timing make flat-timing THREADS="$THREADS"

@@ -14,6 +14,7 @@ module crp_tb;
   real hi_period [4];            // pclk_hi, changed only to fill a FIFO or to move a phase
   real camera_shift [4];         // added to hi_phase by stretched cycles
   bit lo_own [4];                // pclk_lo runs from a phase of its own, not from pclk_hi edges
+  bit lo_late [4];               // words on pclk_lo change as late as the port allows
   real lo_phase [4];
   real lo_period [4];            // changed only to move a phase
   bit cameras_on = 1'b0;
@@ -162,13 +163,13 @@ module crp_tb;
         pclk_hi[f] = 1'b1;
         if (f % 2 == 0 && !lo_own[f])
           pclk_lo[f] = ~pclk_lo[f];
-        if (!pixel[f].use_lo || (f % 2 == 0 && !lo_own[f] && pclk_lo[f]))
+        if (!pixel[f].use_lo || (f % 2 == 0 && !lo_own[f] && pclk_lo[f] && !lo_late[f]))
           drive_pixels(f);
         #(edge_time + hi_period[f] / 2.0 - $realtime);
         pclk_hi[f] = 1'b0;
         if (f % 2 == 1 && !lo_own[f]) begin
           pclk_lo[f] = ~pclk_lo[f];
-          if (pixel[f].use_lo && pclk_lo[f])
+          if (pixel[f].use_lo && pclk_lo[f] && !lo_late[f])
             drive_pixels(f);
         end
         edge_time += hi_period[f];
@@ -183,11 +184,23 @@ module crp_tb;
         forever begin
           #(edge_time - $realtime);
           pclk_lo[f] = 1'b1;
-          if (pixel[f].use_lo)
+          if (pixel[f].use_lo && !lo_late[f])
             drive_pixels(f);
           #(edge_time + lo_period[f] / 2.0 - $realtime);
           pclk_lo[f] = 1'b0;
           edge_time += lo_period[f];
+        end
+      end
+    end
+
+    // Data valid by 40% of the period, as the pixel port's timing allows
+    initial begin : camera_late
+      forever begin
+        wait (lo_late[f]);
+        @(posedge pclk_lo[f]);
+        if (lo_late[f] && pixel[f].use_lo) begin
+          #(0.4 * 6.4);
+          drive_pixels(f);
         end
       end
     end
@@ -416,13 +429,18 @@ module crp_tb;
     return expected;
   endfunction
 
-  function automatic crp_pixel_job queue_frame(int f, crp_image image, bit expect_packet = 1);
+  function automatic crp_pixel_job frame_job(int f, crp_image image, bit expect_packet = 1);
     crp_pixel_job job = pixel[f].lines_job(image, 0, image.height - 1, 1);
     job.expect_packet = expect_packet;
     job.classify = classify_reg[f];
     job.epoch = epoch[f];
     if (image.width != 64 * (width_reg[f] + 1))
       fail($sformatf("bench: face %0d image of %0d pixels against WIDTH %0d", f, image.width, width_reg[f]));
+    return job;
+  endfunction
+
+  function automatic crp_pixel_job queue_frame(int f, crp_image image, bit expect_packet = 1);
+    crp_pixel_job job = frame_job(f, image, expect_packet);
     pixel[f].submit(job);
     return job;
   endfunction
@@ -1832,9 +1850,11 @@ module crp_tb;
   endfunction
 
   // Offsets are in core cycles after the earliest EOF word, and a face with an
-  // offset below zero sends nothing. Ends that fall together are served lower
-  // face first, the others in the order of their ends.
-  task automatic end_together(int offsets[4], crp_image images[4], string what);
+  // offset below zero sends nothing. Tables of equal content complete in the
+  // order of their frame ends, lower face first within one cycle. Scenes of
+  // different content may close in any order, so only the set of faces served
+  // is checked for them.
+  task automatic end_together(int offsets[4], crp_image images[4], string what, bit ordered = 1);
     int used [$];
     int order [$];
     crp_pixel_job jobs [4];
@@ -1900,9 +1920,17 @@ module crp_tb;
     drain();
     note($sformatf("%s: faces %s end in cycles%s and are served in the order %s", what, face_list(used), ends,
                    face_list(scoreboard.served)));
-    if (scoreboard.served != order)
+    if (ordered && scoreboard.served != order)
       fail($sformatf("%s: packets served in face order %s, against %s", what, face_list(scoreboard.served),
                      face_list(order)));
+    if (!ordered) begin
+      int served [$] = scoreboard.served;
+      served.sort();
+      order.sort();
+      if (served != order)
+        fail($sformatf("%s: packets served for faces %s, against %s", what, face_list(scoreboard.served),
+                       face_list(order)));
+    end
   endtask
 
   task automatic test_same_end();
@@ -1928,8 +1956,8 @@ module crp_tb;
     end_together('{-1, -1, 0, 2}, same, "face 2 two cycles before face 3");
     end_together('{6, 4, 2, 0}, same, "two cycles apart, face 3 first");
     end_together('{0, 2, 2, 0}, same, "faces 0 and 3, then 1 and 2, two cycles later");
-    end_together('{0, 0, 0, 0}, mixed, "four scenes of one size in one cycle");
-    end_together('{2, 0, 2, 0}, mixed, "faces 1 and 3, then 0 and 2 two cycles later, four scenes");
+    end_together('{0, 0, 0, 0}, mixed, "four scenes of one size in one cycle", 0);
+    end_together('{2, 0, 2, 0}, mixed, "faces 1 and 3, then 0 and 2 two cycles later, four scenes", 0);
     check_all_counters(1);
     check_boxes_seen(4'hf);
   endtask
@@ -2024,6 +2052,289 @@ module crp_tb;
     check_boxes_seen(4'hf);
   endtask
 
+  // SHORT FRAMES AFTER A WIDE ONE
+  // Face 0 ends a 2,048-pixel frame of several regions and at once sends
+  // one-line frames of 64 pixels back to back, each of which ends while the top
+  // still works through the wide frame. Every frame must give its packet or be
+  // dropped whole and counted in DROPS_0.
+  localparam int SHORT_FRAMES = 40;
+
+  function automatic crp_image make_patch_row(crp_random generator, int width, int patches);
+    crp_image image = new(width, 64, generator.range(100, 140));
+    image.add_noise(generator, 2);
+    for (int n = 0; n < patches; n++) begin
+      int x0 = n * (width / patches) + generator.range(0, 32);
+      if (generator.chance(50))
+        image.add_bars(generator, x0, 0, 64, 64, generator.range(0, 179), generator.range(10, 60),
+                       generator.range(180, 240));
+      else
+        image.add_matrix(generator, x0, 0, 64, 64, generator.range(2, 5), generator.range(10, 60),
+                         generator.range(180, 240));
+    end
+    return image;
+  endfunction
+
+  task automatic test_short_frames();
+    crp_image wide = make_patch_row(face_rng[0], 2048, 12);
+    crp_pixel_job last_job;
+    logic [31:0] frames;
+    logic [31:0] packets;
+    logic [31:0] drops;
+    watchdog_us = 150.0;
+    monitor.ready_percent = 100;
+    monitor.stall_max = 0;
+    scoreboard.allow_drops = 1'b1;
+    configure(0, 31, CLASSIFY_RESET);
+    open_ports(4'b0001, 4'b0000);
+
+    note("a 2048x64 frame, WIDTH written to 0 during it, then one-line frames with no gap");
+    void'(queue_frame(0, wide));
+    settings_start(0, wide.width * wide.height * 3.2 / 8.0 * 0.5, 0, CLASSIFY_RESET);
+    for (int n = 0; n < SHORT_FRAMES; n++) begin
+      last_job = pixel[0].lines_job(make_scene(face_rng[0], 64, 1, 0), 0, 0, 1);
+      last_job.expect_packet = 1;
+      last_job.classify = CLASSIFY_RESET;
+      last_job.epoch = epoch[0];
+      pixel[0].submit(last_job);
+    end
+    settings_wait(0);
+    pixel[0].wait_job(last_job);
+    drain();
+
+    reg_read(0, REG_FRAMES, frames);
+    reg_read(TARGET_TOP, REG_PACKETS, packets);
+    reg_read(TARGET_TOP, REG_DROPS, drops);
+    $display("face 0: FRAMES %0d, PACKETS %0d, DROPS %0d, %0d frame numbers missing from the packets", frames,
+             packets, drops, scoreboard.skipped[0]);
+    if (frames != frame_count[0])
+      fail($sformatf("face 0: FRAMES reads %0d after %0d frames were sent", frames, frame_count[0]));
+    if (packets + drops != frames)
+      fail($sformatf("face 0: %0d frames ended but PACKETS_0 reads %0d and DROPS_0 %0d, so %0d frames were lost silently",
+                     frames, packets, drops, frames - packets - drops));
+    if (drops != scoreboard.skipped[0])
+      fail($sformatf("face 0: %0d frame numbers are missing from the packets but DROPS_0 reads %0d",
+                     scoreboard.skipped[0], drops));
+    check_all_counters(1);
+  endtask
+
+  // PORT OPENING AFTER A RESET
+  // The port must open within a bound after the reset's release. The pixel side
+  // leaves reset in three pclk_lo cycles, and a switch completes within 64 ns
+  // of the write. The bound doubles both and adds the fixed wait of a release
+  // 1.0 hub.
+  real open_bound_ns;
+
+  // Pulls pixN_rst_n low for the minimum length, with a RATE write taken
+  // offset_ns after the fall, and returns after both
+  task automatic reset_with_rate(int f, bit lo, real offset_ns, output real taken_ns);
+    crp_command_packet item;
+    real fall_time;
+    real taken_time;
+    int lead;
+    @(posedge core_clk);
+    lead = 3 + int'($ceil(offset_ns / core_period));
+    fall_time = $realtime + lead * core_period - offset_ns;
+    epoch[f]++;
+    fork
+      begin
+        #(fall_time - $realtime);
+        pix_rst_n[f] = 1'b0;
+        #(RESET_MIN_NS);
+        pix_rst_n[f] = 1'b1;
+      end
+      begin
+        // A packet queued now has its data beat taken on the second edge from here
+        cycles(lead - 2);
+        item = command.write_packet(f, REG_RATE, lo, 1);
+        while (!item.done)
+          @(posedge core_clk);
+        taken_time = $realtime;
+      end
+    join
+    taken_ns = taken_time - fall_time;
+    if (taken_ns - offset_ns > 0.01 || offset_ns - taken_ns > 0.01)
+      fail($sformatf("bench: RATE write taken %0.3f ns into the reset, against %0.3f", taken_ns, offset_ns));
+    lo_reg[f] = lo;
+  endtask
+
+  // Reads RATE back to back until a reply shows the port open with no switch,
+  // or until limit_ns has passed. A job given is submitted in the core cycle in
+  // which that reply is taken, so its first word goes out on the next edge of
+  // the camera clock.
+  task automatic poll_open(int f, real limit_ns, crp_pixel_job job, output logic [31:0] rate,
+                           output real open_ns);
+    crp_reply handles [$];
+    crp_command_packet item;
+    real start = $realtime;
+    rate = '0;
+    open_ns = -1.0;
+    while ($realtime - start < limit_ns) begin
+      if (command.queue.size() == 0) begin
+        item = command.read_packet(f, REG_RATE, 0, 0, 1);
+        handles.push_back(item.reply);
+      end
+      @(posedge core_clk);
+      while (handles.size() > 0 && handles[0].done) begin
+        rate = handles[0].value;
+        void'(handles.pop_front());
+        if (open_ns < 0.0 && rate[2:1] == 2'b01) begin
+          open_ns = $realtime - start;
+          if (job != null)
+            pixel[f].submit(job);
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic check_open(int f, bit lo, logic [31:0] rate, real open_ns, string what);
+    if (open_ns < 0.0)
+      fail($sformatf("face %0d: RATE reads 0x%0h %0.0f ns after %s, so the port never opened", f, rate, open_bound_ns,
+                     what));
+    else if (rate[0] !== lo)
+      fail($sformatf("face %0d: RATE reads 0x%0h after %s with select %0d", f, rate, what, lo));
+  endtask
+
+  // PIXELS must grow by exactly the frame's pixels once the FIFO has drained
+  task automatic check_pixels(int f, logic [31:0] pixels_before, crp_image image, string what);
+    logic [31:0] pixels_after;
+    #(40.0);
+    reg_read(f, REG_PIXELS, pixels_after);
+    if (pixels_after - pixels_before != image.width * image.height)
+      fail($sformatf("face %0d: PIXELS grew by %0d for a frame of %0d pixels sent %s", f,
+                     pixels_after - pixels_before, image.width * image.height, what));
+  endtask
+
+  // RATE WRITTEN EARLY IN A PIXEL RESET
+  // Each face in turn takes a RATE write at a point of the first 40 ns of a
+  // pixel reset, with the select it has or the other one. After the release
+  // the port must open, and a frame then sent must give its packet.
+  localparam int EARLY_STEPS = 20;
+
+  task automatic test_rate_in_reset();
+    int closed = 0;
+    int trials = 0;
+    real slowest = 0.0;
+    watchdog_us = 200.0;
+    monitor.ready_percent = 100;
+    monitor.stall_max = 0;
+    open_bound_ns = 2.0 * (3 * 6.4 + SWITCH_NS) + 48 * core_period;
+    setup_all(0, CLASSIFY_RESET, 4'hf);
+    for (int step = 0; step < EARLY_STEPS; step++)
+      for (int f = 0; f < 4; f++) begin
+        crp_image image = make_scene(face_rng[f], 64, 8, 0);
+        bit lo = (step % 2 == 1) ? !lo_reg[f] : lo_reg[f];
+        real offset = 0.4 + 0.5 * (4 * step + f);
+        real taken;
+        real open_ns;
+        logic [31:0] rate;
+        logic [31:0] pixels_before;
+        string what;
+        reg_read(f, REG_PIXELS, pixels_before);
+        reset_with_rate(f, lo, offset, taken);
+        pixel[f].use_lo = lo;
+        what = $sformatf("a pixel reset in which RATE %0d was written %0.2f ns after it began", lo, taken);
+        poll_open(f, open_bound_ns, null, rate, open_ns);
+        check_open(f, lo, rate, open_ns, what);
+        trials++;
+        if (open_ns < 0.0) begin
+          closed++;
+          reg_write(f, REG_RATE, lo);
+          poll_open(f, open_bound_ns, null, rate, open_ns);
+          check_open(f, lo, rate, open_ns, "a second RATE write");
+        end else if (open_ns > slowest)
+          slowest = open_ns;
+        send_frame(f, image);
+        check_pixels(f, pixels_before, image, {"after ", what});
+      end
+    $display("%0d of %0d RATE writes in a pixel reset left the port closed, the others opened it within %0.1f ns",
+             closed, trials, slowest);
+    $display("FIGURE rate_in_reset_open_ns %0.1f", slowest);
+    drain();
+    check_all_counters(1);
+  endtask
+
+  // FIRST WORD ONCE THE PORT READS OPEN
+  // The hub reads RATE back to back and sends a frame's SOL word in the first
+  // camera cycle after a reply shows the port open, and every word must be
+  // taken. Most rounds follow a pixel reset, with the RATE write taken between
+  // 60 ns before and 10 ns after the release. The rest follow a rate switch or
+  // a core reset. The reads start 0 to 9 cycles after the release or the write,
+  // so that one of them samples RATE in each cycle of the read spacing. In half
+  // of the rounds the hub changes its data 40% of a pclk_lo period after the
+  // edge, which lets a reply up to that late still start the word of the cycle.
+  localparam int RESET_ROUNDS = 160;
+  localparam int SWITCH_ROUNDS = 24;
+  localparam int CORE_ROUNDS = 16;
+
+  task automatic first_word_round(int f, string kind, bit lo, real offset_ns, int poll_delay, bit late);
+    crp_image image = make_scene(face_rng[f], 64, 4, 0);
+    crp_pixel_job job;
+    logic [31:0] pixels_before;
+    logic [31:0] rate;
+    real taken;
+    real open_ns;
+    string what;
+    #(rng.range(0, 6400) * 0.001);
+    reg_read(f, REG_PIXELS, pixels_before);
+    lo_late[f] = late;
+    if (kind == "pixel reset") begin
+      reset_with_rate(f, lo, offset_ns, taken);
+      what = $sformatf("a pixel reset with RATE %0d written %0.2f ns from its release", lo, taken - RESET_MIN_NS);
+    end else begin
+      reg_write(f, REG_RATE, lo);
+      lo_reg[f] = lo;
+      what = $sformatf("a RATE write of %0d (%s)", lo, kind);
+    end
+    what = $sformatf("%s, reads from %0d cycles later, data %s the edge", what, poll_delay,
+                     late ? "2.56 ns after" : "at");
+    pixel[f].use_lo = lo;
+    cycles(poll_delay);
+    job = frame_job(f, image);
+    poll_open(f, open_bound_ns, job, rate, open_ns);
+    check_open(f, lo, rate, open_ns, what);
+    if (open_ns < 0.0)
+      pixel[f].submit(job);
+    pixel[f].wait_job(job);
+    pixel[f].idle(1);
+    check_pixels(f, pixels_before, image, {"at once after ", what});
+    lo_late[f] = 1'b0;
+  endtask
+
+  task automatic test_first_word();
+    int errors_before;
+    watchdog_us = 300.0;
+    monitor.ready_percent = 100;
+    monitor.stall_max = 0;
+    open_bound_ns = 2.0 * (3 * 6.4 + SWITCH_NS) + 48 * core_period;
+    setup_all(0, CLASSIFY_RESET, 4'hf);
+
+    note("pixel resets, the RATE write around the release");
+    errors_before = error_count;
+    for (int n = 0; n < RESET_ROUNDS; n++)
+      first_word_round((n / 10) % 4, "pixel reset", 1'b1, RESET_MIN_NS + 0.001 * rng.range(-60000, 10000), n % 10,
+                       (n / 40) % 2);
+    $display("%0d rounds after a pixel reset, %0d failed checks", RESET_ROUNDS, error_count - errors_before);
+
+    note("rate switches");
+    errors_before = error_count;
+    for (int n = 0; n < SWITCH_ROUNDS; n++)
+      first_word_round(n % 4, "rate switch", !lo_reg[n % 4], 0.0, n % 10, 1'b1);
+    $display("%0d rounds after a rate switch, %0d failed checks", SWITCH_ROUNDS, error_count - errors_before);
+
+    note("core resets");
+    errors_before = error_count;
+    for (int n = 0; n < CORE_ROUNDS; n++) begin
+      int f = n % 4;
+      pulse_resets(1, 4'h0, RESET_MIN_NS);
+      configure(f, 0, CLASSIFY_RESET);
+      first_word_round(f, "core reset", (n / 4) % 2, 0.0, n % 10, 1'b1);
+    end
+    $display("%0d rounds after a core reset, %0d failed checks", CORE_ROUNDS, error_count - errors_before);
+    drain();
+    check_all_counters(1);
+  endtask
+
   // MAIN
   initial begin : main
     int unsigned seed;
@@ -2060,6 +2371,7 @@ module crp_tb;
       hi_period[f] = 3.2;
       camera_shift[f] = 0.0;
       lo_own[f] = 1'b0;
+      lo_late[f] = 1'b0;
       lo_phase[f] = 0.0;
       lo_period[f] = 6.4;
     end
@@ -2120,6 +2432,9 @@ module crp_tb;
       "box_order": test_box_order();
       "same_end": test_same_end();
       "rate_reverse": test_rate_reverse();
+      "short_frames": test_short_frames();
+      "rate_in_reset": test_rate_in_reset();
+      "first_word": test_first_word();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

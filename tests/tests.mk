@@ -185,9 +185,38 @@ bench_bad = rm -rf $(BENCH_BAD_DIR)/$(1) && mkdir -p $(BENCH_BAD_DIR)/$(1)/rtl &
 .PHONY: bench-bad
 sims-bad: bench-bad
 
-# The box output loads a packet's header behind a waiting reply, ties between frame ends go to the higher face, and
-# RATE writes during a switch are ignored.
+# The box output loads a packet's header behind a waiting reply, ties between frame ends go to the higher face,
+# RATE writes during a switch are ignored, the close leaves a frame it could not queue uncounted, a pixel reset
+# withdraws RATE writes until the pixel side acknowledges it, and RATE reads the port open before the pixel side
+# takes words.
 bench-bad: $(VT_MODELS)
 	$(call bench_bad,box_order,tests/cases/box_order_header_not_empty.patch,box_order,'header of face .* after a read was taken')
 	$(call bench_bad,same_end,tests/cases/same_end_tie_high.patch,same_end,'served in face order')
 	$(call bench_bad,rate_reverse,tests/cases/rate_reverse_ignored.patch,rate,'read reply differs.* address 0x00 ')
+	$(call bench_bad,drop_uncounted,tests/cases/close_drop_uncounted.patch,short_frames,'frames were lost silently')
+	$(call bench_bad,withdraw_late,tests/cases/rate_withdraw_late.patch,rate_in_reset,'so the port never opened')
+	$(call bench_bad,ready_early,tests/cases/rate_ready_early.patch,first_word,'PIXELS grew by .* sent at once')
+
+# FUNCTIONAL FAULTS
+# Runs of the RTL bench that the sign-off bench leaves out for their length, each to its own log. The short frames
+# also run with one tile grid, from a copy of the package.
+FAULTS_DIR = $(SIMS_DIR)/faults
+FAULT_TESTS := short_frames rate_in_reset first_word
+
+.PHONY: sim-faults
+
+sim-faults: $(VT_MODELS)
+	@mkdir -p $(FAULTS_DIR)/grids_1
+	sed -e 's/GRIDS = 4;/GRIDS = 1;/' rtl/crp_pkg.sv > $(FAULTS_DIR)/grids_1/crp_pkg.sv
+	grep -q 'GRIDS = 1;' $(FAULTS_DIR)/grids_1/crp_pkg.sv
+	$(call sim_list,$(FAULTS_DIR)/files.f,rtl/crp_top.f,tb/crp_tb.f)
+	$(call sim_list,$(FAULTS_DIR)/grids_1/files.f,rtl/crp_top.f,tb/crp_tb.f,s|^rtl/crp_pkg.sv$$|$(FAULTS_DIR)/grids_1/crp_pkg.sv|)
+	@status=0; \
+	for test in $(FAULT_TESTS); do \
+	    $(call sim_run,$(FAULTS_DIR)/files.f,crp_tb,+test=$$test $(CORE_PERIOD_ARGS) $(SIM_ARGS)) > $(FAULTS_DIR)/$$test.log 2>&1; \
+	    tests/verdict.sh $$? $(FAULTS_DIR)/$$test.log || status=1; \
+	done; \
+	$(call sim_run,$(FAULTS_DIR)/grids_1/files.f,crp_tb,+test=short_frames $(CORE_PERIOD_ARGS) $(SIM_ARGS)) \
+	    > $(FAULTS_DIR)/grids_1/short_frames.log 2>&1; \
+	tests/verdict.sh $$? $(FAULTS_DIR)/grids_1/short_frames.log || status=1; \
+	exit $$status
