@@ -278,17 +278,19 @@ clock-figures-bad: $(CLOCK_FIGURE_INPUTS)
 # FLAT TIMING
 # Setup and hold of the routed top with its four faces flat, in every mode at
 # the slow and the fast corner, a session for each. Setup is judged at SS and
-# hold at FF, and a miss passes only where signoff/pending lists it as
+# hold at both, and a miss passes only where signoff/pending lists it as
 # flat_setup_MODE or flat_hold_MODE. Each flat session follows a session of
 # the top alone with the face views, whose port delays, reference registers
 # included, the flat constraints must give again. The bad cases pass only when
-# the check refuses a tighter core clock, a reference register inside a face
-# and port budgets counted from the mean arrival of the flat design.
+# the check refuses a tighter core clock, a larger hold margin at SS, a
+# reference register inside a face and port budgets counted from the mean
+# arrival of the flat design.
 FLAT_CORNERS := SS FF
 FLAT_SDC_DIR := $(SDC_DIR)/crp_top/flat
 # The first stage of each reset synchronizer is bounded only from its reset
-# port and has no hold check, so nine endpoints stay unconstrained in a mode.
-FLAT_UNCONSTRAINED := FUNC_HI 9 FUNC_LO 9 SHIFT 9
+# port and has no hold check, so 13 endpoints stay unconstrained in a mode (the
+# top's core reset and three synchronizers in each face).
+FLAT_UNCONSTRAINED := FUNC_HI 13 FUNC_LO 13 SHIFT 13
 FLAT_SUMMARY := $(TOP_DIR)/reports/flat_summary.txt
 FLAT_INPUTS := $(CLOCK_FIGURE_INPUTS) $(TOP_DIR)/6_final.odb $(FACE_VIEWS)
 # $(call port_reference,MODE,CORNER,PORT_DELAYS,PORT_SLACKS) times the top alone in the mode's own constraints.
@@ -322,7 +324,7 @@ flat-timing: $(FLAT_INPUTS)
 FLAT_BAD := $(BUILD)/pnr/flat_timing_bad
 flat-timing-bad: $(FLAT_INPUTS)
 	@mkdir -p $(BUILD)/pnr
-	@rm -f $(FLAT_BAD)_ports.sdc $(FLAT_BAD)_ports.txt $(FLAT_BAD).txt $(FLAT_BAD)_reference.txt $(FLAT_BAD)_mean.txt
+	@rm -f $(FLAT_BAD)_ports.sdc $(FLAT_BAD)_ports.txt $(FLAT_BAD).txt $(FLAT_BAD)_hold.txt $(FLAT_BAD)_reference.txt $(FLAT_BAD)_mean.txt
 	@$(call port_reference,FUNC_HI,SS,$(FLAT_BAD)_ports.sdc,$(FLAT_BAD)_ports.txt) > $(FLAT_BAD)_ports.log 2>&1 || \
 	    { tail -n 20 $(FLAT_BAD)_ports.log; exit 1; }
 	@if $(call flat_timing,FUNC_HI,SS,tests/cases/flat_tight_clock.sdc,$(FLAT_BAD).txt,,/dev/null,$(FLAT_BAD)_ports.sdc,$(FLAT_BAD)_ports.txt) \
@@ -330,6 +332,11 @@ flat-timing-bad: $(FLAT_INPUTS)
 	    echo "flat_timing passed the bad case"; exit 1; \
 	fi
 	@grep -E '^flat_timing: .*setup slack' $(FLAT_BAD).log
+	@if $(call flat_timing,FUNC_HI,SS,tests/cases/flat_hold_margin.sdc,$(FLAT_BAD)_hold.txt,,/dev/null,$(FLAT_BAD)_ports.sdc,$(FLAT_BAD)_ports.txt) \
+	    > $(FLAT_BAD)_hold.log 2>&1; then \
+	    echo "flat_timing passed a hold miss at SS"; exit 1; \
+	fi
+	@grep -E '^flat_timing: FUNC_HI SS: hold slack' $(FLAT_BAD)_hold.log
 	@if $(call flat_timing,FUNC_HI,SS,$(FLAT_SDC_DIR)/func_hi.sdc,$(FLAT_BAD)_reference.txt,,/dev/null,tests/cases/flat_face_reference.sdc,$(FLAT_BAD)_ports.txt) \
 	    > $(FLAT_BAD)_reference.log 2>&1; then \
 	    echo "flat_timing passed a reference register inside a face"; exit 1; \

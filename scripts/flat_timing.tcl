@@ -12,8 +12,8 @@ if {![dict exists $unconstrained_limits $mode]} {
 }
 set unconstrained_limit [dict get $unconstrained_limits $mode]
 
-# The slow corner judges setup and the fast one hold. Both are reported at both.
-set judged [dict get {SS max TT {} FF min} $corner]
+# The slow corner judges setup and hold, and the fast one hold. Both are reported at both.
+set judged [dict get {SS {max min} TT {} FF min} $corner]
 
 set pending {}
 if {[file exists $::env(PENDING)]} {
@@ -174,7 +174,17 @@ foreach side {max min} {
         }
         set slack [get_property $path_end slack]
         if {$kind eq "violations" && $slack >= 0} continue
-        lappend ${kind}($side,$category) [list $slack [get_full_name [get_property $path_end endpoint]] $path_end]
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        if {$kind eq "violations"} {
+          lappend violations($side,$category) [list $slack $endpoint]
+          continue
+        }
+        # A path end is read out at once, because later searches can release it.
+        set start [get_property $path_end startpoint]
+        set from [expr {[$start is_top_level_port] ? [list port [get_full_name $start]] \
+          : [list cell [get_full_name [$start instance]]]}]
+        lappend worst($side,$category) [list $slack $endpoint [name_of [get_property $path_end startpoint_clock]] \
+          [name_of [get_property $path_end endpoint_clock]] [name_of $start] $from]
       }
     }
   }
@@ -314,7 +324,7 @@ dict for {clock pin} $port_references {
   append text [format "reference:   %s at %s, %.1f ps here, %s in the top alone\n" $clock $pin \
     [arrival_of [get_pins $pin]] $top_arrival]
 }
-append text "judged:      [expr {[llength $judged] ? [dict get $check_names $judged] : "nothing"}] at this corner\n\n"
+append text "judged:      [expr {[llength $judged] ? [join [lmap side $judged {dict get $check_names $side}] { and }] : "nothing"}] at this corner\n\n"
 
 set columns "%-8s %-6s %9s %10s %9s %9s %10s %9s %13s  %s"
 set header [format $columns mode corner "setup WNS" "setup TNS" violating "hold WNS" "hold TNS" violating unconstrained result]
@@ -338,10 +348,8 @@ foreach side {max min} {
     append text "\n[string toupper "[dict get $check_names $side], five worst paths [dict get $headings $category]"]\n"
     append text [format "%9s  %-9s %-9s %s\n" slack launch capture "startpoint -> endpoint"]
     foreach item $worst($side,$category) {
-      set path_end [lindex $item 2]
-      append text [format "%9.1f  %-9s %-9s %s -> %s\n" [lindex $item 0] \
-        [name_of [get_property $path_end startpoint_clock]] [name_of [get_property $path_end endpoint_clock]] \
-        [name_of [get_property $path_end startpoint]] [name_of [get_property $path_end endpoint]]]
+      lassign $item slack endpoint launch capture startpoint
+      append text [format "%9.1f  %-9s %-9s %s -> %s\n" $slack $launch $capture $startpoint $endpoint]
     }
   }
 }
@@ -370,11 +378,11 @@ foreach side {max min} {
   foreach category $categories {
     set item [lindex $worst($side,$category) 0]
     if {![llength $item]} continue
-    set path_end [lindex $item 2]
-    set start [get_property $path_end startpoint]
-    set from [expr {[$start is_top_level_port] ? $start : [$start instance]}]
+    lassign [lindex $item 5] from_kind from_name
+    set from [expr {$from_kind eq "port" ? [get_ports $from_name] : [get_cells $from_name]}]
     with_output_to_variable path_text {
-      report_checks -from $from -to [get_property $path_end endpoint] -path_delay $side -format full_clock_expanded -digits 1
+      report_checks -from $from -to [concat [get_pins -quiet [lindex $item 1]] [get_ports -quiet [lindex $item 1]]] \
+        -path_delay $side -format full_clock_expanded -digits 1
     }
     append text "\n[string toupper "worst [dict get $check_names $side] path [dict get $headings $category]"]\n$path_text"
   }

@@ -39,10 +39,11 @@ modes = ["FUNC_LO"]
 input_ns = [0.1, 2.56]
 against = "pin"
 
-# The top drives the register bus from its own registers, so a bus input
-# changes no earlier than 40 ps after the mean clock arrival of the face's
-# registers, in every mode. The flat timing of the top with its faces checks
-# those paths, because the hold arcs of the face views carry no derate.
+# The bus comes from the top's relay registers in the north strip, straight
+# above the face's bus pins, so a bus input changes no earlier than 40 ps
+# after the mean clock arrival of the face's registers, in every mode. The
+# hold arcs of the face views carry no derate, so the flat timing of the top
+# with its faces judges those paths at SS and at FF.
 [[timing.port]]
 name = ["reg_valid", "reg_write", "reg_addr", "reg_wdata"]
 modes = ["FUNC_HI", "FUNC_LO"]

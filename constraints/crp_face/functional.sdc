@@ -43,10 +43,11 @@ set_input_delay {*}$core_outside -min [expr {-$port_margin}] [get_ports {scan_in
 set_output_delay {*}$core_outside -max [expr {0.6 * $core_period + $port_margin}] $core_outputs
 set_output_delay {*}$core_outside -min [expr {-$port_margin}] $core_outputs
 
-# The top drives the register bus from its own registers, over 300 um of wire and more, so a bus input changes no
-# earlier than 40 ps after the mean clock arrival of the face's registers. Counted from the mean arrival, the
-# registers at the north edge would otherwise take hold buffers on every bus input. The flat timing of the top
-# with its faces checks these paths in full, because the hold arcs of the face views carry no derate.
+# The bus comes from the top's relay registers, which stand in the north strip straight above the face's bus pins,
+# so a bus input changes no earlier than their clock-to-output after the mean clock arrival of the face's
+# registers, and 40 ps is taken. Counted from the mean arrival, the registers at the north edge would otherwise
+# take hold buffers on every bus input. The hold arcs of the face views carry no derate, so the flat timing of the
+# top with its faces judges these paths at SS and at FF.
 set_input_delay {*}$core_outside -min [expr {40 - $port_margin}] $bus_inputs
 
 # RESETS
