@@ -408,8 +408,10 @@ as follows.
   (``doc/verification.rst``, Checks), and no command is accepted.
   ``cmd_tready`` rises at most 8 core cycles after the release.
 - A pixel reset alone drops face N's frame in progress, while the other faces
-  and the box stream go on. A RATE write that arrives during the pixel reset
-  still opens the port after it.
+  and the box stream go on. A RATE write taken by the command port from 4
+  core cycles before the fall of ``pixN_rst_n`` until its release opens the
+  port after the reset, so a hub may write RATE as it asserts the reset and
+  then poll RATE for the open port (``doc/plan.rst``, Rate switch).
 - All resets may be asserted together. The bench starts every run that way,
   holding them from time zero for 102.4 ns, and then writes WIDTH, CLASSIFY
   and RATE of each face and waits 64 ns and 48 core cycles before the first

@@ -428,7 +428,8 @@ Targets 0 to 3 address faces 0 to 3.
      - 0
      - words dropped for a full FIFO
 
-Counters are 32 bits and wrap. WIDTH and CLASSIFY are sampled at each frame
+Counters are 32 bits and wrap. Bits outside a register's fields read as 0 and
+ignore writes. WIDTH and CLASSIFY are sampled at each frame
 start, so a write during a frame takes effect at the next frame. A RATE write
 follows the design plan, section Rate switch. RATE bits 2 and 1 read as
 follows.
@@ -452,13 +453,18 @@ follows.
        closes
      - waits
    * - 0, 1
-     - port open, the mux on the selected clock alone
+     - port open, the mux on the selected clock alone, the pixel side taking
+       words
      - may send at once
 
 Bit 2 falls at least three core cycles (2.128 ns) after the last change of
 any of the mux's four branch enables, no enable changes from then until the
 next RATE write with a new select, and bit 1 rises at least one core cycle
-after bit 2 falls (design plan, Rate switch). This holds from release 1.1. With
+after bit 2 falls (design plan, Rate switch). This holds from release 1.1.
+Bit 1 rises only after the pixel side's copy of the open port has come back
+to the core, so a word sent on the first camera clock edge after a read that
+shows (0, 1) is taken, after a switch and after any reset. This holds from
+release 1.3. With
 release 1.0 a reversing write could open the port before ``pix_clk`` skipped a
 pulse, so the hub waits 64 ns and 48 core cycles after every RATE write
 (``doc/integration.rst``, Rate switch). The FIFO can't fill at the
@@ -496,7 +502,8 @@ Target 4 addresses the top.
      - DROPS_N
      - read
      - 0
-     - frames of face N dropped because the sorter had not read the table
+     - frames of face N dropped whole, because the sorter had not read the
+       table or the close had no room for the frame's events
    * - 0x14 + N
      - OVERFLOW_N
      - read
@@ -567,7 +574,12 @@ Where requests meet
      - later new regions left out, OVERFLOW_N incremented for each cell left out
    * - table not read before the face's next frame needs it
      - the older frame dropped whole, DROPS_N incremented
-   * - two faces ending frames in one cycle
-     - lower face number first
+   * - frame whose events find no room in the close (narrow or short frames
+       during an earlier frame's end pass)
+     - the frame dropped whole, DROPS_N incremented
+   * - frames ending together on several faces
+     - packets in the order the faces' tables are complete in the top, lower
+       face first for tables complete in one cycle, so in any face order (the
+       header names the face and frame)
    * - command during a core reset
      - not accepted, ``cmd_tready`` is low

@@ -158,8 +158,12 @@ ERRORS counter and drops the offending word. A frame that would get more than
 32,768 lines is discarded at its 32,769th SOL in the same way, counted in
 ERRORS and DISCARDS, and that word starts nothing. A discard caused on the
 pixel side (a rate switch, a full FIFO or a pixel reset) takes effect when the
-core side sees it, within a few core cycles, and the rest of the current word
-is dropped.
+core side sees it, and the rest of the current word is dropped. A pixel reset
+reaches the core side through the pixel side's synchronizer and then the
+core's, three cycles of ``pix_clk`` and three core cycles (about 21 ns on
+``pclk_lo``). Until then words still enter the FIFO and are read, a frame
+whose last word arrives in that time ends normally, and RATE still reads the
+port open.
 
 A discarded frame sends an END event with the discard flag to the top, which
 then forgets the frame. No tile of it reaches the top after that event. A
@@ -431,18 +435,22 @@ were left out would start a region, so it is left out too.
 
 A new entry starts with the cell's extent, score and kinds, and with ``best``
 and ``angle`` from the cell if it is a set cell (0 otherwise). A later set cell
-or a merge replaces ``best`` and ``angle`` when its ``best`` is higher, or
-equal with a lower angle. A merge is made before the cell that caused it is
-added. The content of a merged entry is not observable.
+or a merge replaces ``best`` and ``angle`` when the entry holds no set cell
+yet, or when its ``best`` is higher, or equal with a lower angle. A merge is
+made before the cell that caused it is added. The content of a merged entry is not observable.
 
 At the end of a normal frame the live entries are the frame's boxes.
 
 Sorter and box output
 ~~~~~~~~~~~~~~~~~~~~~
 
-The sorter serves faces in the order their frames end. It reads a face's table
-in one pass and keeps the 32 live entries with the highest ``score`` field
-(the sum, not ``best``). Equal
+The sorter serves faces in the order their tables are complete in the top,
+after the close's end pass and the region builder, and the lower face first
+when two are complete in one cycle. That time depends on the frame's width and
+content, so frames that end together at the faces can come out in any order.
+Because every packet names its face and frame, this order serves a user as
+well. The sorter reads a face's table in one pass and keeps the 32 live
+entries with the highest ``score`` field (the sum, not ``best``). Equal
 scores rank by the lower table index. The box packet of the frame holds a header
 and the kept boxes in rank order (interface description, box stream).
 
@@ -459,8 +467,34 @@ ps). The frame's only lattice row
 is closed at its end, so the next frame needs the table one frame later. The
 sorter's pass takes one cycle for each allocated entry and at most 256, and the
 packet at most 33 beats, so four faces ending together need at most about
-1,200 cycles. A frame is therefore dropped only while ``box_tready`` is held
-low for longer than about 1,250 cycles (1,100 at 709.2 ps).
+1,200 cycles. For frames of at least 64 lines, all of one width, a frame is
+therefore dropped only while ``box_tready`` is held low for longer than about
+1,250 cycles (1,100 at 709.2 ps).
+
+While a packet waits on ``box_tready`` the sorter reads no other table. It
+takes the next one only after the packet's last beat has entered the box
+output's buffer, and tables that complete meanwhile stay pending in their
+region builders under the rule above.
+
+From a frame's last word to its box packet, the close's end pass and the
+region builder take at most about 40 core cycles a lattice column (about
+20,500 cycles, 13.7 us, for 16,384-pixel lines), and then the sorter takes its
+share above. A frame that ends during an earlier frame's end pass waits for
+that pass as well.
+
+Frames can also be dropped with ``box_tready`` high, each one counted in DROPS
+and skipped in the frame numbers of later packets:
+
+- The close queues a face's events in eight entries while a pass runs, and
+  takes a frame's START and the events of its rows only while two entries are
+  free, so the END of a queued frame always finds room. A frame that loses an
+  event is dropped whole. This happens only while an earlier, wider frame's
+  end pass runs, for narrow frames that follow it closely (a 64 x 64 frame
+  brings four events about 2,460 cycles apart, so those behind an end pass of
+  more than about 4,900 cycles) and for frames shorter than 64 lines, which
+  bring one entry each and can end faster than a pass.
+- Frames shorter than 64 lines can end faster than the sorter takes tables,
+  and the rule above then drops the older table.
 
 The box output holds two beats in a buffer of two entries, written in turn
 whenever one is free and sent in turn. ``box_tready`` moves only the buffer's
@@ -486,7 +520,16 @@ at once. From the write the port accepts no word, the frame in progress is
 discarded, and words held in the FIFO are dropped. The switch completes within
 64 ns of the write reaching the face, and the port opens once the mux runs
 on the selected clock alone and the FIFO is empty. A write that arrives during
-a pixel reset still opens the port after the reset. Words still in the FIFO at
+a pixel reset still opens the port after the reset. The core sees the fall of
+``pixN_rst_n`` through a reset synchronizer of its own, which withdraws a
+pending request at the fourth or fifth core edge after the fall, and a RATE
+write reaches the face 8 core cycles after the command port takes its last
+beat. So a write taken less than 4 core cycles before the fall, or later in
+the reset, opens the port after the reset, and one taken 5 cycles or more
+before the fall is cleared by it. One taken 4 to 5 cycles before the fall may
+do either. After the release, RATE reads the port open within 5 ``pix_clk``
+and 6 core cycles (36 ns on ``pclk_lo``, 20 ns on ``pclk_hi``) when no
+synchronizer takes an extra cycle. Words still in the FIFO at
 a RATE write belong to the discarded frame, so the hub lets the FIFO drain
 (about 30 ns) before it writes RATE at the end of a frame. The hub holds
 ``pix_valid`` low for that time. The first SOL after that starts a new frame.
@@ -510,6 +553,10 @@ The RATE status bits follow these rules.
   with a new select.
 - Bit 1 (port open) rises only at a core edge ahead of which bit 2 was low,
   at least one core cycle after bit 2 fell, and only with the FIFO empty.
+- Bit 1 also waits for the pixel side's copy of the open port, brought back
+  into the core through a 2-flop synchronizer, so the pixel side already
+  takes words when a read shows it. This holds after a switch, a pixel reset
+  and a core reset alike.
 - In core reset the count follows the branch as it stands. A reset lasts far
   longer than a switch, so bit 2 reads 0 from the first cycle after it.
 
@@ -572,17 +619,19 @@ took 709.2 ps (1.41 GHz), and its figures are given beside.
   the face near its pin. Of the core period, the top takes 60% (400.0 ps, the
   face's input and output delay; 425.5 ps at 709.2) and the face 40%
   (266.7 ps; 283.7 ps).
-- The top drives the register bus into a face from its own registers, over
-  300 um of wire and more, so a bus input changes no earlier than 40 ps after
-  the mean clock arrival of the face's registers. The face's minimum input
-  delay on the bus is 40 ps in every mode. The flat timing of the top with its
-  faces checks these paths in full (``make flat-timing``), because the hold
-  arcs of the face views carry no derate and read them about 13 ps easier at
-  FF. On release 1.2's flat block the earliest bus input came 62 to 88 ps
-  after that mean at FF. Counted from 0, the bus
-  registers at the face's north edge, whose clock comes 40 to 50 ps after the
-  mean at FF with the derates, took five hold buffers an input, and those left
-  the bus the face's worst setup path (``runs/speed-01.rst``).
+- The register bus into a face comes from the top's relay registers, which
+  stand in the north strip straight above the face's bus pins on its north
+  edge. A bus input therefore changes no earlier than those registers'
+  clock-to-output after the mean clock arrival of the face's registers, and
+  the face's minimum input delay on the bus is 40 ps in every mode. On
+  release 1.2's flat block the earliest bus input came 62 to 88 ps after that
+  mean at FF. Counted from 0, the bus registers at the face's north edge,
+  whose clock comes 40 to 50 ps after the mean at FF with the derates, took
+  five hold buffers an input, and those left the bus the face's worst setup
+  path (``runs/speed-01.rst``). The hold arcs of the face views carry no
+  derate and read these paths about 13 ps easier at FF, so the flat timing of
+  the top with its faces (``make flat-timing``) judges them, and every other
+  path across a face boundary, for hold at SS and at FF.
 - The streams keep the hub's 320 ps input and output delay, 48% of the core
   period at 666.7 ps. They count from the mean clock arrival of the top's
   registers, with the 5% derates on both clock trees and no common path
