@@ -122,6 +122,8 @@ module crp_close
   logic [QUEUE_BITS:0]    queue_level;
   logic                   queue_pop;
   logic                   queue_push;
+  logic                   event_push;       // an arriving TILE, ROW or END
+  logic                   held_push;        // the held START
   logic                   queue_cancel;
   logic                   queue_fold;
   logic                   queue_room;       // two entries free
@@ -130,21 +132,39 @@ module crp_close
   event_t                 head;
 
   // FRAME ADMISSION
-  // A START and the events of its rows are queued only while two entries are
-  // free, so the END of a queued frame always finds room. A frame that misses
-  // an event is not kept. Its END then aborts it in the region builder, or
-  // finds nothing to abort if the START was refused, and a normal END counts
-  // the drop. Every normal END advances the frame number, which the START of
-  // the next frame carries.
+  // A START waits in a hold of one entry until two queue entries are free, in a
+  // cycle without an arriving event, so the END of a queued frame always finds
+  // room. A frame's rows come at least a lattice row after its START, so the
+  // START gets in unless the queue stays full that long. The events of its rows
+  // are queued only while two entries are free. A frame that misses an event,
+  // or whose START finds the hold taken, is not kept. Its END then aborts it in
+  // the region builder, or finds nothing to abort, and a normal END counts the
+  // drop. A frame that ends while its START is held has no rows and folds into
+  // the hold. Every normal END advances the frame number, which the START
+  // carries.
   logic                   frame_open;       // the START of the arriving frame is queued
-  logic                   frame_kept;       // and every event of it since
+  logic                   frame_kept;       // its START is held or queued, and every event of it since
   logic [15:0]            frames_ended;     // normal frame ends so far
+  logic                   held_valid;
+  logic                   held_ended;       // the held START's frame has ended
+  logic [7:0]             held_col;
+  logic [15:0]            held_number;
+  logic                   held_own;         // the held START is the arriving frame's
+  logic                   start_hold;
+  logic                   hold_fold;
+  logic                   hold_cancel;
   logic                   event_end;
   logic                   normal_end;
 
   assign queue_room = queue_level < (QUEUE_BITS+1)'(QUEUE_DEPTH - 1);
   assign event_end = res_kind == EV_END;
   assign normal_end = event_end && !res_row[0];
+  assign held_own = held_valid && !held_ended;
+  assign start_hold = res_valid && res_kind == EV_START && !held_valid;
+  assign hold_fold = res_valid && normal_end && held_own;
+  assign hold_cancel = res_valid && held_own && res_kind != EV_START && !normal_end;
+  assign held_push = held_valid && !res_valid
+                  && (held_ended ? queue_level != (QUEUE_BITS+1)'(QUEUE_DEPTH) : queue_room);
 
   always_ff @(posedge clk) begin
     lost_pulse <= res_valid && normal_end && !frame_kept;
@@ -152,19 +172,39 @@ module crp_close
       frame_open <= 1'b0;
       frame_kept <= 1'b0;
       frames_ended <= '0;
+      held_valid <= 1'b0;
+      held_ended <= 1'b0;
       lost_pulse <= 1'b0;
-    end else if (res_valid) begin
-      if (event_end) begin
-        frame_open <= 1'b0;
-        frame_kept <= 1'b0;
-      end else if (res_kind == EV_START) begin
-        frame_open <= queue_room;
-        frame_kept <= queue_room;
-      end else if (!queue_room) begin
-        frame_kept <= 1'b0;
+    end else begin
+      if (held_push) begin
+        held_valid <= 1'b0;
+        frame_open <= !held_ended;
       end
-      if (normal_end) begin
-        frames_ended <= frames_ended + 16'd1;
+      if (res_valid) begin
+        if (event_end) begin
+          frame_open <= 1'b0;
+          frame_kept <= 1'b0;
+        end else if (res_kind == EV_START) begin
+          frame_open <= 1'b0;
+          frame_kept <= !held_valid;
+        end else if (!event_push) begin
+          frame_kept <= 1'b0;
+        end
+        if (start_hold) begin
+          held_valid <= 1'b1;
+          held_ended <= 1'b0;
+          held_col <= res_col;
+          held_number <= frames_ended;
+        end
+        if (hold_fold) begin
+          held_ended <= 1'b1;
+        end
+        if (hold_cancel) begin
+          held_valid <= 1'b0;
+        end
+        if (normal_end) begin
+          frames_ended <= frames_ended + 16'd1;
+        end
       end
     end
   end
@@ -177,10 +217,10 @@ module crp_close
                       && (queue_level > (QUEUE_BITS+1)'(1) || (queue_level[0] && state != S_IDLE));
   assign queue_cancel = res_valid && event_end && frame_open && start_waiting
                      && (res_row[0] || !frame_kept);
-  assign queue_fold = res_valid && normal_end && frame_kept && start_waiting;
-  assign queue_push = res_valid && !queue_cancel && !queue_fold
-                   && (event_end ? frame_open
-                                 : queue_room && (res_kind == EV_START || frame_kept));
+  assign queue_fold = res_valid && normal_end && frame_open && frame_kept && start_waiting;
+  assign event_push = res_valid && !queue_cancel && !queue_fold && !held_own
+                   && (event_end ? frame_open : res_kind != EV_START && queue_room && frame_kept);
+  assign queue_push = event_push || held_push;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -191,7 +231,7 @@ module crp_close
     end else begin
       if (queue_push) begin
         queue_write <= queue_write + 1'b1;
-        newest_start <= res_kind == EV_START;
+        newest_start <= held_push && !held_ended;
       end else if (queue_cancel) begin
         queue_write <= queue_write - 1'b1;
         newest_start <= 1'b0;
@@ -207,20 +247,22 @@ module crp_close
   end
 
   // A START keeps its frame number where a tile keeps its grid, slot and cell.
-  event_t                 arriving;
+  event_t                 entry;
 
   always_comb begin
-    arriving = '{kind: res_kind, grid: res_grid, col: res_col,
-                 slot: mod3(Y_STEP == 2 ? {res_row, res_grid[1]} : {1'b0, res_row}),
-                 discard: res_row[0] || !frame_kept, ended: 1'b0, value: res_cell};
-    if (res_kind == EV_START) begin
-      {arriving.grid, arriving.slot, arriving.value} = frames_ended;
+    entry = '{kind: res_kind, grid: res_grid, col: res_col,
+              slot: mod3(Y_STEP == 2 ? {res_row, res_grid[1]} : {1'b0, res_row}),
+              discard: res_row[0] || !frame_kept, ended: 1'b0, value: res_cell};
+    if (held_push) begin
+      entry = '{kind: EV_START, grid: 2'd0, col: held_col, slot: 2'd0, discard: 1'b0, ended: held_ended,
+                value: '0};
+      {entry.grid, entry.slot, entry.value} = held_number;
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
-      queue[queue_write] <= arriving;
+      queue[queue_write] <= entry;
     end else if (queue_fold) begin
       queue[queue_write - 1'b1].ended <= 1'b1;
     end
@@ -710,13 +752,13 @@ module crp_close
   assign req_kind = request_kind;
 
   // QUEUE CHECKS
-  // An event that the queue leaves out marks its frame as not kept, the END of
-  // a kept frame always finds room, and the normal end of a frame not kept is
-  // counted as a drop. The synchronized reset is unknown at first, so the
-  // checks wait until it reads 0.
+  // An event that neither the queue nor the hold takes marks its frame as not
+  // kept, the END of a frame whose START is queued always finds room, and the
+  // normal end of a frame not kept is counted as a drop. The synchronized reset
+  // is unknown at first, so the checks wait until it reads 0.
   property refused_frame_not_kept;
     @(posedge clk) disable iff (rst !== 1'b0)
-      res_valid && !(queue_push || queue_cancel || queue_fold) |=> !frame_kept;
+      res_valid && !(event_push || queue_cancel || queue_fold || start_hold || hold_fold) |=> !frame_kept;
   endproperty
 
   property kept_end_has_room;

@@ -228,14 +228,16 @@ module crp_ingest
   // back, because the hub may send its first word on that read and the pixel
   // side writes the FIFO only on its own copy. Waiting for that copy to fall
   // before the port opens again keeps a copy left high by a stopped pix_clk
-  // from being read as the new opening.
+  // from being read as the new opening. Bit 1 falls as soon as the core sees
+  // the reset pin fall, because the pixel side stops taking words about then
+  // and the core side sees that only later.
   crp_sync u_open_seen_sync (
     .clk (clk),
     .d   (open_synced),
     .q   (open_seen)
   );
 
-  assign port_ready = port_open & open_seen;
+  assign port_ready = port_open & open_seen & pix_rst_pin_n;
 
   // FRAMING STATE
   logic        in_frame;
