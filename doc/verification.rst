@@ -205,9 +205,9 @@ ready. A box packet now starts only into an empty output register, and the run
 passes. Release 1.3 keeps that rule in its two-entry output buffer, which
 starts a box packet only when both entries are free.
 
-Three runs are left out of the sign-off bench for their length and run with
-``make sim-faults`` on the RTL, in CI and in ``make signoff``. Each takes about
-4 s.
+Five runs are left out of the sign-off bench for their length and run with
+``make sim-faults`` on the RTL, in CI and in ``make signoff``. They take about
+40 s together.
 
 .. list-table::
    :header-rows: 1
@@ -236,12 +236,27 @@ Three runs are left out of the sign-off bench for their length and run with
        ``pclk_lo`` edge, the latest that the port budget allows. PIXELS must
        grow by exactly the frame's pixels and the packet must match the
        model.
+   * - ``test=wide_after_short``
+     - Face 0 sends an 8192 x 64 frame with WIDTH written to 0 during it,
+       eight 64 x 1 frames, then WIDTH 127 and a second 8192 x 64 frame
+       150 ns after the last short one. The second wide frame must give its
+       packet with its frame number, matching the model, and FRAMES, PACKETS
+       and DROPS must agree as in ``short_frames``.
+   * - ``test=poll_in_reset``
+     - 24 rounds over the faces on ``pclk_lo``, each at a random camera
+       phase. The hub writes RATE 0 to 10 ns after ``pixN_rst_n`` falls,
+       reads RATE back to back and sends a 64 x 4 frame on the first camera
+       edge after a read that shows (0, 1), or after the release if that is
+       later. PIXELS must grow by exactly 256 and the packet must match the
+       model.
 
-Six bad copies of the RTL (``make bench-bad``) put the old box output back,
+Seven bad copies of the RTL (``make bench-bad``) put the old box output back,
 serve tied frame ends to the higher face, ignore RATE writes during a switch,
 leave a frame that the close could not queue uncounted, withdraw a RATE write
-until the pixel side acknowledges a pixel reset, and read the port open before
-the pixel side takes words. Each fails its run.
+until the pixel side acknowledges a pixel reset, read the port open before the
+pixel side takes words, and read it open early in a pixel reset. Each fails
+its run. ``wide_after_short`` has no bad copy, and was seen to fail on the
+close's admission before the START hold.
 
 Running
 -------

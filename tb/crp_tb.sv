@@ -2074,12 +2074,42 @@ module crp_tb;
     return image;
   endfunction
 
-  task automatic test_short_frames();
-    crp_image wide = make_patch_row(face_rng[0], 2048, 12);
-    crp_pixel_job last_job;
+  // One-line frames of 64 pixels on face 0, queued back to back while WIDTH may still read wider
+  function automatic crp_pixel_job queue_line_frames(int count);
+    crp_pixel_job job;
+    for (int n = 0; n < count; n++) begin
+      job = pixel[0].lines_job(make_scene(face_rng[0], 64, 1, 0), 0, 0, 1);
+      job.expect_packet = 1;
+      job.classify = CLASSIFY_RESET;
+      job.epoch = epoch[0];
+      pixel[0].submit(job);
+    end
+    return job;
+  endfunction
+
+  // Every frame ended gives its packet or is dropped whole and counted in DROPS_N
+  task automatic check_drops(int f);
     logic [31:0] frames;
     logic [31:0] packets;
     logic [31:0] drops;
+    reg_read(f, REG_FRAMES, frames);
+    reg_read(TARGET_TOP, REG_PACKETS + f, packets);
+    reg_read(TARGET_TOP, REG_DROPS + f, drops);
+    $display("face %0d: FRAMES %0d, PACKETS %0d, DROPS %0d, %0d frame numbers missing from the packets", f, frames,
+             packets, drops, scoreboard.skipped[f]);
+    if (frames != frame_count[f])
+      fail($sformatf("face %0d: FRAMES reads %0d after %0d frames were sent", f, frames, frame_count[f]));
+    if (packets + drops != frames)
+      fail($sformatf("face %0d: %0d frames ended but PACKETS_%0d reads %0d and DROPS_%0d %0d, so %0d frames were lost silently",
+                     f, frames, f, packets, f, drops, frames - packets - drops));
+    if (drops != scoreboard.skipped[f])
+      fail($sformatf("face %0d: %0d frame numbers are missing from the packets but DROPS_%0d reads %0d", f,
+                     scoreboard.skipped[f], f, drops));
+  endtask
+
+  task automatic test_short_frames();
+    crp_image wide = make_patch_row(face_rng[0], 2048, 12);
+    crp_pixel_job last_job;
     watchdog_us = 150.0;
     monitor.ready_percent = 100;
     monitor.stall_max = 0;
@@ -2090,30 +2120,59 @@ module crp_tb;
     note("a 2048x64 frame, WIDTH written to 0 during it, then one-line frames with no gap");
     void'(queue_frame(0, wide));
     settings_start(0, wide.width * wide.height * 3.2 / 8.0 * 0.5, 0, CLASSIFY_RESET);
-    for (int n = 0; n < SHORT_FRAMES; n++) begin
-      last_job = pixel[0].lines_job(make_scene(face_rng[0], 64, 1, 0), 0, 0, 1);
-      last_job.expect_packet = 1;
-      last_job.classify = CLASSIFY_RESET;
-      last_job.epoch = epoch[0];
-      pixel[0].submit(last_job);
-    end
+    last_job = queue_line_frames(SHORT_FRAMES);
     settings_wait(0);
     pixel[0].wait_job(last_job);
     drain();
+    check_drops(0);
+    check_all_counters(1);
+  endtask
 
-    reg_read(0, REG_FRAMES, frames);
-    reg_read(TARGET_TOP, REG_PACKETS, packets);
-    reg_read(TARGET_TOP, REG_DROPS, drops);
-    $display("face 0: FRAMES %0d, PACKETS %0d, DROPS %0d, %0d frame numbers missing from the packets", frames,
-             packets, drops, scoreboard.skipped[0]);
-    if (frames != frame_count[0])
-      fail($sformatf("face 0: FRAMES reads %0d after %0d frames were sent", frames, frame_count[0]));
-    if (packets + drops != frames)
-      fail($sformatf("face 0: %0d frames ended but PACKETS_0 reads %0d and DROPS_0 %0d, so %0d frames were lost silently",
-                     frames, packets, drops, frames - packets - drops));
-    if (drops != scoreboard.skipped[0])
-      fail($sformatf("face 0: %0d frame numbers are missing from the packets but DROPS_0 reads %0d",
-                     scoreboard.skipped[0], drops));
+  // A WIDE FRAME AFTER SHORT ONES
+  // Face 0 ends an 8192x64 frame, sends one-line frames of 64 pixels with no
+  // gap, and about 150 ns later starts a second 8192x64 frame. The short frames
+  // fill the close's queue during the first frame's end pass, when the second
+  // frame's START arrives. Its rows come long after the pass, so that frame must
+  // give its packet.
+  localparam int WIDE_SHORTS = 8;
+  localparam int WIDE_PATCHES = 24;
+
+  task automatic test_wide_after_short();
+    crp_image first = make_patch_row(face_rng[0], 8192, WIDE_PATCHES);
+    crp_image second = make_patch_row(face_rng[0], 8192, WIDE_PATCHES);
+    crp_pixel_job last_job;
+    crp_expected expected;
+    real shorts_end;
+    real gap_ns;
+    watchdog_us = 600.0;
+    monitor.ready_percent = 100;
+    monitor.stall_max = 0;
+    scoreboard.allow_drops = 1'b1;
+    configure(0, 127, CLASSIFY_RESET);
+    open_ports(4'b0001, 4'b0000);
+
+    note($sformatf("an 8192x64 frame, WIDTH written to 0 during it, then %0d one-line frames with no gap", WIDE_SHORTS));
+    void'(queue_frame(0, first));
+    settings_start(0, first.width * first.height * 3.2 / 8.0 * 0.5, 0, CLASSIFY_RESET);
+    last_job = queue_line_frames(WIDE_SHORTS);
+    settings_wait(0);
+    pixel[0].wait_job(last_job);
+    shorts_end = $realtime;
+
+    note("WIDTH back to 127 and a second 8192x64 frame");
+    configure(0, 127, CLASSIFY_RESET);
+    reg_check(0, REG_WIDTH, 127);
+    if ($realtime < shorts_end + 150.0)
+      #(shorts_end + 150.0 - $realtime);
+    gap_ns = $realtime - shorts_end;
+    send_frame_get(0, second, 0, 1, expected);
+    if (expected.beats.size() < 2)
+      fail("bench: the second 8192x64 frame gives no box in the model");
+    drain(40.0);
+    if (!expected.matched)
+      fail($sformatf("face 0: the 8192x64 frame %0d, started %0.1f ns after %0d one-line frames, gave no packet",
+                     expected.number, gap_ns, WIDE_SHORTS));
+    check_drops(0);
     check_all_counters(1);
   endtask
 
@@ -2335,6 +2394,90 @@ module crp_tb;
     check_all_counters(1);
   endtask
 
+  // RATE POLLED FROM THE FALL OF A PIXEL RESET
+  // The hub writes RATE with the select it has as it pulls pixN_rst_n low, and
+  // reads RATE back to back from then on. It sends a frame on the first camera
+  // edge after a read shows the port open, or after the release if that comes
+  // later, and every word must be taken. The write is taken 0 to 10 ns after
+  // the fall, at a random phase of the camera clock.
+  localparam int POLL_ROUNDS = 24;
+
+  // Pulls pixN_rst_n low for the minimum length, with a RATE write taken
+  // offset_ns after the fall, and returns once the write is taken
+  task automatic rate_at_fall(int f, bit lo, real offset_ns, output real fall_time);
+    crp_command_packet item;
+    real fall;
+    int lead;
+    @(posedge core_clk);
+    lead = 3 + int'($ceil(offset_ns / core_period));
+    fall = $realtime + lead * core_period - offset_ns;
+    fall_time = fall;
+    epoch[f]++;
+    fork
+      begin
+        #(fall - $realtime);
+        pix_rst_n[f] = 1'b0;
+        #(RESET_MIN_NS);
+        pix_rst_n[f] = 1'b1;
+      end
+    join_none
+    cycles(lead - 2);
+    item = command.write_packet(f, REG_RATE, lo, 1);
+    while (!item.done)
+      @(posedge core_clk);
+    if ($realtime - fall - offset_ns > 0.01 || fall + offset_ns - $realtime > 0.01)
+      fail($sformatf("bench: RATE write taken %0.3f ns into the reset, against %0.3f", $realtime - fall, offset_ns));
+    lo_reg[f] = lo;
+  endtask
+
+  task automatic poll_round(int f, real offset_ns, output real open_ns);
+    crp_image image = make_scene(face_rng[f], 64, 4, 0);
+    crp_pixel_job job;
+    logic [31:0] pixels_before;
+    logic [31:0] rate;
+    real fall_time;
+    real poll_ns;
+    string what;
+    #(rng.range(0, 6400) * 0.001);
+    reg_read(f, REG_PIXELS, pixels_before);
+    rate_at_fall(f, lo_reg[f], offset_ns, fall_time);
+    what = $sformatf("a pixel reset with RATE %0d written %0.2f ns after its fall", lo_reg[f], offset_ns);
+    job = frame_job(f, image);
+    poll_open(f, open_bound_ns, null, rate, poll_ns);
+    check_open(f, lo_reg[f], rate, poll_ns, what);
+    open_ns = (poll_ns < 0.0) ? -1.0 : $realtime - fall_time;
+    if (pix_rst_n[f] !== 1'b1)
+      wait (pix_rst_n[f] === 1'b1);
+    pixel[f].submit(job);
+    pixel[f].wait_job(job);
+    pixel[f].idle(1);
+    check_pixels(f, pixels_before, image,
+                 $sformatf("once a RATE read %0.1f ns after the fall showed the port open, in %s", open_ns, what));
+  endtask
+
+  task automatic test_poll_in_reset();
+    real earliest = 1.0e9;
+    real latest = 0.0;
+    watchdog_us = 200.0;
+    monitor.ready_percent = 100;
+    monitor.stall_max = 0;
+    open_bound_ns = RESET_MIN_NS + 2.0 * (3 * 6.4 + SWITCH_NS) + 48 * core_period;
+    setup_all(0, CLASSIFY_RESET, 4'hf);
+    for (int n = 0; n < POLL_ROUNDS; n++) begin
+      real open_ns;
+      poll_round(n % 4, 10.0 * n / (POLL_ROUNDS - 1), open_ns);
+      if (open_ns >= 0.0) begin
+        earliest = (open_ns < earliest) ? open_ns : earliest;
+        latest = (open_ns > latest) ? open_ns : latest;
+      end
+    end
+    $display("%0d pixel resets with RATE written at the fall, the port read open %0.1f to %0.1f ns after the fall",
+             POLL_ROUNDS, earliest, latest);
+    $display("FIGURE poll_in_reset_open_ns %0.1f", latest);
+    drain();
+    check_all_counters(1);
+  endtask
+
   // MAIN
   initial begin : main
     int unsigned seed;
@@ -2435,6 +2578,8 @@ module crp_tb;
       "short_frames": test_short_frames();
       "rate_in_reset": test_rate_in_reset();
       "first_word": test_first_word();
+      "wide_after_short": test_wide_after_short();
+      "poll_in_reset": test_poll_in_reset();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
