@@ -482,3 +482,63 @@ old RTL's.
      - The comments are corrected. Synthesis of the top with them gives the
        netlist of ``runs/signoff-5.rst`` byte for byte.
      - this review's table
+
+Functional mends of release 1.3
+-------------------------------
+
+Release 1.3 mends three functional faults: the close's event queue refused
+events silently when full, a pixel reset withdrew a RATE write that reached
+the face in its first 20 ns, and RATE bit 1 read the port open before the
+pixel side took words. The first two mends (the close's admission rules and
+the withdrawal on the reset pin) were reviewed by a reviewer who had no part
+in them, with the requirements, the plan's sections on framing, the region
+builder, the sorter, the rate switch, resets and timing budgets, the interface
+description and the change. The review worked cases by hand and in the bench
+on the RTL: frames of mixed widths and heights with ``box_tready`` at 10 to
+100%, pixel and core resets in each phase of the new logic, and every kind of
+RATE write. Ten mixed runs matched the model packet for packet with FRAMES
+equal to PACKETS plus DROPS. No layout, netlist or sign-off check was part of
+the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF-1
+     - Face 0 on ``pclk_lo``, port open. The hub pulls ``pix0_rst_n`` low and
+       writes RATE at once, then polls. The RATE write sets the request again
+       6.6 ns after the fall, and a read sampled 11.9 ns after the fall
+       returns (0, 1), while the pixel side refuses words from 14.65 ns. A
+       frame sent on that reply lost 136 of 256 pixels, and one sent at the
+       release lost 32, in 8 of 8 rounds, with no counter moving.
+     - serious
+     - Bit 1 also needs the reset pin as the core's own synchronizer sees it,
+       and falls at the fourth core edge after the fall.
+     - ``make sim-faults`` (``test=poll_in_reset``), and the bad copy
+       ``rate_ready_in_reset`` of ``make bench-bad``
+   * - RF-2
+     - One face, ``box_tready`` high. An 8192 x 64 frame with WIDTH written
+       to 0 during it, eight 64 x 1 frames, then WIDTH 127 and a second
+       8192 x 64 frame 150 ns later. The short frames fill the queue to seven
+       entries during the wide frame's end pass, the second wide frame's
+       START finds no two entries free and the whole frame is dropped and
+       counted, though its first row came about 200 us later into an empty
+       queue.
+     - serious
+     - A START waits in a hold of one entry until two queue entries are free.
+       A frame is dropped only if an event of it comes while its START is
+       still held, or if its START finds the hold taken.
+     - ``make sim-faults`` (``test=wide_after_short``)
+   * - RF-3
+     - The new 16-bit frame counter of the close increments in one cycle,
+       where the region builder's counter took its upper carry a cycle late,
+       and synthesis put it at -30.8 ps before repair. The queue's write path
+       went from +23.4 to -1.8 ps there.
+     - minor
+     - None in the RTL. The routed top meets setup at SS.
+     - the routed top's timing and sign-off slack of ``crp_top_1_3``

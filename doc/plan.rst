@@ -159,11 +159,13 @@ ERRORS counter and drops the offending word. A frame that would get more than
 ERRORS and DISCARDS, and that word starts nothing. A discard caused on the
 pixel side (a rate switch, a full FIFO or a pixel reset) takes effect when the
 core side sees it, and the rest of the current word is dropped. A pixel reset
-reaches the core side through the pixel side's synchronizer and then the
-core's, three cycles of ``pix_clk`` and three core cycles (about 21 ns on
-``pclk_lo``). Until then words still enter the FIFO and are read, a frame
-whose last word arrives in that time ends normally, and RATE still reads the
-port open.
+stops the pixel side after its synchronizer, three cycles of ``pix_clk``, and
+reaches the core side through the core's synchronizer three core cycles later
+(about 21 ns on ``pclk_lo`` in all). Until the pixel side stops, words still
+enter the FIFO, and until the core side sees the reset they are read, so a
+frame whose last word entered the FIFO ends normally. RATE reads the port
+closed from the fourth core edge after the fall, through a synchronizer of the
+reset pin on ``core_clk``.
 
 A discarded frame sends an END event with the discard flag to the top, which
 then forgets the frame. No tile of it reaches the top after that event. A
@@ -485,13 +487,16 @@ that pass as well.
 Frames can also be dropped with ``box_tready`` high, each one counted in DROPS
 and skipped in the frame numbers of later packets:
 
-- The close queues a face's events in eight entries while a pass runs, and
-  takes a frame's START and the events of its rows only while two entries are
-  free, so the END of a queued frame always finds room. A frame that loses an
-  event is dropped whole. This happens only while an earlier, wider frame's
-  end pass runs, for narrow frames that follow it closely (a 64 x 64 frame
-  brings four events about 2,460 cycles apart, so those behind an end pass of
-  more than about 4,900 cycles) and for frames shorter than 64 lines, which
+- The close queues a face's events in eight entries while a pass runs. A
+  frame's START waits in a hold of one entry until two entries are free, and
+  the events of its rows enter only while two entries are free, so the END of
+  a queued frame always finds room. A frame is dropped whole when an event of
+  it comes while its START is still held or finds no room, or when its START
+  finds the hold taken by an earlier frame's START. This happens only while an
+  earlier frame's end pass keeps the queue nearly full: for narrow frames that
+  follow a wider one closely (64 x 64 frames bring four events each, so about
+  two of them fit behind an end pass, and a third is dropped behind a pass of
+  more than about 5,000 cycles) and for frames shorter than 64 lines, which
   bring one entry each and can end faster than a pass.
 - Frames shorter than 64 lines can end faster than the sorter takes tables,
   and the rule above then drops the older table.
@@ -556,7 +561,8 @@ The RATE status bits follow these rules.
 - Bit 1 also waits for the pixel side's copy of the open port, brought back
   into the core through a 2-flop synchronizer, so the pixel side already
   takes words when a read shows it. This holds after a switch, a pixel reset
-  and a core reset alike.
+  and a core reset alike. Bit 1 falls at the fourth core edge after
+  ``pixN_rst_n`` falls, before the pixel side can have stopped.
 - In core reset the count follows the branch as it stands. A reset lasts far
   longer than a switch, so bit 2 reads 0 from the first cycle after it.
 
