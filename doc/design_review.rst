@@ -534,6 +534,15 @@ the review.
        A frame is dropped only if an event of it comes while its START is
        still held, or if its START finds the hold taken.
      - ``make sim-faults`` (``test=wide_after_short``)
+   * - RF-4
+     - A later review of the START hold made the hold cancel its START on a
+       normal END as well. The frame then gave neither a packet nor a drop,
+       and none of the close's assertions fired, because each excused the
+       hold or read a frame that was still kept.
+     - minor
+     - Two assertions: the hold is left only by its push or a cancel, and a
+       folded START stays held. The RTL was sound.
+     - the bad copy ``hold_cancelled`` of ``make bench-bad``
    * - RF-3
      - The new 16-bit frame counter of the close increments in one cycle,
        where the region builder's counter took its upper carry a cycle late,

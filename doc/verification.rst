@@ -250,12 +250,12 @@ Five runs are left out of the sign-off bench for their length and run with
        later. PIXELS must grow by exactly 256 and the packet must match the
        model.
 
-Seven bad copies of the RTL (``make bench-bad``) put the old box output back,
+Eight bad copies of the RTL (``make bench-bad``) put the old box output back,
 serve tied frame ends to the higher face, ignore RATE writes during a switch,
 leave a frame that the close could not queue uncounted, withdraw a RATE write
 until the pixel side acknowledges a pixel reset, read the port open before the
-pixel side takes words, and read it open early in a pixel reset. Each fails
-its run. ``wide_after_short`` has no bad copy, and was seen to fail on the
+pixel side takes words, read it open early in a pixel reset, and lose a frame
+that ends while its START waits in the close's hold. Each fails its run. ``wide_after_short`` has no bad copy, and was seen to fail on the
 close's admission before the START hold.
 
 Running

@@ -753,7 +753,8 @@ module crp_close
 
   // QUEUE CHECKS
   // An event that neither the queue nor the hold takes marks its frame as not
-  // kept, the END of a frame whose START is queued always finds room, and the
+  // kept, the END of a frame whose START is queued always finds room, the hold
+  // is left only by its push or a cancel and keeps a folded START, and the
   // normal end of a frame not kept is counted as a drop. The synchronized reset
   // is unknown at first, so the checks wait until it reads 0.
   property refused_frame_not_kept;
@@ -766,6 +767,16 @@ module crp_close
       res_valid && event_end && frame_open |-> queue_push || queue_cancel || queue_fold;
   endproperty
 
+  property hold_left_by_push;
+    @(posedge clk) disable iff (rst !== 1'b0)
+      held_valid && !held_push && !hold_cancel |=> held_valid;
+  endproperty
+
+  property folded_start_held;
+    @(posedge clk) disable iff (rst !== 1'b0)
+      hold_fold |=> held_valid && held_ended;
+  endproperty
+
   property lost_frame_counted;
     @(posedge clk) disable iff (rst !== 1'b0)
       res_valid && normal_end && !frame_kept |=> lost_pulse;
@@ -773,6 +784,8 @@ module crp_close
 
   assert property (refused_frame_not_kept);
   assert property (kept_end_has_room);
+  assert property (hold_left_by_push);
+  assert property (folded_start_held);
   assert property (lost_frame_counted);
 
 endmodule

@@ -188,7 +188,8 @@ sims-bad: bench-bad
 # The box output loads a packet's header behind a waiting reply, ties between frame ends go to the higher face,
 # RATE writes during a switch are ignored, the close leaves a frame it could not queue uncounted, a pixel reset
 # withdraws RATE writes until the pixel side acknowledges it, RATE reads the port open before the pixel side takes
-# words, and RATE reads it open early in a pixel reset.
+# words, RATE reads it open early in a pixel reset, and a frame that ends with its START in the close's hold is
+# lost.
 bench-bad: $(VT_MODELS)
 	$(call bench_bad,box_order,tests/cases/box_order_header_not_empty.patch,box_order,'header of face .* after a read was taken')
 	$(call bench_bad,same_end,tests/cases/same_end_tie_high.patch,same_end,'served in face order')
@@ -197,6 +198,7 @@ bench-bad: $(VT_MODELS)
 	$(call bench_bad,withdraw_late,tests/cases/rate_withdraw_late.patch,rate_in_reset,'so the port never opened')
 	$(call bench_bad,ready_early,tests/cases/rate_ready_early.patch,first_word,'PIXELS grew by .* sent at once')
 	$(call bench_bad,ready_in_reset,tests/cases/rate_ready_in_reset.patch,poll_in_reset,'PIXELS grew by .* showed the port open')
+	$(call bench_bad,hold_cancelled,tests/cases/close_hold_cancelled_end.patch,short_frames,'frames were lost silently')
 
 # FUNCTIONAL FAULTS
 # Runs of the RTL bench that the sign-off bench leaves out for their length, each to its own log. The short frames
