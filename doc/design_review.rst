@@ -455,7 +455,7 @@ old RTL's.
        port, whose select drives 129 bits, and the output had only 55 to
        83 ps of setup at SS on the layout before.
      - serious if it misses
-     - The routed top keeps +36.8 ps at ``box_tdata``, +51.9 at
+     - The routed top-35 kept +36.8 ps at ``box_tdata``, +51.9 at
        ``box_tlast`` and +53.6 at ``box_tvalid``.
      - the routed top's port slacks and sign-off slack of ``crp_top_1_3``
    * - RB-2

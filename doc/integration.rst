@@ -14,8 +14,8 @@ We hand over both levels as the files that ``make handoff`` collects under
 ``build/handoff``. These are the GDS, abstract LEF, Liberty at SS, TT and FF,
 routed netlist, parasitics and the resolved constraints of each mode, listed
 under Hand-off views below. The layout described here is release 1.3, the
-face of run face-14 in the top of run top-35 (``runs/face-14.rst``,
-``runs/top-35.rst``), with the whole sign-off runs of both levels on that
+face of run face-15 in the top of run top-36 (``runs/face-15.rst``,
+``runs/top-36.rst``), with the whole sign-off runs of both levels on that
 build (``crp_face_1_3`` and ``crp_top_1_3``, in ``build/signoff``).
 
 Speed grades
@@ -31,8 +31,8 @@ Speed grades
    * - 1.3
      - 666.7 ps (1.5 GHz)
      - the 1.5 GHz part, and the 1.41 GHz part (timed at 709.2 ps in every
-       mode, ``runs/signoff-5.rst``)
-     - face-14, top-35
+       mode, ``runs/signoff-6.rst``)
+     - face-15, top-36
    * - 1.2
      - 709.2 ps (1.41 GHz)
      - the 1.41 GHz part
@@ -101,13 +101,13 @@ places them and stops on a port that the list does not hold
 (``flow/top_floorplan.tcl``). Each pixel pin of the top stands directly below
 the matching pin of its face, and the remaining pins are spread evenly from
 2 um east of face 3 to 1 um inside the east core edge. The positions below are
-pin centres in the routed DEF of top-35 (``build/crp_top/6_final.def``).
+pin centres in the routed DEF of top-36 (``build/crp_top/6_final.def``).
 ``make pin-order`` writes every pin in the hub's order with its layer and
 centre (``build/crp_top/reports/pins.csv``, handed over as
 ``crp_top_pins.csv``) and fails unless each pin of the list stands in the DEF
 and in the top's LEF on the south edge, west to east in that order, with the
 same layer and centre in both, and no other signal pin stands in either
-(``scripts/pin_order.py``). On top-35 it places 467 of 467 hub pins with no
+(``scripts/pin_order.py``). On top-36 it places 467 of 467 hub pins with no
 miss. ``make pin-order-bad`` shows it refusing a list with two pins swapped.
 
 .. list-table::
@@ -361,13 +361,13 @@ figures of each face are taken from its camera pin through the root mux,
 ``pix_clk`` insertion with 60 ps of skew. The script stops on a row that does
 not.
 
-All values are in ps, from ``make clock-figures`` on top-35. A face counts
-10,185 ``core_clk`` registers and 617 pixel registers. The rows top and block
-count the top's own 11,157 registers and the block's 51,897.
+All values are in ps, from ``make clock-figures`` on top-36. A face counts
+10,190 ``core_clk`` registers and 617 pixel registers. The rows top and block
+count the top's own 11,809 registers and the block's 52,569.
 
 .. include:: clock_table.rst
 
-The pixel insertion of about 130 to 235 ps lies well inside the 0 to about
+The pixel insertion of about 128 to 233 ps lies well inside the 0 to about
 1.5 ns of mux and tree latency for which the falling-edge capture keeps the
 sample inside the data eye (``doc/plan.rst``, Timing budgets).
 
@@ -461,11 +461,11 @@ wait after each RATE write and with a hub that polls RATE and starts at once.
 The table gives release 1.0's figures from the ``make signoff`` run at b5e9cfc
 (``runs/signoff-2.rst``) and release 1.1's from the run at 7ed9ecf
 (``runs/signoff-3.rst``). Release 1.2's equalled release 1.1's. Release 1.3's
-come from ``make sim-rate-switch`` and ``make sim-rate-poll`` at 666.7 ps on
-the working build of ``runs/signoff-5.rst``. The shorter core cycle gives the
+come from ``make sim-rate-switch`` and ``make sim-rate-poll`` at 666.7 ps in
+the clean run of ``runs/signoff-6.rst``. The shorter core cycle gives the
 reversed switch more points. Each run gave the same figures on the RTL and
 with the face's final netlist in face 2's place (``RATE_FACE=netlist``,
-face-14 for release 1.3). A box counts as equal when
+face-15 for release 1.3). A box counts as equal when
 the packet that holds it matches the reference model's beat for beat.
 
 .. list-table::
@@ -500,13 +500,13 @@ the packet that holds it matches the reference model's beat for beat.
      - 254 and 238
      - 255 and 233
      - 269 and 243
-     - 271 and 244
+     - 267 and 243
    * - words sent and taken in the reversed points
      - 13,728 and 13,728
      - 15,744 and 15,744
      - 15,616 and 15,616
      - 16,384 and 16,384
-     - 16,480 and 16,480
+     - 16,320 and 16,320
    * - longest time to a clear status, from the second and from the first
        write of a reversed switch
      - 19.1 ns and 35.5 ns
@@ -530,8 +530,8 @@ the packet that holds it matches the reference model's beat for beat.
      - 432 and 3
      - 495 and 3
      - 491 and 3
-     - 495 and 3
-     - 491 and 3
+     - 515 and 3
+     - 513 and 3
 
 Release 1.0 fails the run with the polling hub (``runs/eco-01.rst``): 107
 pulses skipped after the port opened and 107 enable changes after RATE bit 2
@@ -599,25 +599,28 @@ views (``constraints/crp_top/functional.sdc``). The register is chosen on the
 extracted wires of the routed top in a session of each corner alone, as
 sign-off chooses it, and the maximum delays count from the SS session's
 register and the minimum ones from the FF session's (``runs/top-33.rst``).
-For top-35 these are ``g_face[3].u_close.word[113]`` at SS, at 479.8 ps in
-FUNC_HI and FUNC_LO and 505.5 ps for ``scan_clk`` in SHIFT, and
-``g_face[3].u_close.raw_waiting[1]`` at FF, at 344.2 ps and 357.6 ps
+For top-36 these are ``g_face[0].u_close.queue[0][24]`` at SS, at 475.3 ps in
+FUNC_HI and FUNC_LO and 499.9 ps for ``scan_clk`` in SHIFT, and
+``g_face[0].u_close.u_sram2.write_data_q[3]`` at FF, at 335.7 ps and 348.6 ps
 (``build/crp_top/reports/final_ports_MODE_CORNER.txt``). Flat timing with the
 faces' netlists and parasitics finds the same registers at the same arrivals
 (``make flat-timing``). A hub register that launches into the command port or
 captures from the box port must therefore be clocked at about the block's mean
 arrival, or the difference comes out of the 320 ps.
 
-Hold is the thinner side. At FF the stream inputs of top-35 keep +11.0 ps
-(``cmd_tdata``) and +10.9 ps (``box_tready``) in FUNC_HI and FUNC_LO, and
-+8.9 ps and +8.8 ps in SHIFT (``build/crp_top/reports/final_ports_MODE_FF.txt``),
-so the SoC must not deliver these inputs earlier than the minimum delay of 0
-after the reference. Sign-off's own sessions chose other registers at the
-mean and read the same hold within 0.2 ps (``runs/signoff-5.rst``). About
-90 ps of hold delay stands on each stream input, because the derates act on
-both clock trees in full there (``runs/top-35.rst``). Their setup slack at
-SS is +40.9 ps (``cmd_tdata``) and +32.8 ps (``box_tready``) in the
-functional modes, and that of the box outputs +36.8 ps (``box_tdata``).
+Both sides are thin at the stream inputs. At SS ``box_tready`` keeps +1.7 ps
+of setup and ``cmd_tdata`` +32.3 ps in the functional modes, so the SoC must
+deliver ``box_tready`` within the 320 ps of the budget. At FF the inputs keep
++7.0 ps (``cmd_tdata``) and +8.7 ps (``box_tready``) of hold in FUNC_HI and
+FUNC_LO, and +4.9 ps and +6.6 ps in SHIFT
+(``build/crp_top/reports/final_ports_MODE_CORNER.txt``), so the SoC must not
+deliver them earlier than the minimum delay of 0 after the reference.
+Sign-off's own sessions chose other registers at the mean and read the same
+input slacks within 0.2 ps (``runs/signoff-6.rst``). About 90 ps of hold
+delay stands on each stream input, because the derates act on both clock
+trees in full there (``runs/top-35.rst``), and it costs ``box_tready`` its
+setup margin (``runs/top-36.rst``). The box outputs keep +33.6 ps of setup
+(``box_tdata``), where sign-off reads them 41 ps better.
 
 In the functional modes ``scan_en`` is 0, so setup from ``scan_in`` and to
 ``scan_out`` is removed and hold stays checked. The resets are bounded as
@@ -649,10 +652,11 @@ pins, so the SoC's drop up to the M9 pins comes on top of both.
      - 3%
      - the sum of both
 
-The top's grid reads 1.38% with the faces' power on top-35, and a face
-0.56% on face-14, each on the worse of VDD and VSS (``ir_drop_pct`` of
-the sign-off runs, ``build/signoff/crp_top_1_3/report.json`` and
-``crp_face_1_3/report.json``). The top read 1.00% at 709.2 ps in release 1.2. The study that set the grid's pitches fed the
+The top's grid reads 1.07% with the faces' power on top-36, and a face
+0.52% on face-15, each on the worse of VDD and VSS (``ir_drop_pct`` of
+the sign-off runs of ``runs/signoff-6.rst``,
+``build/signoff/crp_top_1_3/report.json`` and ``crp_face_1_3/report.json``).
+The top read 1.00% at 709.2 ps in release 1.2. The study that set the grid's pitches fed the
 block at sources along every M9 strap (``runs/top-22.rst``, Power grid), so
 these figures hold for a SoC grid that feeds each M9 strap.
 
@@ -678,9 +682,9 @@ The power figures take a fixed power for each memory macro.
      - 1.0 mW
      - ``signoff/crp_top.limits.toml``
 
-The sign-off run gives the workload power at TT: 55.9 mW for a
-face of face-14 and @BLOCKMW@ mW for the block of top-35 with its four
-faces (``power_mw`` in the same reports), at 666.7 ps. Release 1.2 gave
+The sign-off run gives the workload power at TT: 56.0 mW for a
+face of face-15 and 272.6 mW for the block of top-36 with its four
+faces (``power_mw`` in the same reports, ``runs/signoff-6.rst``), at 666.7 ps. Release 1.2 gave
 55.2 mW and 266.2 mW at 709.2 ps. From release 1.2 on, each memory is
 clocked only in the cycles in which it is requested, so the memories' share of
 the workload power falls. Release 1.1 gave 501.5 mW for the block and
@@ -709,7 +713,7 @@ placement. It is also the test enable of every clock gate (14 in a face, 16
 in the top), so the memories are clocked on every edge in SHIFT
 (``build/LEVEL/reports/scan_swap.txt``).
 
-The stitch reports of top-35 and face-14 give these chains
+The stitch reports of top-36 and face-15 give these chains
 (``build/crp_top/reports/scan_stitch.txt``,
 ``build/crp_face/reports/scan_stitch.txt``).
 
@@ -723,34 +727,34 @@ The stitch reports of top-35 and face-14 give these chains
      - lockup latches
    * - 0
      - 1,345
-     - 1,394
-     - 6,774
+     - 1,475
+     - 6,855
      - 16 (3 in each face, 4 at the top)
-   * - 2, 4, 6
+   * - 4
      - 1,345
-     - 1,394
-     - 6,774
+     - 1,475
+     - 6,855
      - 4
-   * - 1, 5
-     - 1,346
-     - 1,394
-     - 6,778
+   * - 2, 6
+     - 1,345
+     - 1,476
+     - 6,856
      - 4
-   * - 3, 7
+   * - 1, 3, 5, 7
      - 1,346
-     - 1,395
-     - 6,779
+     - 1,476
+     - 6,860
      - 4
 
 Flops stay off the chains where the scan clock does not reach them (the four
 camera-side enable flops of the pixel clock mux) and inside the synchronizers,
-38 in a face and 3 in the top (``build/crp_face/reports/scan_swap.txt``,
+43 in a face and 3 in the top (``build/crp_face/reports/scan_swap.txt``,
 ``build/crp_top/reports/scan_swap.txt``).
 
 The scan shift simulation of the top traces each chain through both netlists
 and shifts a random pattern through all eight (``make sim-scan-shift-top``).
-On top-35 it measured 6,774 to 6,779 cycles through the eight chains, and
-the face's own run on face-14 (``make sim-scan-shift``) 1,345 to 1,346, both
+On top-36 it measured 6,855 to 6,860 cycles through the eight chains, and
+the face's own run on face-15 (``make sim-scan-shift``) 1,345 to 1,346, both
 as expected and with every checked bit right (``doc/verification.rst``, Scan
 shift). In SHIFT every data port is timed at 1,500 ps against ``scan_clk``
 (``constraints/crp_top/shift.sdc``). ``scan_mode`` and ``scan_en`` are held
@@ -881,12 +885,12 @@ gives the sign-off state of each level. The following stand in
 - Release 1.3: each stream input carries about 90 ps of SLVT hold delay,
   because its timing counts from the reference register's clock with the
   derates on both trees and no common path. Hold at FF is the thin side
-  (+8.6 ps in SHIFT at sign-off, ``runs/signoff-5.rst``).
+  (+4.8 ps in SHIFT at sign-off, ``runs/signoff-6.rst``).
 - Release 1.3: the face's own layout report (``reports/6_final_timing.txt``)
   counts its port budgets from a register that a session of both corners
   chooses before the extraction is read, so at the ports it can differ from
   sign-off. The sessions of one corner (``reports/final_ports_*``) give
-  sign-off's figures within 0.2 ps on face-14 and top-35.
+  sign-off's figures within 0.2 ps on face-14 and on top-36.
 - DR-1 (at most 9 cycles from a pair's FIFO read to its vote) needs the face's
   inner signals and is covered by an RTL assertion on every pair, not by the
   port-level bench.

@@ -33,8 +33,8 @@ follows it. The build uses ``GRIDS = 4``, which gives 12 macros in a face and
 
 At ``GRIDS = 4`` the block was estimated at about 255,000 cells as placed,
 55,000 in each face and 35,000 in the top. As built in release 1.3, with scan,
-buffers and clock trees and without taps and fill, it holds 239,856 (face-14
-and top-35):
+buffers and clock trees and without taps and fill, it holds 241,916 (face-15
+and top-36):
 
 .. list-table::
    :header-rows: 1
@@ -45,30 +45,30 @@ and top-35):
      - placed and routed
    * - ``crp_face``, each
      - 55,000
-     - 41,732
-     - 47,373
+     - 41,668
+     - 47,368
    * - ``crp_top`` alone
      - 35,000
-     - 40,658
-     - 50,364
+     - 42,993
+     - 52,444
    * - block
      - 255,000
-     - 207,586
-     - 239,856
+     - 209,665
+     - 241,916
 
-A face synthesizes to 27% fewer cells than estimated. Its bin counts stand in
+A face synthesizes to 24% fewer cells than estimated. Its bin counts stand in
 the twelve macros, and its 10,800 registers carry the pipeline, the FIFO's core
 side, the grids' tile state and the classifier, with less logic between them
-than the estimate allowed. Layout adds 5,600 cells to a face, mostly hold
-buffers at the macro inputs and repair. The top's own logic comes out 16% over
-its estimate, and layout adds 9,700 cells to it, 7,100 of them repeaters and
+than the estimate allowed. Layout adds 5,700 cells to a face, mostly hold
+buffers at the macro inputs and repair. The top's own logic comes out 23% over
+its estimate, and layout adds 9,500 cells to it, 5,800 of them repeaters and
 resized gates on the wires between the faces' slices in the north strip and
-the east column and 3,100 hold buffers, many of them the stream inputs' hold
+the east column and 4,100 hold buffers, many of them the stream inputs' hold
 delay. At 709.2 ps (release 1.2) a face synthesized to 40,381 cells and the
 top to 40,897.
 Release 1.1 added 20,900 to the top, because its repair also cut every net to
 150 um and took the router's own buffering against crosstalk, and because hold
-was repaired on estimated wires (``runs/top-34.rst``). The block ends 6%
+was repaired on estimated wires (``runs/top-34.rst``). The block ends 5%
 under the estimate, with no function added or left out to reach it.
 
 Clocks and modes

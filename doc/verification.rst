@@ -727,11 +727,7 @@ At the top each chain runs from ``scan_in[k]`` through chain k of faces 0 to
 to ``scan_out[k]``. ``chains.py`` traces every chain through both netlists and
 compares it with both stitch reports. The top's lockup latches add no cycle,
 and chain 0 takes one extra cycle in each face, as above. The figures below
-come from the top of run top-34 (release 1.2). No chain of this top inverts.
-On CI's build of top-34 three chains passed through ``CKINVDC`` cells, where
-the trace once stopped and chain 0 failed for a polarity that the trace had
-wrongly expected. With those cells taken as inverters, every chain shifts
-with no wrong bit.
+come from the top of run top-36 (release 1.3), whose chains 0 and 4 invert.
 
 .. list-table::
    :header-rows: 1
@@ -741,17 +737,21 @@ with no wrong bit.
      - lockup latches
      - cycles expected and measured
    * - 0
-     - 6,774 (1,394)
+     - 6,855 (1,475)
      - 16
-     - 6,778
-   * - 2, 4, 6
-     - 6,774 (1,394)
+     - 6,859, inverted
+   * - 4
+     - 6,855 (1,475)
      - 4
-     - 6,774
+     - 6,855, inverted
+   * - 2, 6
+     - 6,856 (1,476)
+     - 4
+     - 6,856
    * - 1, 3, 5, 7
-     - 6,778 (1,394)
+     - 6,860 (1,476)
      - 4
-     - 6,778
+     - 6,860
 
 Bad inputs
 ~~~~~~~~~~

@@ -14,8 +14,10 @@ own commit in :doc:`rebuild-1.1`, the clean
 rebuild and sign-off of release 1.1 in :doc:`signoff-3`, and that of release
 1.2 in :doc:`signoff-4`, release 1.2's layouts timed at 666.7 ps by path
 class in :doc:`speed-01`, and release 1.3's face and top in :doc:`face-14` and
-:doc:`top-35`, their sign-off on the working build in :doc:`signoff-5`, and
-the rebuild of release 1.2 from its own commit in :doc:`rebuild-1.2`.
+:doc:`top-35`, their sign-off on the working build in :doc:`signoff-5`,
+the rebuild of release 1.2 from its own commit in :doc:`rebuild-1.2`, the
+face and top with release 1.3's functional mends in :doc:`face-15` and
+:doc:`top-36`, and their clean rebuild and sign-off in :doc:`signoff-6`.
 
 Each row is one layout of a level at the slow corner (SS), with the scan
 flops, lockup latches and clock gates in. A placed row is timed with placement
@@ -647,6 +649,49 @@ over the core.
      - 0
      - 175,008
      - 81.3%
+   * - face-15, first (:doc:`face-15`)
+     - crp_face
+     - RATE request withdrawn on the reset pin, RATE bit 1 after the pixel
+       side's copy (afe5bbd)
+     - +22.4
+     - 0
+     - +10.6
+     - not read
+     - 0
+     - not read
+     - not read
+   * - face-15 (:doc:`face-15`)
+     - crp_face
+     - RATE bit 1 also falls on the reset pin (8fd3ad5)
+     - +23.0
+     - 0
+     - +10.8
+     - not read
+     - 0
+     - 24,401
+     - 62.5%
+   * - top-36, first (:doc:`top-36`)
+     - crp_top
+     - close's queue of eight with room for the END, drops counted (afe5bbd),
+       on the first face-15
+     - +14.3
+     - 0
+     - +7.0
+     - not read
+     - 0
+     - 175,376
+     - 81.4%
+   * - top-36 (:doc:`top-36`)
+     - crp_top
+     - START hold in the close (8fd3ad5), on face-15; equal byte for byte to
+       the clean build of :doc:`signoff-6`
+     - +1.7
+     - 0
+     - +4.1
+     - not read
+     - 0
+     - 175,590
+     - 81.5%
 
 face-02, top-06 and top-18 were tried and dropped. At top-07 and top-08 the report
 gives 0.0 ps, which is lockup latches borrowing time at their D pins (see

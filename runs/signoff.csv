@@ -31,19 +31,19 @@ crp_face_1_2,timed_endpoints,69777
 crp_face_1_2,wire_length_um,373501
 crp_face_1_3,bench_cycles,60715
 crp_face_1_3,bench_px_per_cycle,2
-crp_face_1_3,cell_area_um2,7371.33
+crp_face_1_3,cell_area_um2,7381.74
 crp_face_1_3,core_area_um2,39032.6
 crp_face_1_3,die_area_um2,39978.8
-crp_face_1_3,excepted_endpoints,184
+crp_face_1_3,excepted_endpoints,194
 crp_face_1_3,exceptions,13
-crp_face_1_3,hold_slack_ns,0.008317
+crp_face_1_3,hold_slack_ns,0.010848
 crp_face_1_3,max_delays_ns,0.6667
 crp_face_1_3,period_ns,0.6667
-crp_face_1_3,power_mw,55.9385
-crp_face_1_3,setup_slack_ns,0.021287
-crp_face_1_3,synth_cells,41720
-crp_face_1_3,timed_endpoints,69777
-crp_face_1_3,wire_length_um,373380
+crp_face_1_3,power_mw,55.9826
+crp_face_1_3,setup_slack_ns,0.023695
+crp_face_1_3,synth_cells,41656
+crp_face_1_3,timed_endpoints,69792
+crp_face_1_3,wire_length_um,371266
 crp_face_eco,bench_cycles,56771
 crp_face_eco,bench_px_per_cycle,2
 crp_face_eco,cell_area_um2,7411.7
@@ -91,19 +91,19 @@ crp_top_1_2,timed_endpoints,71918
 crp_top_1_2,wire_length_um,597601
 crp_top_1_3,bench_cycles,60715
 crp_top_1_3,bench_px_per_cycle,2
-crp_top_1_3,cell_area_um2,7746.43
+crp_top_1_3,cell_area_um2,8328.58
 crp_top_1_3,core_area_um2,215338
 crp_top_1_3,die_area_um2,217401
 crp_top_1_3,excepted_endpoints,214
 crp_top_1_3,exceptions,16
-crp_top_1_3,hold_slack_ns,0.00623
+crp_top_1_3,hold_slack_ns,0.003961
 crp_top_1_3,max_delays_ns,2.0001
 crp_top_1_3,period_ns,0.6667
-crp_top_1_3,power_mw,270.874
-crp_top_1_3,setup_slack_ns,0.023365
-crp_top_1_3,synth_cells,40638
-crp_top_1_3,timed_endpoints,71930
-crp_top_1_3,wire_length_um,601226
+crp_top_1_3,power_mw,272.574
+crp_top_1_3,setup_slack_ns,0.001627
+crp_top_1_3,synth_cells,42973
+crp_top_1_3,timed_endpoints,75842
+crp_top_1_3,wire_length_um,618059
 crp_top_eco,bench_cycles,56771
 crp_top_eco,bench_px_per_cycle,2
 crp_top_eco,cell_area_um2,8985.64
