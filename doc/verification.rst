@@ -391,6 +391,21 @@ Known weaknesses
   1.0's RTL, exported from its commit, and passes only while that fails it.
   It needs the repository's history, so it runs in ``make signoff`` and not
   in CI.
+- The five fault tests run outside the sign-off bench, so the mutant and
+  coverage checks do not count them, and they run on the RTL only.
+- DROPS_N adds a drop of the region builder and a loss at the close that come
+  in one cycle by holding one of them for a cycle. That no third pulse comes
+  in the next cycle is argued from the frame lengths (each source pulses at
+  most once a frame, and a frame takes at least two result events), and no
+  assertion checks it. No run has yet brought both pulses in one cycle.
+- A START that comes while the close's hold still keeps the START of a frame
+  that has already ended is refused, and its frame is dropped and counted,
+  even where the queue has room for the ended START. This drops some frames
+  of a burst of one-line frames earlier than a deeper hold would.
+- No bench drives a pixel reset while ``pix_clk`` is stopped in a switch. The
+  port's new copy back from the pixel side is argued to clear within two
+  ``pix_clk`` and two core cycles once the clock runs, which the hub
+  guarantees by keeping both camera clocks running.
 
 Not covered here
 ----------------
