@@ -231,13 +231,33 @@ of setup at the face and +449.0 ps at the top.
      - 2 h 18 min at 3eb1636
      - 2 h 25 min (8,691 s) at f989265
    * - CI (``.ci/run``) from a clone of its own and an empty build
-     - 1,469 s at 8c094aa
-     - see below
+     - 1,469 s at 8c094aa, 35 of 35
+     - 1,645 s at f989265, 37 of 38 (below)
 
 The top's setup margin went from +26.4 to +1.6 ps. ``box_tready`` into the
 box output's count carries the stream inputs' SLVT hold delay, and with the
 larger close in the north strip it came out 31 ps slower than on top-35
 (:doc:`top-36`). The top's hold improved from +0.3 to +4.0 ps.
+
+CI's clean build
+----------------
+
+``.ci/run`` at f989265, from a clone of its own with an empty build and
+``HOME``, beside the face's release run below, failed 1 of 38 checks in
+1,645 s::
+
+  FAIL  placed_slack_crp_face (log in build/ci/placed_slack_crp_face.log)
+        build/crp_face/reports/place_FUNC_HI.txt: worst setup slack -35.6 ps
+          negative and not listed in signoff/pending
+  37 passed, 1 failed
+
+The face's placed design misses setup by 35.6 ps on the gradient's products
+(``u_gradient.gradient_y[0][4]`` into ``u_gradient.product_y[0][5][16]``, a
+chain of ten full adders), with placement parasitics and ideal clocks. Face-14
+had placed with no negative slack, and the repair after the tree takes
+face-15 to +23.7 ps, so the routed face and its sign-off stand. The miss is
+listed in ``signoff/pending`` as ``placed_setup_crp_face``. A change of
+synthesis or placement for it needs a new face and a new sign-off.
 
 Not done in this run
 --------------------
