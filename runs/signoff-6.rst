@@ -253,7 +253,7 @@ CI's clean build
 
 The face's placed design misses setup by 35.6 ps on the gradient's products
 (``u_gradient.gradient_y[0][4]`` into ``u_gradient.product_y[0][5][16]``, a
-chain of ten full adders), with placement parasitics and ideal clocks. Face-14
+chain of nine full adders), with placement parasitics and ideal clocks. Face-14
 had placed with no negative slack, and the repair after the tree takes
 face-15 to +23.7 ps, so the routed face and its sign-off stand. The miss is
 listed in ``signoff/pending`` as ``placed_setup_crp_face``. A change of
