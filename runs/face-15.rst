@@ -55,6 +55,11 @@ the scan swap.
      - 24,401 um2, 62.5%
 
 The worst setup path is the ingest read, ``u_ingest.read_word[1]`` into
-``u_ingest.first_data[9]``, and the worst hold a scan input at FF. The
+``u_ingest.first_data[9]``, and the worst hold a scan input at FF. At
+placement, with ideal clocks, the gradient's products missed setup by
+35.6 ps (``u_gradient.product_y[0][5][16]``), where face-14 had placed with
+no negative slack. The repair after the tree closed them, but CI's placed-slack
+check fails on the placed figure, which ``signoff/pending`` lists as
+``placed_setup_crp_face`` (:doc:`signoff-6`). The
 first layout of the mends (afe5bbd, before the port's fall in a pixel reset)
 gave +22.4 and +10.6 ps. Sign-off of this layout is in :doc:`signoff-6`.
