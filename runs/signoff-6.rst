@@ -232,7 +232,7 @@ of setup at the face and +449.0 ps at the top.
      - 2 h 25 min (8,691 s) at f989265
    * - CI (``.ci/run``) from a clone of its own and an empty build
      - 1,469 s at 8c094aa, 35 of 35
-     - 1,645 s at f989265, 37 of 38 (below)
+     - 1,645 s at f989265, 37 of 38; 1,755 s at 641e916, 38 of 38 (below)
 
 The top's setup margin went from +26.4 to +1.6 ps. ``box_tready`` into the
 box output's count carries the stream inputs' SLVT hold delay, and with the
@@ -259,10 +259,26 @@ face-15 to +23.7 ps, so the routed face and its sign-off stand. The miss is
 listed in ``signoff/pending`` as ``placed_setup_crp_face``. A change of
 synthesis or placement for it needs a new face and a new sign-off.
 
+``.ci/run`` at 641e916, which adds that row, passed 38 of 38 in 1,755 s,
+from a clone of its own beside the face's release run below.
+
+Release run of the face
+-----------------------
+
+``signoff run signoff/crp_face_1_3.toml --release`` ran on the clean build at
+fa46632 (the commit of this record but for the pending row, whose design and
+configuration files are f989265's), at four threads with its own ``--out``::
+
+  PASS  mutants      2 of 2 items passed, 3470 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS crp_face_1_3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not done in this run
 --------------------
 
-- ``signoff run --release`` at either level, and the release commit of
-  release 1.3. They follow on this build.
+- ``signoff run --release`` at the top, and the release commit of release
+  1.3. Whether ``--release`` accepts the project's own pending row was not
+  tried.
 - The rebuild of release 1.2 (``make release-1.2``) was not repeated;
   :doc:`rebuild-1.2` stands.
