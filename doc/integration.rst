@@ -865,9 +865,11 @@ SS register for setup and the FF register for hold.
 Open items and known weaknesses
 -------------------------------
 
-``signoff/pending`` is empty at this commit. The README's Status section
-gives the sign-off state of each level. The following stand in
-``doc/verification.rst``.
+``signoff/pending`` lists one row of an own check at this commit: the face's
+setup slack at placement, -35.6 ps with ideal clocks on the gradient's
+products, which the routed face meets (``runs/signoff-6.rst``). The README's
+Status section gives the sign-off state of each level. The following stand
+in ``doc/verification.rst``.
 
 - Release 1.0 only: a RATE write that reverses a switch can find the old
   branch enabled but no longer armed. The status then clears and the port
@@ -884,8 +886,12 @@ gives the sign-off state of each level. The following stand in
   666.7 ps (``doc/design_review.rst``, RS-2).
 - Release 1.3: each stream input carries about 90 ps of SLVT hold delay,
   because its timing counts from the reference register's clock with the
-  derates on both trees and no common path. Hold at FF is the thin side
-  (+4.8 ps in SHIFT at sign-off, ``runs/signoff-6.rst``).
+  derates on both trees and no common path. Hold at FF is thin (+4.8 ps in
+  SHIFT at sign-off), and so is setup at SS on ``box_tready``, which that
+  delay slows (+1.6 ps at sign-off, ``runs/signoff-6.rst``).
+- Release 1.3: the close drops frames with ``box_tready`` high while an
+  earlier frame's end pass keeps its queue nearly full, and counts each in
+  DROPS_N (``doc/plan.rst``, Sorter and box output).
 - Release 1.3: the face's own layout report (``reports/6_final_timing.txt``)
   counts its port budgets from a register that a session of both corners
   chooses before the extraction is read, so at the ports it can differ from
