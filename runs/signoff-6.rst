@@ -19,7 +19,7 @@ mends at afe5bbd ran from 16:28 and was stopped after the face's layout and
 most of its sign-off checks, all passing, once a review had found the two
 faults that 8fd3ad5 mends (``doc/design_review.rst``, RF-1 and RF-2). Beside
 this run, in the working build and at four threads, ran the timing checks at
-709.2 ps (below), three light own checks and two simulation helpers' runs.
+709.2 ps (below), three light own checks and runs of the bench.
 
 crp_face_1_3
 ------------
