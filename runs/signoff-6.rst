@@ -274,11 +274,27 @@ configuration files are f989265's), at four threads with its own ``--out``::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS crp_face_1_3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Release run of the top
+----------------------
+
+``signoff run signoff/crp_top_1_3.toml --release`` ran on the same build at
+e4cf32a, with the pending row in place, at eight threads with its own
+``--out``, after CI and the face's release run had ended. Its levels check
+read the face's whole run of the clean ``make signoff`` above::
+
+  PASS  mutants      2 of 2 items passed, 2687 s
+  PASS  drc          3 of 3 items passed, 3025 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS crp_top_1_3: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Not done in this run
 --------------------
 
-- ``signoff run --release`` at the top, and the release commit of release
-  1.3. Whether ``--release`` accepts the project's own pending row was not
-  tried.
+- The release commit of release 1.3. The release runs passed at both levels,
+  the face's at fa46632 before the pending row was added and the top's at
+  e4cf32a with it, but ``signoff/pending`` still lists the face's placed
+  slack, an own check.
 - The rebuild of release 1.2 (``make release-1.2``) was not repeated;
   :doc:`rebuild-1.2` stands.
