@@ -494,9 +494,10 @@ and skipped in the frame numbers of later packets:
   it comes while its START is still held or finds no room, or when its START
   finds the hold taken by an earlier frame's START. This happens only while an
   earlier frame's end pass keeps the queue nearly full: for narrow frames that
-  follow a wider one closely (64 x 64 frames bring four events each, so about
-  two of them fit behind an end pass, and a third is dropped behind a pass of
-  more than about 5,000 cycles) and for frames shorter than 64 lines, which
+  follow a wider one closely (64 x 64 frames bring four events each, so one
+  or two of them fit behind an end pass, depending on the events still
+  queued, and a later one is dropped when its first lattice row completes
+  before the pass has ended) and for frames shorter than 64 lines, which
   bring one entry each and can end faster than a pass.
 - Frames shorter than 64 lines can end faster than the sorter takes tables,
   and the rule above then drops the older table.
